@@ -86,7 +86,7 @@ The taps are renamed per half so that ``t_u[0]`` always multiplies the new
 symbol and ``t_u[1]`` the previous one.
 
 ========== ============== ============ =========================== ==================
-Half       Symbol of x_j  Sample       Taps t_u[0..4]              Start state x_-1
+Half       Symbol of x(j) Sample       Taps t_u[0..4]              Start state
 ========== ============== ============ =========================== ==================
 Left       60 - j         r[64 - j]    h_u[4], h_u[3] .. h_u[0]    symbols 61
 Right      87 + j         r[87 + j]    h_u[0], h_u[1] .. h_u[4]    symbols 86

@@ -163,21 +163,21 @@ old or the new value, and which one is not specified.
 Registers
 ~~~~~~~~~
 
-============ ========= ====== ======= ==================================================
-Register     Bits      Access Reset   Function
-============ ========= ====== ======= ==================================================
-ID           31:0      RO     0x564D5544
-CTRL         7:0       RW     0x10    SOFT_GAIN ``G`` of the soft values
-STATUS       0         W1C    0       OVERFLOW, a burst lost beats at the output
-STATUS       1         W1C    0       FRAME_ERROR, a burst was dropped at the input
-STATUS       2         RO     0       BUSY, a burst is anywhere in the block
-FRAME_DROPS  15:0      RC     0       bursts dropped at the input, saturating
-OVERFLOWS    15:0      RC     0       bursts cut short at the output, saturating
-BURSTS       15:0      RC     0       bursts sent with TLAST, wrapping
-LAST_BURST   4:0       RO     0       reliability shift ``nshift`` of the newest trellis
-LAST_BURST   11:8      RO     0       pair index of the newest trellis
-CONFIG       2:0       RO     LANES   number of estimator lanes
-============ ========= ====== ======= ==================================================
+============ ========= ====== =========== ==================================================
+Register     Bits      Access Reset       Function
+============ ========= ====== =========== ==================================================
+ID           31:0      RO     0x564D5544  identifies the block
+CTRL         7:0       RW     0x10        SOFT_GAIN ``G`` of the soft values
+STATUS       0         W1C    0           OVERFLOW, a burst lost beats at the output
+STATUS       1         W1C    0           FRAME_ERROR, a burst was dropped at the input
+STATUS       2         RO     0           BUSY, a burst is anywhere in the block
+FRAME_DROPS  15:0      RC     0           bursts dropped at the input, saturating
+OVERFLOWS    15:0      RC     0           bursts cut short at the output, saturating
+BURSTS       15:0      RC     0           bursts sent with TLAST, wrapping
+LAST_BURST   4:0       RO     0           reliability shift ``nshift`` of the newest trellis
+LAST_BURST   11:8      RO     0           pair index of the newest trellis
+CONFIG       2:0       RO     LANES       number of estimator lanes
+============ ========= ====== =========== ==================================================
 
 Unlisted bits read 0 and ignore writes. RC means that any write clears the
 register. If an event and the clear or a W1C write meet in one clk cycle,

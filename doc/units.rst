@@ -32,8 +32,9 @@ Conventions
 
 * Every clk register is reset synchronously from ``core_rst_n`` (the
   output of u_rst_core, which synchronizes both edges of rst_n), or has
-  no reset. Registers that drive SRAM inputs have no reset, so every SRAM
-  input changes only on a clk edge. hclk registers use ``fabric_rst_n``,
+  no reset. No register that drives an SRAM input has an asynchronous
+  reset, so every SRAM input changes only on a clk edge. Enables may have
+  the synchronous reset, addresses and data have none. hclk registers use ``fabric_rst_n``,
   asserted asynchronously and released synchronously.
 * A pulse is high for exactly one clk cycle.
 * SRAM read timing: a unit loads its read enable and address registers

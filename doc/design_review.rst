@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by engineers who
+had no part in it and worked concrete cases through it. The table keeps
+every case that held, with the fix now in the specification and the test
+or run that covers it. Cases DR-1 to DR-14 come from the first review and
+DR-15 to DR-19 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - The trellis loop (8-to-1 tail lookup, three-operand residual, squares, final adder, compare) needed 11.4 ns before wires against 11.3 ns of logic in two cycles.
+     - The four candidate tails are formed during the step and the selection loads the winner's through a 4:1 mux, so the loop is about 9.9 ns.
+     - Placed slow-corner timing with the loop's worst path reported.
+   * - DR-2
+     - high
+     - A hold that stops only the traceback state lets the pin flops load the next word, so on resume step k uses word k-1. The trellis sample fetch has the same fault.
+     - Each read path (enable, address, pin flops) sits under its consumer's enable, and the wrapper stops the macro read with it.
+     - Bench runs stalls and overflow. Trellis and traceback unit harnesses with holds of 1, 2 and 7 cycles at each phase.
+   * - DR-3
+     - high
+     - With TREADY low for 100 cycles after a TLAST the buffer filled, beats 17 to 48 were dropped and beats 49 to 58 left as a second burst with the same tag.
+     - The traceback holds after a burst's first beat until it is accepted. A mid-burst overflow drops the rest of the burst and keeps one TLAST.
+     - Bench run stalls (TREADY low 0, 40, 100 and 1000 cycles after each TLAST).
+   * - DR-4
+     - medium
+     - An estimation time of 220/LANES + 20 cycles moved burst 0's first beat by up to 165 cycles between LANES values.
+     - A fixed estimation slot of 272 cycles for every LANES.
+     - Trace comparison at LANES 1 and at the chosen LANES.
+   * - DR-5
+     - medium
+     - (a) hresetn during a weight write that waits out an estimation: the next write completes OKAY without being performed. (b) rst_n just after a read ack: the read completes OKAY with 0.
+     - The bundle and the returned data have no reset. The fabric side waits for the core's busy level after its own reset. The core acts only on a request that it saw rise after its own reset.
+     - Bench runs reset_core and reset_fabric (each reset in each cycle of a transfer).
+   * - DR-6
+     - medium
+     - rst_n at source beat 50: framing by count offsets every later burst by 49 samples.
+     - Framing on TLAST, discarding up to the first TLAST after reset, and dropping and counting a burst whose TLAST is early or missing.
+     - Bench runs framing and reset_core (rst_n at beats 1, 50 and 156).
+   * - DR-7
+     - medium
+     - rst_n asserted during a weight write clears the macro's input registers inside its setup window and stores to another pair's word.
+     - No register that drives a macro input has an asynchronous reset.
+     - Bench run reset_core (rst_n in each cycle of a weight write, then a full read-back).
+   * - DR-8
+     - low
+     - The left half's tail taps were given as h2 to h4, so h4 and h3 were subtracted twice and h0 and h1 never.
+     - Each half renames its taps (left: h4 and h3 head, h2, h1 and h0 tail).
+     - Model against RTL on channels with all five taps non-zero and unequal.
+   * - DR-9
+     - low
+     - The throughput figure came from the wrong bound.
+     - The period is the larger of the trellis time and half the bank hold time, about 300 cycles.
+     - FIGURE burst_pair_cycles in the workload run.
+   * - DR-10
+     - low
+     - Back to back, burst 0's sample bank takes burst 2's tag while burst 0 still sends beats.
+     - Tag and pair travel with the burst to the survivor bank.
+     - Distinct tags on every workload burst, checked on m_axis_tuser.
+   * - DR-11
+     - low
+     - Ascending output order would need a 29-beat store.
+     - The order is specified as traceback order: 3 to 60, then 144 down to 87.
+     - Beat-by-beat comparison with the model.
+   * - DR-12
+     - low
+     - A weight rewrite during estimation can mix half words.
+     - The outcome is specified per 32-bit half.
+     - Bench run ahb (rewrite during estimation).
+   * - DR-13
+     - low
+     - The two-port SRAM read figure was the single-port one.
+     - Corrected to 5.26 to 5.57 ns. The read still closes with the capture flop at the pin.
+     - SRAM read paths in the placed timing report.
+   * - DR-14
+     - none
+     - The cell ceiling of 62,000 was read as relaxing the size target.
+     - Not changed. The ceiling catches gross errors only, and LANES is set to come nearest 31,000 cells.
+     - Cell count against 31,000 in the README.
+   * - DR-15
+     - high
+     - The left half decides its new symbol from tap 4 and its state from tap 3. With all energy in tap 0 (a single path), every left decision is taken by the tie-break before its sample is read, and about half the left bits are wrong without noise.
+     - Open. A per-burst prefilter that moves both users' energy into each half's head taps needs a joint design for two users and is not in this revision.
+     - Model check single_path, which fails and is listed in signoff/pending.
+   * - DR-16
+     - high
+     - The stored reliability was the local compare difference, so a two-symbol error event kept a high reliability (4.4 against a max-log value of 0.8).
+     - The traceback carries the excess metric of all four states backward and outputs the minimum over the states with the opposite bit.
+     - Model check maxlog (brute-force max-log on short trellises).
+   * - DR-17
+     - medium
+     - Soft values had no per-burst scale, so branches with ten times different noise were combined 1:1, and a weak burst next to a strong one was quantized to zero.
+     - The burst's residual power over the midamble sets a reliability shift, applied before the 7-bit saturation.
+     - Model check scale, and workload bursts with tap levels from 30 to 600.
+   * - DR-18
+     - medium
+     - A source pause after sample 86 let the trellis read samples 87 to 147 of an older burst, and the burst still passed as good.
+     - The trellis starts only once beat 156 has been accepted with TLAST, and a dropped burst's estimation is cancelled.
+     - Bench run framing (a 600-cycle pause after sample 86).
+   * - DR-19
+     - medium
+     - rst_n falling just before an edge clears the grant and address counters asynchronously, so the macro's unreset input registers capture a mixed address with write enable set.
+     - rst_n is synchronized on both edges and the core's registers are reset synchronously. Only the two port handshake outputs see the raw reset.
+     - Sign-off crossings (reset scheme) and bench run reset_core.

@@ -1,0 +1,253 @@
+Carnac-MUD specification
+========================
+
+Carnac-MUD (``vamos_mud``) is the uplink VAMOS joint detector of the
+base-station modem. Each received burst carries two co-channel GMSK users
+with paired training sequences. The block estimates both users' channels
+from the midamble, runs a four-state joint trellis with per-survivor
+cancellation of the remaining taps, and streams 6-bit max-log soft values
+for both users to the channel decoder. The modem holds two instances, one
+per receive branch, on one clock root with the decoder, and the decoder
+combines their soft values.
+
+The block is built in the IHP SG13G2 kit at 143 MHz. Three companion
+documents complete this one: the interface document (ports, registers,
+resets), the detection algorithm document (the arithmetic, bit for bit)
+and the units document (the signals between units).
+
+Burst and numbers
+-----------------
+
+A normal burst has 156 symbols (3GPP TS 45.002, section 5.2.3): tail 0 to
+2, data 3 to 60, training 61 to 86, data 87 to 144, tail 145 to 147 and
+guard 148 to 155. The block receives one derotated sample per symbol.
+
+============================ ================================ ===========================================
+Figure                       Value                            Derivation
+============================ ================================ ===========================================
+Core clock                   143 MHz, 6.993 ns                11 x 13 MHz
+Burst rate needed            645 cycles a burst pair          4.615 ms x 143 MHz / (128 carriers x 8 slots)
+Burst rate required          600 cycles a burst pair          the specification's figure, with margin
+Channel                      5 taps per user                  10 complex taps
+Estimation window            samples 65 to 86, 22 observ.     every sample whose five symbols are training
+Weights per pair             220 x 16 bit and a training word 10 taps x 22 observations
+Weight store                 16 x 56 x 64 = 57,344 bit        four 256 x 64 SRAMs, 65,536 bit
+Trellis steps                2 x 61 = 122                     left: 60 down to 0, right: 87 up to 147
+Survivor word                4 x (2 + 7 + 7) = 64 bit         one word a step
+Soft output                  58 beats a burst                 2 users x 116 symbols x 6 bit, 4 per beat
+Estimation slot              272 cycles                       one lane: 220 MACs, residual pass, margin
+============================ ================================ ===========================================
+
+Throughput
+~~~~~~~~~~
+
+A burst takes four stages, each on its own resource.
+
+=============== ================================================ ==============================
+Stage           Resource                                         Cycles per burst
+=============== ================================================ ==============================
+Intake          the burst's sample bank, port A                  156 at full input rate
+Estimation      its sample bank port B, one weight SRAM, lanes   272 from the start
+Trellis         its sample bank port B, one survivor bank        about 290 (two halves)
+Traceback       the other survivor bank, the output buffer       about 125, 58 beats
+=============== ================================================ ==============================
+
+Estimation of burst N+1 overlaps the trellis of burst N, and the
+traceback of burst N overlaps the trellis of burst N+1. A sample bank is
+held from its burst's first beat to the end of its trellis, and the two
+banks alternate. In steady state at full input rate the trellis is the
+bottleneck, and a burst pair takes about one trellis time, roughly 300
+cycles, for every LANES. The testbench measures the figure
+(``burst_pair_cycles``) in its workload run. The estimation slot is fixed
+for every LANES, so LANES moves area and never a port's timing.
+
+Detection
+---------
+
+The detection algorithm document gives the arithmetic. In short, the
+estimator forms the least-squares taps with weights that software loads
+per training pair, and measures the residual power over the midamble. The
+residual power sets a per-burst reliability shift, so bursts of any level
+and noise reach the decoder on one log-likelihood scale. The trellis runs
+outward from the midamble, first the left half backward in time and then
+the right half forward. A state is the pair of the last decisions of both
+users. Each survivor cancels its own older three symbols of both users.
+The traceback carries the excess metric of all four states backward,
+which turns the per-step metric differences into max-log soft values.
+
+Trellis loop
+~~~~~~~~~~~~
+
+The selection of a state decides the tail that its survivor passes on,
+and that tail feeds the sixteen residuals of the next step. The loop is
+therefore: the four-way tail mux, a 13-bit subtract, both squares and the
+path-metric add in carry-save form, a final adder, and the four-way
+compare and select. Everything that does not depend on the selection is
+computed outside it: the sample minus the head value of each of the 16
+branches a step ahead, and the four candidate tails during the step.
+
+The loop has exactly two register stages, one step every two cycles. Its
+budget at the slow corner:
+
+==================================== ==========
+Item                                 ns
+==================================== ==========
+Two periods                          13.986
+Setup uncertainty, twice             -0.40
+Scan flip-flop clock-to-Q and setup  -1.50
+Derate of 5% on the rest             -0.60
+Clock variation below u_cg_trellis   -0.10
+Logic, both stages                   11.39
+Logic per stage                      5.69
+==================================== ==========
+
+All trellis registers hang below one clock gate on one branch, so most of
+their clock path is common and the derate takes little of the loop's
+margin.
+
+Memories
+--------
+
+=============== ================================= ================================== ===================================
+Instances       Macro                             Use                                Ports
+=============== ================================= ================================== ===================================
+u_sbuf0, 1      RM_IHPSG13_2P_256x32_c2_bm_bist   sample banks, alternating          A: intake writes, B: est. or trellis
+g_wram[0..3]    RM_IHPSG13_1P_256x64_c2_bm_bist   weights, pair p in SRAM p mod 4    estimator reads, AHB writes halves
+u_vram0, 1      RM_IHPSG13_1P_256x64_c2_bm_bist   survivor banks, alternating        trellis writes, traceback reads
+=============== ================================= ================================== ===================================
+
+The macros are slow. At the slow corner the single-port macros give read
+data 5.15 to 5.46 ns after the clock and the two-port ones 5.26 to 5.57
+ns, and hold on their inputs is 0.85 to 1.1 ns. Every read-data bit is
+therefore captured by a flip-flop at the macro's pin, inside the wrapper,
+and used one cycle later. No register that drives a macro input has an
+asynchronous reset, so a reset can never cut a write in half. The read
+enable and the pin flip-flops of each macro stop with the enable of the
+unit that reads it, so a hold freezes every word in flight.
+
+Clocks, resets and modes
+------------------------
+
+======== ============================= ==================================================
+Name     Kind                          Value
+======== ============================= ==================================================
+clk      core clock                    6.993 ns, uncertainty 0.2 ns setup, 0.05 ns hold
+hclk     fabric clock, asynchronous    10 ns, the same uncertainty
+rst_n    core reset, active low        synchronized on both edges (u_rst_core)
+hresetn  fabric reset, active low      asserted at once, released through u_rst_fabric
+func     mode                          scan_en = 0, test_mode = 0
+shift    mode                          test_mode = 1, scan_en free, both clocks 40 ns
+======== ============================= ==================================================
+
+The core reset is synchronous everywhere, including its assertion. This
+keeps every SRAM input and every register that feeds one on clock edges
+when rst_n falls at an arbitrary time. The two port handshake outputs
+(s_axis_tready and m_axis_tvalid) are gated by the raw rst_n, so that no
+port accepts or offers a transfer while the logic behind it is in reset.
+
+The AHB front end talks to the core over a four-phase request and
+acknowledge bridge. The request bundle and the returned data have no
+reset. The fabric side starts a request only when the synchronized
+acknowledge is low, the core is seen out of reset and the core's
+synchronized busy level is low. The interface document gives each reset's
+minimum length (100 ns).
+
+Scan is full scan with eight chains. Muxed-D scan flip-flops are swapped
+in after the floorplan and stitched by location after the first global
+placement. No chain mixes clk and hclk flip-flops, and none ends on the
+first stage of a synchronizer. With test_mode at 1 the reset synchronizers
+pass the reset ports straight through.
+
+Ports and budgets
+-----------------
+
+Budgets count from the mean clock arrival at the block's registers,
+because the chip balances this block's insertion delay against the
+decoder and the second instance.
+
+=============== ============================================ ======= ====================== ==========
+Interface       Ports                                        Clock   Budget (func)          Edge
+=============== ============================================ ======= ====================== ==========
+Clock, reset    clk, rst_n                                                                  southwest
+Samples in      s_axis_*                                     clk     3.1 ns in and out      west
+Soft out        m_axis_*                                     clk     2.8 ns in and out      east
+AHB-Lite        hclk, hresetn, h*                            hclk    5.0 ns in and out      south
+Test            scan_en, test_mode, scan_in, scan_out        both    25% of the period      south
+=============== ============================================ ======= ====================== ==========
+
+In shift mode every port is held to 10 ns in and out. Inputs are driven
+by sg13g2_buf_4 (clocks by sg13g2_buf_8) and outputs see 20 fF. With 3.1
+ns outside, a sample input leaves 6.993 - 3.1 - 0.2 = 3.69 ns before the
+first register's setup, so each s_axis input goes straight into a
+flip-flop in the west column.
+
+Floorplan
+---------
+
+The outline follows from the cell area after scan insertion plus
+751,616 um2 of macros, at 52% utilization and about 1.6:1. It is fixed at
+RTL freeze from the measured area.
+
+The eight SRAMs stand in four rows of two, one column flush with the east
+core edge and one inset from the west edge by a logic column. The rows
+are paired face to face, so every pin edge looks into a logic channel.
+
+====================== ========== ========== ================
+Row, north to south    West       East       Orientation
+====================== ========== ========== ================
+N1 (north edge)        u_sbuf0    u_vram0    R0, pins south
+N2                     u_sbuf1    u_vram1    MX, pins north
+S1                     wram 0     wram 2     R0, pins south
+S2                     wram 1     wram 3     MX, pins north
+====================== ========== ========== ================
+
+Channel N (between N1 and N2) holds the intake in the west and the
+trellis, traceback and output buffer in the east, next to the survivor
+banks and the east edge. Channel S holds the estimator and the weight
+load path. The band between N2 and S1 sees only the SRAMs' backs and is
+the east-west corridor for the clock trunk and the sample and tap buses. A
+spine between the two macro columns carries north-south traffic, since
+nothing but Metal5 crosses an SRAM, and holds the AHB front end, the
+bridge and the register file next to the south edge. The west logic
+column holds the s_axis input registers and the clock entry.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+straps (also across the SRAMs' Metal4 supply pins, VDDARRAY! on VDD) and
+TopMetal1 straps, which are the block's supply pins. TopMetal2 stays with
+the chip.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the southwest corner, diagonally away from the
+trellis and the survivor banks. A buffered trunk on Metal4 and Metal5,
+with double width and spacing, runs north along the west column and east
+along the middle corridor, and branches into the channels. The path to
+the trellis is about 2.5 mm, which estimates at 2.3 to 2.7 ns of
+insertion at the slow corner, so the trunk is planned and placed by
+script to keep insertion within 2.7 ns and skew within 0.6 ns. Leaf
+clusters hold at most 8 sinks (the kit's fanout limit), and at most 6
+around the trellis control and the output buffer, so that a late flop
+can join an existing leaf.
+
+ECO designed in
+---------------
+
+The decoder's next stepping may hold TREADY low within a burst. The ECO
+revision then holds the traceback and the trellis at a step boundary
+while the output buffer holds 12 or more beats. The base RTL is built so
+that this lands in three assignments next to the output buffer's
+occupancy register (the trellis clock-gate enable, the traceback enable
+and the step counter's enable), with at most 4 beats in flight between
+the traceback enable and the buffer write. Every read path already
+freezes under those enables.
+
+Sign-off
+--------
+
+The block is one flat level, ``vamos_mud``, signed off with the sign-off
+command against the specification's limits (signoff/vamos_mud.limits.toml).
+The project's own scripts measure what that command does not: the scan
+shift through every chain, the four-state check that no control output is
+unknown after reset, utilization and pin sides, insertion delay and skew,
+the two-cycle step and the ECO's disturbed cells.
