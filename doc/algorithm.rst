@@ -72,9 +72,9 @@ or 1). The reliability shift of the burst is
 
 A metric difference ``D`` becomes the 7-bit reliability
 ``rel(D) = min(127, D >> nshift)``. With ``P`` close to 12 times the noise
-power per sample, this makes ``rel`` about five times the max-log
-log-likelihood ratio, in steps of a factor of two, and it puts bursts of
-different level and noise on one scale.
+power per sample, this makes ``rel`` between five and eleven times the
+max-log log-likelihood ratio (about eight on average), in steps of a factor
+of two, and it puts bursts of different level and noise on one scale.
 
 The two halves
 --------------
@@ -229,8 +229,12 @@ symbols 144 and 143, and beat 57 (with TLAST) symbols 88 and 87.
 Limits of the method
 --------------------
 
-The left half runs backward in time, so its new symbol sees only tap 4
-and its state only tap 3. A channel whose energy sits in the early taps
-(the usual case) gives the left half little to decide on before the
-decision is already taken. The specification lists this as open, with the
-single-path tests that show it (see the design review).
+A half decides its new symbol from tap ``t_u[0]`` and its state from
+``t_u[1]``. The left half runs backward in time, so these are taps 4 and
+3, while the right half uses taps 0 and 1. A channel whose energy sits in
+taps the half does not use as head taps gives that half little to decide
+on before the decision is already taken. A single path on tap 0 or 1
+defeats the left half, one on tap 3 or 4 the right half, and one on tap 2
+both. The usual channel, with its energy in the early taps, therefore
+costs the left half most. This limit is open in this revision, and the
+model's single-path check shows it.

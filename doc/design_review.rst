@@ -45,7 +45,7 @@ DR-15 to DR-19 from the second.
      - medium
      - rst_n at source beat 50: framing by count offsets every later burst by 49 samples.
      - Framing on TLAST, discarding up to the first TLAST after reset, and dropping and counting a burst whose TLAST is early or missing.
-     - Bench runs framing and reset_core (rst_n at beats 1, 50 and 156).
+     - Bench runs framing and reset_core (rst_n at the 1st, 50th and 156th beat).
    * - DR-7
      - medium
      - rst_n asserted during a weight write clears the macro's input registers inside its setup window and stores to another pair's word.
@@ -104,7 +104,7 @@ DR-15 to DR-19 from the second.
    * - DR-18
      - medium
      - A source pause after sample 86 let the trellis read samples 87 to 147 of an older burst, and the burst still passed as good.
-     - The trellis starts only once beat 156 has been accepted with TLAST, and a dropped burst's estimation is cancelled.
+     - The trellis starts only once the last beat (beat 155) has been accepted with TLAST, and a dropped burst's estimation is cancelled.
      - Bench run framing (a 600-cycle pause after sample 86).
    * - DR-19
      - medium

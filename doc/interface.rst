@@ -17,7 +17,7 @@ s_axis_tvalid       in    1      clk     sample beat valid
 s_axis_tready       out   1      clk     sample beat accepted
 s_axis_tdata        in    32     clk     I in 11:0, Q in 27:16, other bits ignored
 s_axis_tuser        in    14     clk     pair index in 3:0, carrier and slot tag in 13:4
-s_axis_tlast        in    1      clk     last beat of a burst (beat 156)
+s_axis_tlast        in    1      clk     last beat of a burst (beat 155)
 m_axis_tvalid       out   1      clk     soft beat valid
 m_axis_tready       in    1      clk     soft beat accepted
 m_axis_tdata        out   32     clk     four soft values, see Soft stream
@@ -48,16 +48,16 @@ port behaves identically, cycle for cycle, for every value.
 Sample stream
 -------------
 
-A burst is 156 beats, one sample per beat, and its last beat carries
-TLAST. The intake frames bursts on TLAST alone. The first beat after a
+A burst is 156 beats (beats 0 to 155), one sample per beat, and its last
+beat carries TLAST. The intake frames bursts on TLAST alone. The first beat after a
 TLAST is beat 0 of the next burst, and TUSER is taken from that beat only.
 
 =============================== ===============================================
 Case                            Outcome
 =============================== ===============================================
-TLAST on beat 156               burst processed
-TLAST before beat 156           burst dropped and counted, next beat is beat 0
-no TLAST on beat 156            burst dropped and counted, beats are discarded
+TLAST on beat 155               burst processed
+TLAST before beat 155           burst dropped and counted, next beat is beat 0
+no TLAST on beat 155            burst dropped and counted, beats are discarded
                                 up to and including the next TLAST
 first beats after rst_n         discarded up to and including the first TLAST
 =============================== ===============================================
@@ -70,7 +70,7 @@ cycles after every second burst. The sustained rate is about 310 cycles
 per burst, against the 600 that the modem needs.
 
 The estimation of a burst starts when its sample 86 has been written. The
-trellis of a burst starts only after its beat 156 has been accepted with
+trellis of a burst starts only after its beat 155 has been accepted with
 TLAST, its estimation has finished and the previous trellis has ended, so
 a burst whose source pauses after sample 86 is still processed correctly,
 only later.

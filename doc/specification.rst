@@ -251,3 +251,61 @@ The project's own scripts measure what that command does not: the scan
 shift through every chain, the four-state check that no control output is
 unknown after reset, utilization and pin sides, insertion delay and skew,
 the two-cycle step and the ECO's disturbed cells.
+
+Reference model and test channel
+--------------------------------
+
+The reference model (``model/vamos_model.py``) implements the detection
+algorithm in integers and exact fractions. ``model/gen_cases.py`` writes
+the test inputs in ``tests/cases`` from a fixed seed, and
+``model/checks.py`` holds the model to the method's own claims.
+
+In the test channel each user sends symbols ``a = 1 - 2 bit`` with no
+differential encoding. Symbols 0 to 2 and 145 to 147 are tail bits 0,
+symbols 61 to 86 carry the pair's training bits, and the data symbols,
+the guard symbols and the four symbols before the burst are random. The
+taps are complex integers. Sample ``n`` is the sum of ``h_u[k] a_u[n-k]``
+over both users and five taps, plus complex Gaussian noise, rounded half
+away from zero and saturated to 12 bits in I and Q. The SNR is the summed
+tap energy of both users over the noise power. The generator uses exact
+decimal arithmetic, so the case files are reproducible bit for bit.
+
+The training pairs are built from the normal-burst training sequences of
+3GPP TS 45.002, section 5.2.3 (TSC set 1 and TSC set 2). Pair ``p`` below
+8 gives user 0 TSC ``p`` of set 1 and user 1 TSC ``p`` of set 2, and pair
+``p`` from 8 swaps the sets. No pair's matrix is singular; the condition
+of ``S^T S`` runs from 1.94 to 2.14 and the largest weight is 0.078.
+
+=========================== =========================================================
+Case file                   Contents
+=========================== =========================================================
+weights.hex                 line k is the 32-bit value at byte 4k of the weight window
+main_bursts.hex             40 bursts of 157 lines: TUSER, then 156 TDATA words
+main_expect_g16.hex         the 58 expected beats of each burst, SOFT_GAIN 16
+main_expect_g40.hex         the same for SOFT_GAIN 40
+=========================== =========================================================
+
+Every main burst has both users with five non-zero, unequal taps (13 to
+594), an SNR from 3 to 35 dB and ``nshift`` from 1 to 14. Bursts 0 to 9
+and 18 to 27 have equal users (18 to 27 with early-tap channels), 10 to 17
+a second user 10 dB weaker, 28 to 33 samples near full scale that clip,
+and 34 to 39 small taps.
+
+============== ======== ========================================================== ===============
+Model check    Time     What it holds                                              Result
+============== ======== ========================================================== ===============
+cases          3.5 s    case files equal a fresh run of the generator              pass
+weights        0.8 s    every pair's least-squares matrix is regular, W S = I      pass
+maxlog         1.4 s    soft magnitudes never above brute-force max-log            pass
+scale          0.4 s    noise ten times apart moves nshift by 3 or 4               pass
+ber_right      0.5 s    no right-half errors on early-tap channels at 30 dB        pass
+single_path    2 s      under 1% errors per half for a single path on every tap    fails (open)
+ber_typical    0.8 s    under 2% right-half errors on random five-tap channels     fails (open)
+============== ======== ========================================================== ===============
+
+The two failing checks show the limit of the method in the detection
+algorithm document. With a single path the left half makes about 50%
+errors on taps 0 and 1, the right half on taps 3 and 4, and both on tap
+2. On random five-tap channels at 20 dB the right half makes 4.1% errors
+and the left half 1.6%, most of them in bursts whose energy sits in the
+late taps.
