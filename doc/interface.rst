@@ -93,7 +93,8 @@ The decoder may hold TREADY low between bursts for any time. Once a
 burst's first beat is produced, the traceback holds until that beat is
 accepted, and then runs the burst out at one beat every two cycles into a
 16-beat buffer. If TREADY then falls within the burst for longer than the
-buffer covers, the first beat that finds the buffer full and every later
+buffer covers (32 cycles or more), the first beat that finds all 16
+entries occupied at its write edge and every later
 beat of that burst are dropped, TLAST moves to the newest beat in the
 buffer, OVERFLOW is set and the OVERFLOWS count rises by one. The decoder
 therefore always sees one TLAST per burst. In the ECO revision the
@@ -115,7 +116,9 @@ hclk cycles, longer while the estimator reads the same weight SRAM). One
 transfer is in progress at a time, so a read after a write to the same
 address returns the written value. While the core is in reset, or has
 not yet been seen out of it by the fabric side, such a transfer completes
-with ERROR and has no effect. The ``hclk`` registers answer with no wait
+with ERROR and has no effect. In the first two hclk cycles after hresetn
+rises such a transfer waits instead, until the fabric side has sampled the
+core's state. The ``hclk`` registers answer with no wait
 state at all times.
 
 Address map

@@ -49,7 +49,7 @@ Stage           Resource                                         Cycles per burs
 Intake          the burst's sample bank, port A                  156 at full input rate
 Estimation      its sample bank port B, one weight SRAM, lanes   272 from the start
 Trellis         its sample bank port B, one survivor bank        about 290 (two halves)
-Traceback       the other survivor bank, the output buffer       about 125, 58 beats
+Traceback       the other survivor bank, the output buffer       131, 58 beats
 =============== ================================================ ==============================
 
 Estimation of burst N+1 overlaps the trellis of burst N, and the

@@ -149,7 +149,8 @@ every other access over the bridge: ``br_req`` rises with the bundle
 ``br_write``, ``br_addr`` (``haddr[13:2]``) and ``br_wdata`` stable, u_regs
 answers with ``br_ack`` high and ``br_rdata``, ``br_error`` stable, the
 fabric side drops ``br_req``, and u_regs drops ``br_ack``. Each side
-synchronizes the other's level with ``sync_2ff``. ``br_busy`` is high from
+synchronizes the other's level with ``sync_2ff``. ``br_error`` marks an
+unmapped core address, which u_ahb answers with the ERROR response. ``br_busy`` is high from
 the core's sight of a request until it drops the ack, and ``br_alive`` is
 high while the core is out of reset. The bundle and the returned data have
 no reset.
