@@ -111,8 +111,9 @@ response. IDLE and BUSY transfers complete at once with OKAY.
 
 The weight window and the registers marked ``clk`` live in the core
 domain. A transfer to them is passed over a request and acknowledge
-bridge and takes a variable number of wait states (typically 6 to 10
-hclk cycles, longer while the estimator reads the same weight SRAM). One
+bridge and takes a variable number of wait states (5 to 11 hclk cycles, and
+at most one clk cycle more while the estimator reads the same weight
+SRAM). One
 transfer is in progress at a time, so a read after a write to the same
 address returns the written value. While the core is in reset, or has
 not yet been seen out of it by the fabric side, such a transfer completes
@@ -215,9 +216,8 @@ Both resets must stay low for at least 100 ns. This covers the two-stage
 synchronizers and the bridge's four-phase handshake in both clocks (at
 most 4 clk cycles, 28 ns, for the core to enter reset, and 3 hclk cycles,
 30 ns, for the fabric side to see it). Neither reset length has to cover
-the longest core action behind a request (a weight access waiting out an
-estimation, at most 60 clk cycles), because the fabric side waits for the
-core's busy level after its own reset.
+the longest core action behind a request, because the fabric side waits
+for the core's busy level after its own reset.
 
 Test ports
 ----------

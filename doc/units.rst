@@ -56,7 +56,11 @@ is in the SRAM, so that a read issued from the next cycle on returns it.
 ``in_done`` pulses when beat 155 was accepted with TLAST and is written.
 ``in_drop`` pulses when the burst is dropped (early TLAST, or no TLAST on
 beat 155). ``in_bank``, ``in_pair`` and ``in_tag`` hold their values from
-``in_start`` until the next ``in_start``.
+``in_start`` until the next ``in_start``. ``in_s86`` and ``in_done`` are
+high in the cycle whose closing edge writes the sample, so a read loaded
+in response returns it. A drop or done always follows its start, and the
+next ``in_start`` comes at least one cycle later (TREADY is low for one
+cycle after a one-beat burst).
 
 The intake writes the bank ``in_bank``. It takes the banks in turn, and
 after a drop it reuses the same bank. It accepts beat 0 only while
@@ -74,7 +78,14 @@ noise power over the 22 observations and derives ``nshift``. ``est_done``
 rises exactly 272 cycles after ``est_start``, whatever LANES is, and stays
 high, with ``est_taps`` and ``est_nshift`` stable, until ``est_release``
 (pulse). ``est_cancel`` (pulse) abandons an estimation at any point and
-drops ``est_done``. ``est_known`` carries the training bits that start
+drops ``est_done``. ``est_bank`` must stay valid for the whole estimation,
+because it routes the sample port, and ``est_start`` never comes before
+the previous ``est_release``.
+
+The estimator reads one weight word every four cycles whatever LANES is,
+so an AHB weight access sees the same free cycles, and the same wait, in
+every build. More lanes therefore finish the multiply-accumulates sooner
+but change no port's timing. ``est_known`` carries the training bits that start
 and seed the two halves: bits 3:0 are user 0's training bits 3 to 0
 (symbols 64 to 61), bits 7:4 its bits 25 to 22 (symbols 86 to 83), and
 bits 15:8 the same for user 1. Tap ``c`` (``c = 5u + k``) is
