@@ -6,3 +6,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vamos_mud.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vamos_mud.sdc"]

@@ -1,0 +1,98 @@
+DESIGN := vamos_mud
+RESULTS := build/$(DESIGN)
+LOGS := $(RESULTS)/logs
+STAMPS := $(RESULTS)/stamps
+THREADS := 4
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+# Design, from design.json
+json = $(shell python3 -c 'import json, sys; value = json.load(open("design.json"))[sys.argv[1]]; print(value if isinstance(value, str) else " ".join(value))' $(1))
+DESIGN_TOP := $(call json,top)
+RTL_FILES := $(call json,files)
+RTL_INCLUDES := $(call json,inc)
+RTL_PARAMETERS := $(if $(LANES),LANES=$(LANES))
+SDC := constraints/$(DESIGN).sdc
+
+# Kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CORNER := slow_1p08V_125C
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER).lib
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(CORNER).lib)
+
+.PHONY: synth floorplan pdn place eqcheck early check-floorplan picture versions clean
+synth: $(RESULTS)/synth.v
+floorplan: $(RESULTS)/1_floorplan.odb
+pdn: $(RESULTS)/3_pdn.odb
+place: $(RESULTS)/placed.odb
+
+# Content stamps: a stamp is rewritten only when its file's content changes, so a stage reruns
+# on new content and never on a new date alone
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+$(STAMPS)/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings that live in make variables get a stamp of their own
+$(STAMPS)/settings/synth.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RTL_FILES) | $(RTL_INCLUDES) | $(RTL_PARAMETERS) | $(CORNER) | $(MACROS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# Synthesis
+$(RESULTS)/synth.v: $(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/cell_summary.awk) \
+		$(STAMPS)/settings/synth.txt
+	@mkdir -p $(LOGS)
+	rm -rf $(RESULTS)/stages
+	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/synth.log
+	awk -f flow/cell_summary.awk $(RESULTS)/synth_cells.rpt | tee $(RESULTS)/synth_summary.txt
+
+# Layout stages: each reads the database of the one before and writes its own, as .odb for
+# the next stage and as DEF for other tools. A later stage slots in with one more line.
+LAYOUT_COMMON := flow/config.tcl flow/procs.tcl $(SDC) tools/tools.mk
+define layout_stage
+$(RESULTS)/$(1).odb: $(call stamp,$(RESULTS)/$(2) flow/$(3).tcl $(LAYOUT_COMMON))
+	@mkdir -p $(LOGS)
+	$$(LAYOUT) flow/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+$(eval $(call layout_stage,1_floorplan,synth.v,floorplan))
+$(eval $(call layout_stage,2_scan_swap,1_floorplan.odb,scan_swap))
+$(eval $(call layout_stage,3_pdn,2_scan_swap.odb,pdn))
+$(eval $(call layout_stage,4_1_global_place,3_pdn.odb,global_place))
+$(eval $(call layout_stage,4_2_scan_stitch,4_1_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,placed,4_2_scan_stitch.odb,place))
+
+$(RESULTS)/placed.def $(RESULTS)/placed.v: $(RESULTS)/placed.odb
+
+# Checks on the placed design
+check-floorplan: $(call stamp,$(RESULTS)/placed.odb flow/check_floorplan.tcl $(LAYOUT_COMMON))
+	$(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+eqcheck: $(RESULTS)/placed.v $(RESULTS)/synth.v
+	$(call EQUIVALENCE,$(RESULTS)/placed.v)
+
+early: $(RESULTS)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
+
+# Picture of the placed layout
+picture: $(RESULTS)/placed.png
+$(RESULTS)/placed.png: $(call stamp,$(RESULTS)/placed.odb flow/picture.tcl flow/picture.py $(LAYOUT_COMMON))
+	$(LAYOUT) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	$(or $(PYTHON_EXE),python3) flow/picture.py $(RESULTS)/placed_shapes.txt $@
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(RESULTS)

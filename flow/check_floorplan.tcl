@@ -1,0 +1,318 @@
+source flow/config.tcl
+source flow/procs.tcl
+
+read_db $results/placed.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set failures 0
+proc verdict {name ok detail} {
+    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_box core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# Utilization and outline: the cells after scan insertion and repair, plus the macros
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        lappend cells $inst
+    }
+}
+set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict utilization [expr {$used >= $utilization - 0.02 && $used <= $utilization + 0.10}] \
+    [format "%.3f of a %.0f x %.0f um core (planned %.2f, repair may add 0.10)" $used $core_width $core_height $utilization]
+set ratio [expr {$core_width / $core_height}]
+verdict outline [expr {abs($ratio - $aspect) <= 0.1}] [format "aspect %.2f (planned %.2f)" $ratio $aspect]
+
+# Macros: rows, columns, orientation, flush edges, the legal grid, fixed
+set by_name {}
+foreach inst [macros] {
+    dict set by_name [plain_name $inst] $inst
+}
+set row_bottoms {}
+set row_tops {}
+set problems {}
+dict for {row plan} $macro_rows {
+    foreach side {west east} {
+        set name [dict get $plan $side]
+        if {![dict exists $by_name $name]} {
+            lappend problems "$name missing"
+            continue
+        }
+        set inst [dict get $by_name $name]
+        set box [$inst getBBox]
+        set x [expr {[um [$box xMin]] - $core_left}]
+        set y [expr {[um [$box yMin]] - $core_bottom}]
+        if {[$inst getOrient] ne [dict get $plan orient]} {
+            lappend problems "$name is [$inst getOrient]"
+        }
+        if {![$inst isFixed]} {
+            lappend problems "$name is not fixed"
+        }
+        if {abs($x / $site_width - round($x / $site_width)) > 1e-6 || abs($y / $row_height - round($y / $row_height)) > 1e-6} {
+            lappend problems "$name is off the grid"
+        }
+        if {$side eq "east" && $core_right - [um [$box xMax]] >= $site_width} {
+            lappend problems "$name is not flush east"
+        }
+        if {$side eq "west" && abs($x - $logic_column_width) > $site_width} {
+            lappend problems "$name does not stand at the logic column"
+        }
+        if {$row eq "N1" && $core_top - [um [$box yMax]] >= $row_height} {
+            lappend problems "$name is not flush north"
+        }
+        if {$row eq "S2" && $y >= $row_height} {
+            lappend problems "$name is not flush south"
+        }
+        dict lappend row_bottoms $row [um [$box yMin]]
+        dict lappend row_tops $row [um [$box yMax]]
+    }
+}
+foreach {lower upper} {S2 S1 S1 N2 N2 N1} {
+    if {[dict exists $row_tops $lower] && [dict exists $row_bottoms $upper]
+        && [tcl::mathfunc::max {*}[dict get $row_tops $lower]] >= [tcl::mathfunc::min {*}[dict get $row_bottoms $upper]]} {
+        lappend problems "row $lower is not south of row $upper"
+    }
+}
+verdict macros [expr {![llength $problems] && [dict size $by_name] == 8}] \
+    [expr {[llength $problems] ? [join $problems "; "] : "8 in four rows, pins to the channels, on the grid, fixed"}]
+
+# Keep-outs: no cell within the halo of a macro
+set halo [dbu $macro_halo]
+set intruders {}
+foreach inst [macros] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell $cells {
+        set other [$cell getBBox]
+        if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
+            lappend intruders "[plain_name $cell] at [plain_name $inst]"
+        }
+    }
+}
+verdict keep-outs [expr {![llength $intruders]}] \
+    [expr {[llength $intruders] ? "[llength $intruders] cells, such as [lrange $intruders 0 2]" : "no cell within $macro_halo um of a macro"}]
+
+# Pin sides
+proc pin_place {bterm} {
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        return {}
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+set die [$block getDieArea]
+lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] die_left die_bottom die_right die_top
+
+set west_macro_right [tcl::mathfunc::max {*}[lmap row {N1 N2 S1 S2} { um [[[dict get $by_name [dict get $macro_rows $row west]] getBBox] xMax] }]]
+set east_macro_left [expr {[um [[[dict get $by_name [dict get $macro_rows N1 east]] getBBox] xMin]]}]
+set channel_n_bottom [um [[[dict get $by_name [dict get $macro_rows N2 west]] getBBox] yMax]]
+set channel_n_top [um [[[dict get $by_name [dict get $macro_rows N1 west]] getBBox] yMin]]
+set sides [list \
+    $west_pins         left   $channel_n_bottom $channel_n_top \
+    $east_pins         right  $channel_n_bottom $channel_n_top \
+    $clock_corner_pins bottom $core_left [expr {$core_left + 40}] \
+    $test_pins         bottom $core_left [expr {$core_left + $logic_column_width}] \
+    $ahb_pins          bottom $west_macro_right $east_macro_left]
+set misplaced {}
+set checked 0
+foreach {patterns edge from to} $sides {
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
+        incr checked
+        lassign [pin_place $bterm] layer x0 y0 x1 y1
+        if {$layer eq ""} {
+            lappend misplaced "$name (no single pin)"
+            continue
+        }
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        switch $edge {
+            left   { set ok [expr {$x0 == $die_left && $y >= $from && $y <= $to && $layer eq $pin_layer_horizontal}] }
+            right  { set ok [expr {$x1 == $die_right && $y >= $from && $y <= $to && $layer eq $pin_layer_horizontal}] }
+            bottom { set ok [expr {$y0 == $die_bottom && $x >= $from && $x <= $to && $layer eq $pin_layer_vertical}] }
+        }
+        if {!$ok} {
+            lappend misplaced "$name ($layer $x $y)"
+        }
+    }
+}
+set ports [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+verdict pin-sides [expr {![llength $misplaced] && $checked == $ports}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced] off their side, such as [lrange $misplaced 0 3]" : "$checked of $ports ports on their planned edge"}]
+
+# Scan chains, traced from scan_in through buffers to scan_out
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+proc is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+# The next step of a chain from a net, through repeaters: {flop INST}, {out PORT} or {}
+proc next_hop {net port} {
+    set pending [list $net]
+    for {set step 0} {$step < 64 && [llength $pending]} {incr step} {
+        set following {}
+        foreach net $pending {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    return [list out $bterm]
+                }
+            }
+            foreach iterm [loads $net] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    return [list flop [$iterm getInst]]
+                }
+                if {[is_repeater [$iterm getInst]]} {
+                    lappend following [[[$iterm getInst] getFirstOutput] getNet]
+                }
+            }
+        }
+        set pending $following
+    }
+    return {}
+}
+set scan_flops {}
+foreach inst $cells {
+    if {[[$inst getMaster] getName] in $scan_cells} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+set chain_report {}
+set chain_problems {}
+dict for {id clock} $scan_chains {
+    set net [[$block findBTerm "scan_in\[$id\]"] getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set reached_out 0
+    while {1} {
+        lassign [next_hop $net "scan_out\[$id\]"] kind object
+        if {$kind eq "out"} {
+            set reached_out 1
+            break
+        }
+        if {$kind ne "flop"} break
+        if {[dict get $scan_flops [$object getName]]} {
+            lappend chain_problems "chain $id meets [plain_name $object] twice"
+            break
+        }
+        dict set scan_flops [$object getName] 1
+        dict set clocks [clock_port [$object findITerm CLK]] 1
+        incr length
+        set last $object
+        set net [[$object findITerm Q] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {!$reached_out} {
+        lappend chain_problems "chain $id does not reach scan_out\[$id\]"
+    }
+    if {[dict keys $clocks] ne [list $clock]} {
+        lappend chain_problems "chain $id holds flip-flops of [dict keys $clocks], planned $clock"
+    }
+    if {$last ne "" && [first_stage $last]} {
+        lappend chain_problems "chain $id ends on the synchronizer stage [plain_name $last]"
+    }
+    lappend chain_report "$id:$clock:$length"
+}
+set unchained [llength [dict filter $scan_flops value 0]]
+if {$unchained} {
+    lappend chain_problems "$unchained scan flip-flops on no chain"
+}
+set plain [llength [lmap inst $cells { if {![dict exists $scan_twins [[$inst getMaster] getName]]} continue; set inst }]]
+if {$plain} {
+    lappend chain_problems "$plain flip-flops without scan"
+}
+set synchronizers [llength [lmap inst $cells { if {![first_stage $inst]} continue; set inst }]]
+if {!$synchronizers} {
+    lappend chain_problems "no synchronizer first stage matches $synchronizer_first_stages"
+}
+verdict scan-chains [expr {![llength $chain_problems] && [dict size $scan_chains] == 8}] \
+    [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 3] "; "] : "8 chains (id:clock:length [join $chain_report { }]), [dict size $scan_flops] flip-flops, $synchronizers first stages none at an end"}]
+
+# Scan enable: a buffer tree from the port to every SCE pin and the clock gate
+set enable_loads 0
+set widest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set fanout [llength [loads $net]]
+    set widest [expr {max($widest, $fanout)}]
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_repeater $inst] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst getFirstOutput] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr enable_loads
+        }
+    }
+}
+set enables [llength [lmap inst $cells { if {[$inst findITerm SCE] eq "NULL"} continue; set inst }]]
+verdict scan-enable [expr {$enable_loads == $enables && $widest <= 8}] \
+    "$enable_loads of $enables SCE pins on the tree from scan_en, widest fan-out $widest (limit 8)"
+
+# Routing layers: signals on Metal1 to Metal5, the grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set grid_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            dict set grid_layers [[$box getTechLayer] getName] 1
+        }
+    }
+}
+set signal_pin_layers {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            dict set signal_pin_layers [[$box getTechLayer] getName] [$bterm getSigType]
+        }
+    }
+}
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+set ok [expr {$lowest in $allowed && $highest in $allowed
+    && [lsort [dict keys $grid_layers]] eq [lsort {Metal1 Metal5 TopMetal1}]
+    && ![dict exists $signal_pin_layers TopMetal2]}]
+dict for {layer kind} $signal_pin_layers {
+    if {$kind eq "SIGNAL" && $layer ni $allowed} {
+        set ok 0
+    }
+}
+verdict routing-layers $ok "signals $lowest to $highest, grid on [lsort [dict keys $grid_layers]], pins on [lsort [dict keys $signal_pin_layers]]"
+
+if {$failures} {
+    error "check_floorplan: $failures checks failed"
+}
+puts "check_floorplan: all checks passed"
