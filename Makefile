@@ -29,11 +29,19 @@ STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER).lib
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(CORNER).lib)
 
-.PHONY: synth floorplan pdn place eqcheck early check-floorplan picture versions clean
+.PHONY: synth floorplan pdn place cts global-route route antenna eco fill gds handoff eqcheck early \
+	check-floorplan check-clock-tree test-checks signoff picture picture-routed versions clean
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/1_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/placed.odb
+cts: $(RESULTS)/5_2_cts_repair.odb
+global-route: $(RESULTS)/6_global_route.odb
+route: $(RESULTS)/7_detailed_route.odb
+antenna: $(RESULTS)/8_antenna.odb
+eco: $(RESULTS)/9_eco.odb
+fill: $(RESULTS)/10_fill.odb
+gds: $(RESULTS)/$(DESIGN).gds
 
 # Content stamps: a stamp is rewritten only when its file's content changes, so a stage reruns
 # on new content and never on a new date alone
@@ -72,8 +80,26 @@ $(eval $(call layout_stage,3_pdn,2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_1_global_place,3_pdn.odb,global_place))
 $(eval $(call layout_stage,4_2_scan_stitch,4_1_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,placed,4_2_scan_stitch.odb,place))
+$(eval $(call layout_stage,5_1_clock_tree,placed.odb,clock_tree))
+$(eval $(call layout_stage,5_2_cts_repair,5_1_clock_tree.odb,cts_repair))
+$(eval $(call layout_stage,6_global_route,5_2_cts_repair.odb,global_route))
+$(eval $(call layout_stage,7_detailed_route,6_global_route.odb,detailed_route))
+$(eval $(call layout_stage,8_antenna,7_detailed_route.odb,antenna))
+$(eval $(call layout_stage,9_eco,8_antenna.odb,eco))
+$(eval $(call layout_stage,10_fill,9_eco.odb,fill))
 
 $(RESULTS)/placed.def $(RESULTS)/placed.v: $(RESULTS)/placed.odb
+$(RESULTS)/10_fill.def $(RESULTS)/final.v: $(RESULTS)/10_fill.odb
+
+# GDS: the routed DEF with the cells' and SRAMs' layouts, pins on their pin and text datatypes
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+PYTHON := $(or $(PYTHON_EXE),python3)
+$(RESULTS)/$(DESIGN).gds: $(call stamp,$(RESULTS)/10_fill.odb flow/gds.py)
+	$(PYTHON) flow/gds.py $(RESULTS)/10_fill.def $@ $(LAYER_MAP) $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
+		-- $(CELL_GDS) $(MACRO_GDS) 2>&1 | tee $(LOGS)/gds.log
 
 # Checks on the placed design
 check-floorplan: $(call stamp,$(RESULTS)/placed.odb flow/check_floorplan.tcl $(LAYOUT_COMMON))
@@ -81,6 +107,16 @@ check-floorplan: $(call stamp,$(RESULTS)/placed.odb flow/check_floorplan.tcl $(L
 
 eqcheck: $(RESULTS)/placed.v $(RESULTS)/synth.v
 	$(call EQUIVALENCE,$(RESULTS)/placed.v)
+
+# Checks on the final layout: insertion delay and skew of clk at the slow corner, on extracted wires
+check-clock-tree: $(call stamp,$(RESULTS)/10_fill.odb flow/check_clock_tree.tcl $(LAYOUT_COMMON))
+	$(LAYOUT) flow/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+
+# The checks of our own must fail where a figure is over its limit
+test-checks: $(RESULTS)/10_fill.odb
+	! CLOCK_SKEW_LIMIT=0.05 $(LAYOUT) flow/check_clock_tree.tcl > $(LOGS)/test_check_clock_tree.log 2>&1
+	grep -q '^FAIL skew' $(LOGS)/test_check_clock_tree.log
+	@echo "test-checks: check_clock_tree fails on skew over a limit of 0.05 ns"
 
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
@@ -96,3 +132,5 @@ versions:
 
 clean:
 	rm -rf $(RESULTS)
+
+include ci.mk

@@ -1,0 +1,28 @@
+# Landing checks, run by .ci/run. Each step fails the target when it fails.
+
+.PHONY: ci ci-function ci-trace ci-model ci-layout ci-xcheck
+
+ci: ci-function ci-trace ci-model ci-layout ci-xcheck
+
+# Bench, design description, lock and mutants on the RTL
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+
+# Port trace of the RTL against the recorded reference, cycle for cycle
+ci-trace:
+	tests/trace/run.sh compare 1
+
+# The reference model against its case files and its own claims
+ci-model:
+	python3 model/checks.py cases weights maxlog scale ber_right
+
+# Flow through placement, the floorplan checks, equivalence and the early sign-off run
+ci-layout:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def --out build/signoff/ci-early
+
+# Four-state check that no control output is unknown after reset
+ci-xcheck:
+	tools/xcheck.sh
