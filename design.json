@@ -58,7 +58,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=overflow",
+      "+test=framing",
+      "+test=gain",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

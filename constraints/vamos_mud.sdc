@@ -86,7 +86,9 @@ set_output_delay {*}$clk_edge -max $m_axis_budget $m_axis_outputs
 set_output_delay {*}$clk_edge -min 0.0 $m_axis_outputs
 
 # AHB-Lite, hclk
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# The fabric releases hresetn on an hclk edge, as AHB asks of its bus reset, so the front end
+# takes it straight and it is timed like the other AHB inputs, recovery and removal included.
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set_input_delay {*}$hclk_edge -max $ahb_budget $ahb_inputs
 set_input_delay {*}$hclk_edge -min 0.0 $ahb_inputs
@@ -120,18 +122,10 @@ if {$mode eq "func"} {
     set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
     # rst_n is asynchronous to clk: it has no hold relation, only the bound above.
     set_false_path -hold -from [get_ports rst_n]
-    # hresetn is asynchronous: it clears u_rst_fabric at once and is released through it.
-    set_input_delay {*}$hclk_edge 0.0 [get_ports hresetn]
-    # hresetn is asynchronous to hclk: its wires are held to one hclk period, latency aside.
-    set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
-    # hresetn is asynchronous to hclk: it has no removal relation, only the bound above.
-    set_false_path -hold -from [get_ports hresetn]
 } else {
     # With test_mode at 1 the tester drives both resets as clocked inputs.
     set_input_delay {*}$clk_edge -max 10.0 [get_ports rst_n]
     set_input_delay {*}$clk_edge -min 0.0 [get_ports rst_n]
-    set_input_delay {*}$hclk_edge -max 10.0 [get_ports hresetn]
-    set_input_delay {*}$hclk_edge -min 0.0 [get_ports hresetn]
 }
 
 # Crossings between clk and hclk

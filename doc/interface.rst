@@ -206,6 +206,10 @@ cycles, and the intake then discards beats up to the first TLAST. CTRL,
 STATUS and the counters return to their reset values.
 
 ``hresetn`` clears the AHB front end and the fabric side of the bridge.
+It may be asserted at any time, and it must be released on an hclk edge,
+as AHB asks of its bus reset, with the same 5.0 ns budget as the other AHB
+inputs. The front end takes it straight, so a transfer whose address phase
+comes in the first hclk cycle after the release is performed.
 A transfer in progress is abandoned, and a core action already passed to
 the core finishes there. After hresetn rises the fabric side waits until
 the core side has finished that action before it starts a new one, so a

@@ -134,7 +134,7 @@ Name     Kind                          Value
 clk      core clock                    6.993 ns, uncertainty 0.2 ns setup, 0.05 ns hold
 hclk     fabric clock, asynchronous    10 ns, the same uncertainty
 rst_n    core reset, active low        synchronized on both edges (u_rst_core)
-hresetn  fabric reset, active low      asserted at once, released through u_rst_fabric
+hresetn  fabric reset, active low      asserted at once, released on an hclk edge
 func     mode                          scan_en = 0, test_mode = 0
 shift    mode                          test_mode = 1, scan_en free, both clocks 40 ns
 ======== ============================= ==================================================

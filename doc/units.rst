@@ -25,7 +25,7 @@ u_ahb       vamos_ahb       hclk       AHB-Lite front end, fabric side of the br
 
 Wrappers: ``sram_dp_256x32`` (u_sbuf0, u_sbuf1), ``sram_sp_256x64``
 (g_wram[0..3].u_wram, u_vram0, u_vram1), ``clock_gate`` (u_cg_trellis),
-``sync_2ff`` and ``reset_sync`` (u_rst_core, u_rst_fabric).
+``sync_2ff`` and ``reset_sync`` (u_rst_core).
 
 Conventions
 -----------
@@ -34,8 +34,8 @@ Conventions
   output of u_rst_core, which synchronizes both edges of rst_n), or has
   no reset. No register that drives an SRAM input has an asynchronous
   reset, so every SRAM input changes only on a clk edge. Enables may have
-  the synchronous reset, addresses and data have none. hclk registers use ``fabric_rst_n``,
-  asserted asynchronously and released synchronously.
+  the synchronous reset, addresses and data have none. hclk registers use hresetn straight,
+  which is asserted at any time and released on an hclk edge.
 * A pulse is high for exactly one clk cycle.
 * SRAM read timing: a unit loads its read enable and address registers
   at edge ``t``, the macro reads at edge ``t+1``, and the wrapper's pin

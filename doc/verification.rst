@@ -1,0 +1,122 @@
+Verification
+============
+
+The top-level bench ``vamos_mud_tb`` (``tb/vamos_mud_tb.sv``) drives every
+port of ``vamos_mud`` at its default parameters and checks every port
+against the interface document and the reference model's case files. The
+port trace harness (``tests/trace/``) records every port at every rising
+edge, so that a later revision or another ``LANES`` can be compared with a
+recorded reference cycle for cycle.
+
+Bench
+-----
+
+Each run is selected by ``+test=NAME``; ``+period_ns`` sets the clk period
+(6.993 ns for sign-off) and ``+seed`` the seed of the seeded runs. The bench
+reads the case files in ``tests/cases`` with ``$readmemh`` and reads each
+file twice over different fills, so that a missing or short file fails the
+run. A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the number of
+failures; every failure is printed with its time. A watchdog ends a run
+after 2 ms of simulated time (``+watchdog_us``).
+
+Conventions:
+
+* clk toggles at exactly ``+period_ns`` and hclk at 10 ns, with an offset,
+  so that the two are never in a fixed phase. The bench measures both
+  periods at the start and stops if the simulator's precision cannot hold
+  them.
+* Inputs change 1 ns after a rising edge and outputs are read 200 ps
+  before it, the same for RTL and gate-level runs.
+* Outputs are judged only after the power-on reset has acted. While rst_n
+  is low, s_axis_tready and m_axis_tvalid must be low, and s_axis_tready
+  must rise within 4 clk cycles of rst_n rising.
+* Every burst carries a tag of its own on s_axis_tuser beat 0, and beats 1
+  to 155 carry random TUSER bits; TDATA bits 31:28 and 15:12 are random.
+  A model of the intake's framing rules decides which offered bursts must
+  come out, and the scoreboard compares every soft beat (data, tag, TLAST)
+  with the model's expected beats, in order, and checks the AXI4-Stream
+  hold rule while TREADY is low.
+* The AHB master runs transfers back to back (address phase in the
+  previous data phase) and checks the OKAY response and the two-cycle
+  ERROR response shape on every transfer.
+* The weight window is loaded in full over AHB at the start of every run
+  that uses it.
+
+============ ========================================================================= ==================
+Run          Checks                                                                    Covers
+============ ========================================================================= ==================
+workload     24 bursts at full rate, then 6 at one burst per 600 cycles; every beat,  DR-9, DR-10, DR-11
+             tag and TLAST; BUSY during traffic; the counters, LAST_BURST and a
+             write-clear of BURSTS at the end. Prints ``FIGURE burst_pair_cycles``,
+             the mean TLAST interval of bursts 2 to 20, and fails above 600.
+stalls       TVALID gaps with random TREADY gaps; TREADY low for 0, 40, 100 and 1000   DR-2, DR-3, DR-10,
+             cycles after each TLAST; first-beat holds of 1, 2 and 7 cycles after     DR-11
+             TREADY gaps of 0, 5 and 13 cycles; short TREADY stalls at beats 1, 2,
+             14, 29, 56 and 57. Each burst 58 beats with one TLAST, no overflow.
+overflow     TREADY stalls of 400, 300 and 1000 cycles after beats 1, 20 and 33:       DR-2, DR-11
+             the beats received are a prefix of the expected ones with at least 16
+             buffered beats, TLAST on the last one, OVERFLOW and OVERFLOWS set, W1C
+             and write-clear; a 200-cycle stall before the last 13 beats and a
+             500-cycle first-beat hold lose nothing; the bursts after are intact.
+framing      TLAST on beats 155, 157, 600, 1, 100 and 87 (each dropped, counted in     DR-6
+             FRAME_DROPS, no output) between good bursts at full rate; FRAME_ERROR
+             W1C and FRAME_DROPS write-clear; a source pause of 600 cycles after
+             sample 86, alone and with the next burst behind it; BUSY in the pause.
+gain         SOFT_GAIN 40 against the gain-40 expectations, with input and output     DR-11
+             gaps, then 16 and 40 again between bursts.
+ahb          Reset values, read-only registers, unlisted bits, CTRL width, W1C and    DR-12
+             write-clear with real events; ERROR for unmapped addresses, every
+             wrong size and every unaligned offset, with no effect; zero-wait OKAY
+             for IDLE and BUSY; unselected transfers and an address phase held by
+             hready low; back-to-back sequences with ERRORs inside; the weight map
+             and halves; full weight read-back; a rewrite of a pair with its own
+             values during its estimation, with the burst still exact.
+reset_core   rst_n at input beats 1, 50 and 156 and during output; ERROR for core    DR-5, DR-6, DR-7
+             transfers in reset while ID and CONFIG answer; a beat, a ready sink and
+             a core write in the first cycle after rst_n; minimum-length rst_n in
+             traffic; rst_n in each cycle of a weight write (old or new value, new
+             after OKAY) and a full read-back; rst_n in each cycle of a register read
+             and a weight read (ERROR or correct data). Bursts after each reset exact.
+reset_fabric hresetn alone, minimum and long, in full-rate traffic with gain 40: the  DR-5, DR-12
+             stream and the core registers are untouched; hresetn in each cycle of a
+             weight write that waits out an estimation, then a write and read-back of
+             the same word in the first cycle after release; hresetn in each cycle of
+             a register read and of a weight read, then a first read elsewhere; full
+             read-back.
+reset_both   Both resets together for 100 ns at six seeded points of traffic with     DR-5
+             concurrent weight reads; after each, CTRL and ID, two exact bursts and
+             the counters; full read-back at the end.
+============ ========================================================================= ==================
+
+Every run also covers DR-10 and DR-11: each soft beat is checked against
+the expected beat of the burst whose tag it carries.
+
+``tb/run.sh [TEST ...]`` builds the bench with Verilator in
+``build/bench/run`` and runs the given runs, or all of them, printing the
+verdict, the simulated time and the wall time of each.
+
+Not covered: the saturation of FRAME_DROPS and OVERFLOWS and the wrap of
+BURSTS (65535 events each), an event and a clear meeting in one clk cycle,
+and the ECO revision's output hold (the overflow run expects the base
+revision's drops).
+
+Port trace
+----------
+
+``tests/trace/run.sh record|compare [LANES]`` builds the harness
+``vamos_mud_trace`` with the given ``LANES`` (default 2) in
+``build/trace/lanesN`` and runs a fixed, seeded stimulus of about 93 us:
+a power-on reset, weights of pairs 1 and 3, bursts at full rate and with
+gaps, a hold after TLAST, a first-beat hold and an overflow, early and late
+TLAST, register reads and writes with W1C, write-clear and two ERRORs, a
+weight write and read during an estimation, one rst_n during an input burst
+and one hresetn during a weight write. The stimulus never reads CONFIG,
+the one register that differs with ``LANES``.
+
+Each line is one rising edge: ``C`` lines hold the clk-domain and test
+ports at a clk edge, ``H`` lines the AHB ports at an hclk edge, each with
+the edge time in ps and the values just before the edge. ``record`` writes
+``tests/trace/reference.trace`` with a comment header naming the
+generator and the command. ``compare`` runs the same stimulus and stops at
+the first line that differs, printing both lines, with a non-zero exit.
+``TRACE=path`` selects another trace file.
