@@ -7,7 +7,7 @@
 // hresetn keeps the bundle of a request the core still performs from changing
 // under it. A core seen in reset turns the transfer into an ERROR.
 module vamos_ahb #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic        hclk,
     input  logic        hresetn,

@@ -7,7 +7,7 @@
 // by one place per cycle, and each tap is rounded as it passes on its last
 // turn. A second pass over the samples then forms the residual power.
 module vamos_est #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -1,6 +1,6 @@
 // VAMOS joint two-user detector, top level
 module vamos_mud #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -50,12 +50,9 @@ module vamos_mud #(
         .rst_out_n (core_rst_n)
     );
 
-    reset_sync #(.ASYNC_ASSERT(1)) u_rst_fabric (
-        .clk       (hclk),
-        .rst_in_n  (hresetn),
-        .test_mode (test_mode),
-        .rst_out_n (fabric_rst_n)
-    );
+    // The fabric releases hresetn on an hclk edge, so the front end takes it straight and sees
+    // an address phase in the first cycle after it
+    assign fabric_rst_n = hresetn;
 
     // Intake to sample banks
     logic [1:0]  bank_free;
@@ -157,6 +154,7 @@ module vamos_mud #(
     logic         trellis_enable;
     logic         step_enable;
     logic         step_boundary;
+    logic [7:0]   trl_count;
     logic         vram_wbank;
     logic         vram_rbank;
     logic         tb_start;
@@ -194,6 +192,7 @@ module vamos_mud #(
         .trl_run        (trl_run),
         .step_enable    (step_enable),
         .step_boundary  (step_boundary),
+        .trl_count      (trl_count),
         .vram_wbank     (vram_wbank),
         .vram_rbank     (vram_rbank),
         .tb_start       (tb_start),
@@ -205,34 +204,62 @@ module vamos_mud #(
         .est_nshift     (est_nshift)
     );
 
-    // Trellis, clocked below one gate
+    // Trellis, clocked below one gate. The gate also runs while the core
+    // is in reset, so that the gated enables reset with everything else.
     logic clk_trellis;
+    logic trellis_clock_enable;
+
+    assign trellis_clock_enable = trellis_enable || !core_rst_n;
 
     clock_gate u_cg_trellis (
         .clk     (clk),
-        .enable  (trellis_enable),
+        .enable  (trellis_clock_enable),
         .scan_en (scan_en),
         .gclk    (clk_trellis)
     );
 
     // Branch metrics and add-compare-select
+    logic [383:0] trl_head;
+    logic [95:0]  trl_tail;
+    logic [15:0]  trl_history;
+    logic [4:0]   trl_nshift;
+    logic         trl_init;
+    logic [1:0]   trl_init_winner;
+    logic [1:0]   trl_init_start;
+
     vamos_bmu u_bmu (
-        .clk         (clk_trellis),
-        .rst_n       (core_rst_n),
-        .est_taps    (est_taps),
-        .est_nshift  (est_nshift),
-        .est_known   (est_known),
-        .sb_ren      (trl_ren),
-        .sb_addr     (trl_addr),
-        .sb_data     (trl_sample)
+        .clk             (clk_trellis),
+        .rst_n           (core_rst_n),
+        .trl_count       (trl_count),
+        .est_taps        (est_taps),
+        .est_nshift      (est_nshift),
+        .est_known       (est_known),
+        .sb_ren          (trl_ren),
+        .sb_addr         (trl_addr),
+        .sb_data         (trl_sample),
+        .trl_history     (trl_history),
+        .trl_head        (trl_head),
+        .trl_tail        (trl_tail),
+        .trl_nshift      (trl_nshift),
+        .trl_init        (trl_init),
+        .trl_init_winner (trl_init_winner),
+        .trl_init_start  (trl_init_start)
     );
 
     vamos_acs u_acs (
-        .clk         (clk_trellis),
-        .rst_n       (core_rst_n),
-        .vram_men    (acs_men),
-        .vram_addr   (acs_addr),
-        .vram_din    (acs_din)
+        .clk             (clk_trellis),
+        .rst_n           (core_rst_n),
+        .trl_count       (trl_count),
+        .trl_head        (trl_head),
+        .trl_tail        (trl_tail),
+        .trl_nshift      (trl_nshift),
+        .trl_init        (trl_init),
+        .trl_init_winner (trl_init_winner),
+        .trl_init_start  (trl_init_start),
+        .trl_history     (trl_history),
+        .vram_men        (acs_men),
+        .vram_addr       (acs_addr),
+        .vram_din        (acs_din)
     );
 
     // Soft output
@@ -302,7 +329,7 @@ module vamos_mud #(
         .ev_frame_drop (in_drop),
         .ev_overflow   (ev_overflow),
         .ev_burst_sent (ev_burst_sent),
-        .core_busy     (core_busy),
+        .core_busy     (core_busy || m_axis_tvalid),
         .last_nshift   (last_nshift),
         .last_pair     (last_pair)
     );

@@ -14,7 +14,7 @@ module vamos_mud_tb;
     localparam int SOFT_BEATS = 58;
     localparam int WEIGHT_WORDS = 2048;
     localparam int OUTPUT_BUFFER = 16;
-    localparam int DEFAULT_LANES = 2;
+    localparam int DEFAULT_LANES = 1;
     localparam logic [31:0] ID_VALUE = 32'h564D_5544;
     localparam logic [31:0] CTRL_RESET = 32'h0000_0010;
 
