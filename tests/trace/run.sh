@@ -6,7 +6,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 mode=${1:-}
-lanes=${2:-2}
+lanes=${2:-1}
 case "$mode" in
     record|compare) ;;
     *) echo "usage: tests/trace/run.sh record|compare [LANES]" >&2; exit 2 ;;
