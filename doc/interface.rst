@@ -67,7 +67,7 @@ are allowed anywhere. TREADY is low while both sample buffers are held by
 earlier bursts. A buffer is held from a burst's first beat until the end
 of its trellis, so at full input rate the intake stalls for about 280
 cycles after every second burst. The sustained rate is about 310 cycles
-per burst, against the 600 that the modem needs.
+per burst pair, against the 600 that the modem needs.
 
 The estimation of a burst starts when its sample 86 has been written. The
 trellis of a burst starts only after its beat 155 has been accepted with

@@ -48,16 +48,17 @@ Stage           Resource                                         Cycles per burs
 =============== ================================================ ==============================
 Intake          the burst's sample bank, port A                  156 at full input rate
 Estimation      its sample bank port B, one weight SRAM, lanes   272 from the start
-Trellis         its sample bank port B, one survivor bank        about 290 (two halves)
+Trellis         its sample bank port B, one survivor bank        254 (two halves)
 Traceback       the other survivor bank, the output buffer       131, 58 beats
 =============== ================================================ ==============================
 
 Estimation of burst N+1 overlaps the trellis of burst N, and the
 traceback of burst N overlaps the trellis of burst N+1. A sample bank is
 held from its burst's first beat to the end of its trellis, and the two
-banks alternate. In steady state at full input rate the trellis is the
-bottleneck, and a burst pair takes about one trellis time, roughly 300
-cycles, for every LANES. The testbench measures the figure
+banks alternate. At full input rate a sample bank is held for about 620
+cycles (its intake, the wait for the previous trellis, its estimation and
+its own trellis), and the two banks alternate, so a burst pair takes about
+310 cycles, for every LANES. The workload run measured 309. The testbench measures the figure
 (``burst_pair_cycles``) in its workload run. The estimation slot is fixed
 for every LANES, so LANES moves area and never a port's timing.
 

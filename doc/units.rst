@@ -122,9 +122,15 @@ Trellis
 -------
 
 u_bmu and u_acs run below ``u_cg_trellis``, whose enable is
-``trellis_enable``. u_bmu loads the taps and ``nshift`` at the start of the
-trellis and builds the head and tail tables of each half before its first
-step. It fetches the samples of the next step a step ahead through its own
+``trellis_enable`` (forced on during the core reset, so that the gated
+registers reset). u_bmu loads the taps and ``nshift`` at the start of the
+trellis. It keeps the tap sums and differences rather than the tables
+themselves, and forms from them the sixteen ``d`` values of the next step
+and the four candidate tails, which it registers. The squares lie inside
+the loop, so they sit in u_acs, in sixteen ``vamos_branch`` instances (the
+subtract, both squares and the path-metric add, in carry-save form). A
+trellis takes 254 enabled cycles: the left half's steps in cycles 4 to 125,
+the taps swapped at 126 and the right half's steps in 130 to 251. It fetches the samples of the next step a step ahead through its own
 read registers (``sb_ren``, ``sb_addr``) and the bank's pin flip-flops.
 u_acs writes one survivor word per step to bank ``vram_wbank``, at the
 addresses of the detection algorithm document.
