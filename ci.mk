@@ -4,9 +4,9 @@
 
 ci: ci-function ci-trace ci-model ci-layout ci-xcheck
 
-# Bench, design description, lock and mutants on the RTL
+# Bench, design description, lock, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
 # Port trace of the RTL against the recorded reference, cycle for cycle
 ci-trace:
