@@ -46,9 +46,10 @@ Conventions:
 Run          Checks                                                                    Covers
 ============ ========================================================================= ==================
 workload     24 bursts at full rate, then 6 at one burst per 600 cycles; every beat,  DR-9, DR-10, DR-11
-             tag and TLAST; BUSY during traffic; the counters, LAST_BURST and a
-             write-clear of BURSTS at the end. Prints ``FIGURE burst_pair_cycles``,
-             the mean TLAST interval of bursts 2 to 20, and fails above 600.
+             tag and TLAST; BUSY during traffic; the counters, LAST_BURST (pair and
+             nshift) and a write-clear of BURSTS at the end. Prints
+             ``FIGURE burst_pair_cycles``, the mean TLAST interval of bursts 2 to
+             20, and fails above 600.
 stalls       TVALID gaps with random TREADY gaps; TREADY low for 0, 40, 100 and 1000   DR-2, DR-3, DR-10,
              cycles after each TLAST; first-beat holds of 1, 2 and 7 cycles after     DR-11
              TREADY gaps of 0, 5 and 13 cycles; short TREADY stalls at beats 1, 2,
@@ -58,12 +59,20 @@ overflow     TREADY stalls of 400, 300 and 1000 cycles after beats 1, 20 and 33:
              buffered beats, TLAST on the last one, OVERFLOW and OVERFLOWS set, W1C
              and write-clear; a 200-cycle stall before the last 13 beats and a
              500-cycle first-beat hold lose nothing; the bursts after are intact.
-framing      TLAST on beats 155, 157, 600, 1, 100 and 87 (each dropped, counted in     DR-6
+framing      TLAST on beats 155, 157, 600, 1, 100 and 87 (each dropped, counted in     DR-6, DR-18
              FRAME_DROPS, no output) between good bursts at full rate; FRAME_ERROR
              W1C and FRAME_DROPS write-clear; a source pause of 600 cycles after
              sample 86, alone and with the next burst behind it; BUSY in the pause.
-gain         SOFT_GAIN 40 against the gain-40 expectations, with input and output     DR-11
-             gaps, then 16 and 40 again between bursts.
+             Drops after the estimation has started: TLAST on beat 120 after a
+             400-cycle pause at beat 100 (the estimation has ended), the next burst
+             after 400 idle cycles; no TLAST on beat 155 and 90 beats more, the
+             next burst at once (its estimation starts before the dropped one's
+             would have ended).
+gain         SOFT_GAIN 40 against the gain-40 expectations, with input and output     DR-11, DR-17
+             gaps, then 16 and 40 again between bursts. The 12 residual-power
+             bursts (P at a power of two or one below it, see Case files), one at
+             a time at gain 16 with LAST_BURST (pair and nshift) after each, then
+             at full rate at gain 40.
 ahb          Reset values, read-only registers, unlisted bits, CTRL width, W1C and    DR-12
              write-clear with real events; ERROR for unmapped addresses, every
              wrong size and every unaligned offset, with no effect; zero-wait OKAY
@@ -92,13 +101,43 @@ Every run also covers DR-10 and DR-11: each soft beat is checked against
 the expected beat of the burst whose tag it carries.
 
 ``tb/run.sh [TEST ...]`` builds the bench with Verilator in
-``build/bench/run`` and runs the given runs, or all of them, printing the
-verdict, the simulated time and the wall time of each.
+``build/bench/run`` (or ``$BENCH_BUILD``) and runs the given runs, or all of
+them, printing the verdict, the simulated time and the wall time of each.
+All nine take about 4 s of wall time after the build.
+
+Case files
+----------
+
+Besides the reference model's files (specification, section Reference
+model and test channel), the bench reads files of its own from ``tests/cases``,
+written by ``tests/cases/tb_power_cases.py`` from the model:
+
+======================= ==========================================================
+File                    Contents
+======================= ==========================================================
+tb_power_bursts.hex     12 bursts of 157 lines, as main_bursts.hex
+tb_power_expect_g16.hex their 58 expected beats each, SOFT_GAIN 16
+tb_power_expect_g40.hex the same for SOFT_GAIN 40
+tb_last_burst.hex       LAST_BURST after each main burst, then after each of the 12
+======================= ==========================================================
+
+The residual power P of each of the 12 bursts (detection algorithm
+document, section Noise power and reliability scale) is exactly 2^L (9 bursts) or 2^L - 1
+(3 bursts), for L from 7 to 24, so a P that is off by one in the
+direction that matters moves nshift, LAST_BURST and, above P of 128, the
+soft values. Each is a test-channel burst whose P came within 3% of a power
+of two, with one I and one Q sample of the estimation window moved by at
+most 40 units to hit it exactly; the 2^L bursts include clipped,
+near-full-scale ones and set every pair of bits 0 to 9 together in some
+residual magnitude, in I and in Q. The script checks all of this.
 
 Not covered: the saturation of FRAME_DROPS and OVERFLOWS and the wrap of
 BURSTS (65535 events each), an event and a clear meeting in one clk cycle,
 and the ECO revision's output hold (the overflow run expects the base
-revision's drops).
+revision's drops). The interface document gives no exact latency from a
+burst's TLAST to its first soft beat and only a range of AHB wait states,
+so the bench fixes neither cycle count; the port trace compares both cycle
+for cycle.
 
 Port trace
 ----------

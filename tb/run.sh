@@ -4,7 +4,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 
-build=build/bench/run
+build=${BENCH_BUILD:-build/bench/run}
 mkdir -p "$build"
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 

@@ -9,6 +9,8 @@ module vamos_mud_tb;
 
     // Block constants
     localparam int FILE_BURSTS = 40;
+    localparam int POWER_BURSTS = 12;
+    localparam int ALL_BURSTS = FILE_BURSTS + POWER_BURSTS;
     localparam int SAMPLES = 156;
     localparam int BURST_LINES = 157;
     localparam int SOFT_BEATS = 58;
@@ -129,9 +131,11 @@ module vamos_mud_tb;
 
     // Case files
     logic [31:0] weights [WEIGHT_WORDS];
-    logic [31:0] bursts [FILE_BURSTS * BURST_LINES];
-    logic [31:0] expect_g16 [FILE_BURSTS * SOFT_BEATS];
-    logic [31:0] expect_g40 [FILE_BURSTS * SOFT_BEATS];
+    // Bursts 0 to 39 from the main files, 40 on from the residual-power files
+    logic [31:0] bursts [ALL_BURSTS * BURST_LINES];
+    logic [31:0] expect_g16 [ALL_BURSTS * SOFT_BEATS];
+    logic [31:0] expect_g40 [ALL_BURSTS * SOFT_BEATS];
+    logic [31:0] last_burst_values [ALL_BURSTS];
     logic [31:0] load_low [FILE_BURSTS * BURST_LINES];
     logic [31:0] load_high [FILE_BURSTS * BURST_LINES];
 
@@ -306,6 +310,18 @@ module vamos_mud_tb;
         load_case("main_expect_g40.hex", FILE_BURSTS * SOFT_BEATS, ok);
         all_ok &= ok;
         for (int i = 0; i < FILE_BURSTS * SOFT_BEATS; i++) expect_g40[i] = load_low[i];
+        load_case("tb_power_bursts.hex", POWER_BURSTS * BURST_LINES, ok);
+        all_ok &= ok;
+        for (int i = 0; i < POWER_BURSTS * BURST_LINES; i++) bursts[FILE_BURSTS * BURST_LINES + i] = load_low[i];
+        load_case("tb_power_expect_g16.hex", POWER_BURSTS * SOFT_BEATS, ok);
+        all_ok &= ok;
+        for (int i = 0; i < POWER_BURSTS * SOFT_BEATS; i++) expect_g16[FILE_BURSTS * SOFT_BEATS + i] = load_low[i];
+        load_case("tb_power_expect_g40.hex", POWER_BURSTS * SOFT_BEATS, ok);
+        all_ok &= ok;
+        for (int i = 0; i < POWER_BURSTS * SOFT_BEATS; i++) expect_g40[FILE_BURSTS * SOFT_BEATS + i] = load_low[i];
+        load_case("tb_last_burst.hex", ALL_BURSTS, ok);
+        all_ok &= ok;
+        for (int i = 0; i < ALL_BURSTS; i++) last_burst_values[i] = load_low[i];
         if (!all_ok)
             fatal("case files could not be read");
     endtask
@@ -489,6 +505,14 @@ module vamos_mud_tb;
     task automatic send_burst(int burst);
         send(make_item(burst));
     endtask
+
+    // Burst of the residual-power files
+    function automatic item_t make_power_item(int index);
+        item_t item;
+        item = make_item(0);
+        item.burst = FILE_BURSTS + index % POWER_BURSTS;
+        return item;
+    endfunction
 
     // Soft stream scoreboard and sink
     int sink_beat = 0;
@@ -1090,12 +1114,14 @@ module vamos_mud_tb;
         check_counters(model_drops, 0, bursts_since_reset, model_drops > 0 ? STATUS_FRAME_ERROR : 32'h0, what);
     endtask
 
+    // Pair and nshift of the newest trellis
     task automatic check_last_burst(int burst, string what);
         logic [31:0] data;
         read_ok(ADDR_LAST_BURST, data);
-        if (data[11:8] !== pair_of(burst) || data[31:12] !== '0 || data[7:5] !== '0)
-            fail($sformatf("%s: LAST_BURST %h, expected pair %0d in 11:8 and zeros outside 11:8 and 4:0",
-                           what, data, pair_of(burst)));
+        if (data !== last_burst_values[burst])
+            fail($sformatf("%s: LAST_BURST %h, expected %h (burst %0d: pair %0d, nshift %0d)", what, data,
+                           last_burst_values[burst], burst, last_burst_values[burst][11:8],
+                           last_burst_values[burst][4:0]));
     endtask
 
     // Hold a fabric reset for exactly the minimum, from and to a drive slot
@@ -1324,6 +1350,27 @@ module vamos_mud_tb;
         send_burst(26);
         wait_quiet(3000);
         check_counters(1, 0, normal + 6, STATUS_FRAME_ERROR, "after a further drop");
+
+        // Both drops come after the estimation has started
+        note("drop at beat 120 after a pause that outlasts its estimation, the next burst after an idle");
+        item = make_item(27);
+        item.beats = 120;
+        item.tlast_at = 120;
+        item.pause_after = 100;
+        item.pause_cycles = 400;
+        send(item);
+        wait_quiet(1000);
+        wait_clk(400);
+        send_burst(28);
+        wait_quiet(3000);
+        note("no TLAST on beat 155 and 90 beats more, the next burst at once");
+        item = make_item(29);
+        item.beats = SAMPLES + 91;
+        item.tlast_at = SAMPLES + 91;
+        send(item);
+        send_burst(30);
+        wait_quiet(3000);
+        check_counters(3, 0, normal + 8, STATUS_FRAME_ERROR, "after the drops behind an estimation");
     endtask
 
     // Soft gain
@@ -1348,6 +1395,20 @@ module vamos_mud_tb;
         send_normal(2, 10);
         wait_quiet(3000);
         check_counters(0, 0, 12, 32'h0, "after the gain runs");
+
+        note("residual power on a power of two, one burst at a time");
+        set_gain(16);
+        for (int i = 0; i < POWER_BURSTS; i++) begin
+            send(make_power_item(i));
+            wait_quiet(3000);
+            check_last_burst(FILE_BURSTS + i, "residual power on a power of two");
+        end
+        note("the same at full rate");
+        set_gain(40);
+        for (int i = 0; i < POWER_BURSTS; i++) send(make_power_item(i));
+        wait_quiet(POWER_BURSTS * 800);
+        check_last_burst(ALL_BURSTS - 1, "residual power at full rate");
+        check_counters(0, 0, 12 + 2 * POWER_BURSTS, 32'h0, "after the residual-power bursts");
     endtask
 
     // AHB-Lite slave and registers
