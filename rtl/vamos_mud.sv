@@ -270,6 +270,7 @@ module vamos_mud #(
     logic [7:0]   soft_gain;
     logic         ev_overflow;
     logic         ev_burst_sent;
+    logic         buffer_busy;
 
     vamos_soft u_soft (
         .clk              (clk),
@@ -289,6 +290,7 @@ module vamos_mud #(
         .soft_gain        (soft_gain),
         .ev_overflow      (ev_overflow),
         .ev_burst_sent    (ev_burst_sent),
+        .buffer_busy      (buffer_busy),
         .m_axis_tvalid    (m_axis_tvalid),
         .m_axis_tready    (m_axis_tready),
         .m_axis_tdata     (m_axis_tdata),
@@ -329,7 +331,7 @@ module vamos_mud #(
         .ev_frame_drop (in_drop),
         .ev_overflow   (ev_overflow),
         .ev_burst_sent (ev_burst_sent),
-        .core_busy     (core_busy || m_axis_tvalid),
+        .core_busy     (core_busy || buffer_busy),
         .last_nshift   (last_nshift),
         .last_pair     (last_pair)
     );

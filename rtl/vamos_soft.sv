@@ -29,6 +29,7 @@ module vamos_soft (
     input  logic [7:0]  soft_gain,
     output logic        ev_overflow,
     output logic        ev_burst_sent,
+    output logic        buffer_busy,
 
     output logic        m_axis_tvalid,
     input  logic        m_axis_tready,
@@ -407,6 +408,9 @@ module vamos_soft (
     end
 
     assign m_axis_tvalid = occupancy != 5'd0 && port_rst_n;
+
+    // Busy bit, from the register alone so that the raw reset reaches no clk register
+    assign buffer_busy = occupancy != 5'd0;
     assign m_axis_tdata = {{2{head[23]}}, head[23:18], {2{head[17]}}, head[17:12],
                            {2{head[11]}}, head[11:6], {2{head[5]}}, head[5:0]};
 
