@@ -143,7 +143,7 @@ Port trace
 ----------
 
 ``tests/trace/run.sh record|compare [LANES]`` builds the harness
-``vamos_mud_trace`` with the given ``LANES`` (default 2) in
+``vamos_mud_trace`` with the given ``LANES`` (default 1) in
 ``build/trace/lanesN`` and runs a fixed, seeded stimulus of about 93 us:
 a power-on reset, weights of pairs 1 and 3, bursts at full rate and with
 gaps, a hold after TLAST, a first-beat hold and an overflow, early and late
@@ -159,3 +159,29 @@ the edge time in ps and the values just before the edge. ``record`` writes
 generator and the command. ``compare`` runs the same stimulus and stops at
 the first line that differs, printing both lines, with a non-zero exit.
 ``TRACE=path`` selects another trace file.
+
+The reference was recorded at LANES 1 from commit 4b14485, the first RTL
+that passed the bench, and the comparison runs in the landing checks. The
+same stimulus at LANES 4 gives an identical trace (design review DR-4).
+
+Mutants
+-------
+
+The sign-off command's mutant draw catches 26 of 30 over all modules and
+18 of 20 in control logic (run of commit 8a8527b). The survivors were
+studied one by one and none is visible at the ports within a short run:
+
+* TDATA bit 31 stuck in the sample buffer's write data. The block stores
+  TDATA as received and never reads bits 31:28.
+* The bank-1 copy of the sample bank's read-enable mux with the trellis
+  term stuck. Only the first burst after a reset is estimated in the bank
+  of the last trellis, and that is always bank 0.
+* The estimator's cancel stuck at 0. The next burst's start restarts the
+  estimator, and the sequencer never starts a trellis on a cancelled
+  burst's result, so only a weight access's wait moves, within its range.
+* The trellis clock gate's test enable stuck at 1, set aside by the scan
+  entry in the sign-off configuration.
+* In the control draw, bit 15 of BURSTS (32,768 bursts to reach) and an
+  inverted sequencer flag that moves a burst's soft output by a few cycles
+  without changing it. The port trace catches the second, the bench does
+  not fix latencies.
