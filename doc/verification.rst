@@ -183,5 +183,5 @@ studied one by one and none is visible at the ports within a short run:
   entry in the sign-off configuration.
 * In the control draw, bit 15 of BURSTS (32,768 bursts to reach) and an
   inverted sequencer flag that moves a burst's soft output by a few cycles
-  without changing it. The port trace catches the second, the bench does
-  not fix latencies.
+  without changing it. The bench fixes no latency. The port trace fixes
+  every cycle, but it was not run on that mutant.
