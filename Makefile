@@ -29,7 +29,7 @@ STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER).lib
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(CORNER).lib)
 
-.PHONY: synth floorplan pdn place cts global-route route antenna eco fill gds handoff eqcheck early \
+.PHONY: synth floorplan pdn place cts global-route route antenna eco fill gds handoff equivalence early \
 	check-floorplan check-clock-tree test-checks signoff picture picture-routed versions clean
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -105,12 +105,53 @@ $(RESULTS)/$(DESIGN).gds: $(call stamp,$(RESULTS)/10_fill.odb flow/gds.py)
 check-floorplan: $(call stamp,$(RESULTS)/placed.odb flow/check_floorplan.tcl $(LAYOUT_COMMON))
 	$(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-eqcheck: $(RESULTS)/placed.v $(RESULTS)/synth.v
+equivalence: $(RESULTS)/placed.v $(RESULTS)/synth.v
 	$(call EQUIVALENCE,$(RESULTS)/placed.v)
 
 # Checks on the final layout: insertion delay and skew of clk at the slow corner, on extracted wires
 check-clock-tree: $(call stamp,$(RESULTS)/10_fill.odb flow/check_clock_tree.tcl $(LAYOUT_COMMON))
 	$(LAYOUT) flow/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+
+# Hand-off views for the chip: each timing view in a session of its own
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .sdc _slow.spef _fast.spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(lastword $(subst :, ,$(corner))).lib)
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+$(RESULTS)/timing_model.sdc: $(SDC) flow/strip_driving_cells.awk
+	awk -f flow/strip_driving_cells.awk $< > $@
+$(addprefix $(HANDOFF)/$(DESIGN),.lef .v _slow.spef _fast.spef) &: \
+		$(call stamp,$(RESULTS)/10_fill.odb flow/handoff_views.tcl $(LAYOUT_COMMON))
+	@mkdir -p $(HANDOFF) $(LOGS)
+	HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_views.log
+define timing_view
+$(HANDOFF)/$(DESIGN)_$(2).lib: $(RESULTS)/timing_model.sdc \
+		$(call stamp,$(RESULTS)/10_fill.odb flow/timing_model.tcl $(LAYOUT_COMMON))
+	@mkdir -p $(LOGS)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) $$(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))))))
+
+# Sign-off: every stage to GDS, the sign-off command's whole run, then our own checks. Each runs,
+# and the target fails at the end if any of them failed. Our checks read the files built before
+# the sign-off run, never a rebuild that an RTL change during the run would start.
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+signoff: $(RESULTS)/$(DESIGN).gds $(RESULTS)/final.v $(RESULTS)/placed.odb
+	failed=""; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log || failed="$$failed check-floorplan"; \
+	$(LAYOUT) flow/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log || failed="$$failed check-clock-tree"; \
+	if [ -e tests/scan/run.sh ]; then bash tests/scan/run.sh $(RESULTS)/final.v || failed="$$failed scan"; fi; \
+	if [ -e tools/xcheck.sh ]; then bash tools/xcheck.sh || failed="$$failed xcheck"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # The checks of our own must fail where a figure is over its limit
 test-checks: $(RESULTS)/10_fill.odb
@@ -126,6 +167,11 @@ picture: $(RESULTS)/placed.png
 $(RESULTS)/placed.png: $(call stamp,$(RESULTS)/placed.odb flow/picture.tcl flow/picture.py $(LAYOUT_COMMON))
 	$(LAYOUT) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	$(or $(PYTHON_EXE),python3) flow/picture.py $(RESULTS)/placed_shapes.txt $@
+
+# Picture of the routed layout, from its GDS
+picture-routed: $(RESULTS)/routed.png
+$(RESULTS)/routed.png: $(RESULTS)/$(DESIGN).gds flow/picture_routed.py
+	$(PYTHON) flow/picture_routed.py $< $@
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -20,7 +20,7 @@ ci-model:
 ci-layout:
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def --out build/signoff/ci-early
 
 # Four-state check that no control output is unknown after reset

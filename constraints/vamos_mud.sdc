@@ -133,9 +133,15 @@ if {$mode eq "func"} {
 # bundle stays stable, so a crossing path needs only to settle within the faster period before
 # the synchronized level can be seen. The bound ignores clock latency, the clocks being unrelated.
 set crossing_bound [expr {min($clk_period, $hclk_period)}]
+
+# clk to hclk: the acknowledge, busy and alive levels and the read data settle within the bound.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
+
+# hclk to clk: the request level and its bundle settle within the bound.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $crossing_bound
+
 # hclk is asynchronous to clk: a crossing has no hold relation, only the bound above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
 # clk is asynchronous to hclk: a crossing has no hold relation, only the bound above.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -86,6 +86,90 @@ set macro_strap_pitch 25.2
 set place_density 0.60
 set thread_count 4
 
+# Timing corners from the clock tree on: slow with maximum RC, fast with minimum RC, as the
+# extraction rules' capacitance spread gives them
+set analysis_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+# The SRAMs' fast view is characterized at -55 C
+set macro_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set modes {func shift}
+
+# Clock tree: a trunk of strong buffers, placed by script, from the southwest corner north along
+# the west logic column and east along the band between N2 and S1; each entry names the trunk
+# buffer that drives it. Points are die coordinates in microns.
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk {
+    root     40   40  clk
+    column   80  280  root
+    corner   80  505  column
+    band_1  450  505  corner
+    band_2  820  505  band_1
+    spine  1160  505  band_2
+    band_3 1550  505  spine
+    band_4 1950  505  band_3
+}
+set clock_trunk_layers {Metal4 Metal5}
+
+# Branches: a buffer at the centre of its sinks, fed from a trunk buffer. A sink joins the branch
+# that names its unit, else the nearest branch point. Leaves of the trellis control and of the
+# output buffer hold 6 sinks, so that a late flip-flop can join one; all others hold 8. The
+# SRAMs' clock pins are scheduled early by the amount given, which their read paths and the
+# hold of their inputs (up to 1.1 ns at the slow corner) both want.
+set clock_branches {
+    column_north   80  950 corner  8 0.0  {}
+    channel_nw    500  850 band_1  8 0.0  {}
+    channel_sw    350  250 column  8 0.0  {}
+    channel_s     800  250 band_2  8 0.0  {}
+    spine_south  1160  200 spine   8 0.0  {}
+    channel_ne   1700 1000 band_3  8 0.0  {}
+    channel_se   1750  250 band_3  8 0.0  {}
+    band_east    1950  620 band_4  8 0.0  {}
+    control      1160  350 spine   6 0.0  {u_seq.*}
+    output       1860  620 band_3  6 0.0  {u_soft.*}
+    sram_nw       520 1000 band_1  8 0.25 {u_sbuf*.u_macro}
+    sram_ne      1780 1000 band_3  8 0.25 {u_vram*.u_macro}
+    sram_sw       550  250 column  8 0.25 {g_wram?0?.u_wram.u_macro g_wram?1?.u_wram.u_macro}
+    sram_se      1780  250 band_3  8 0.25 {g_wram?2?.u_wram.u_macro g_wram?3?.u_wram.u_macro}
+}
+# All trellis registers hang below this gate, which takes its clock from the trunk at the spine
+set clock_gate_branches {
+    trellis u_cg_trellis.u_cell spine 8 0.0
+}
+set clock_branch_cell sg13g2_buf_16
+set clock_leaf_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_max_skew 0.1
+
+# Branches are balanced to the latest one's mean arrival by delay cells ahead of their buffers.
+# Each cell's delay is the most that it gave at the slow corner, so that a branch does not
+# overshoot and pull the others after it.
+set clock_balance_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.12}
+set clock_balance_tolerance 0.1
+set clock_balance_rounds 12
+
+# Repair after the tree: the SRAMs' inputs need hold margin beyond the cells' own
+set hold_margin 0.1
+
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
+# Capacity kept back by layer for the detailed router: Metal2 holds the cells' pin access
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# The ECO on extracted parasitics aims at a smaller hold margin than the estimates needed
+set eco_hold_margin 0.05
+
+# Fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hand-off views: timing models at three corners, parasitics at two
+set handoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set handoff_spef_corners {slow fast}
+
+# Checks of our own on the final layout, the specification's limits at the slow corner
+set final_stage 10_fill
+set clock_insertion_limit 2.7
+set clock_skew_limit 0.6
+set macro_clock_early_limit 0.3

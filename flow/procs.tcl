@@ -1,16 +1,96 @@
 # Procedures that every stage of the layout shares
 
-proc read_libraries {} {
-    foreach lib $::libs {
-        read_liberty $lib
+# With corners {name library_corner ...}, each corner gets its own libraries
+proc read_libraries {{corners {}}} {
+    if {![llength $corners]} {
+        foreach lib $::libs {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}[dict keys $corners]
+    dict for {name corner} $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $name $lib
+        }
     }
 }
 
-proc load_stage {name} {
-    read_libraries
+proc corner_libraries {corner} {
+    concat $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+        [lmap master $::macro_masters { string cat $::kit/sg13g2_sram/lib/${master}_[dict get $::macro_corners $corner].lib }]
+}
+
+proc load_stage {name {corners {}}} {
+    read_libraries $corners
     read_db $::results/$name.odb
     read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Every mode at every corner: the corners' scenes time the first mode, and each other mode gets
+# scenes of its own, named MODE_CORNER
+proc load_timed_stage {name} {
+    read_libraries $::analysis_corners
+    read_db $::results/$name.odb
+    strict_queries
+    foreach mode $::modes {
+        set_mode $mode
+        set ::env(SIGNOFF_MODE) $mode
+        read_sdc $::sdc
+    }
+    foreach mode [lrange $::modes 1 end] {
+        dict for {corner library_corner} $::analysis_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $library_corner]
+        }
+    }
+    set_mode [lindex $::modes 0]
+    source $::rc_script
+    set_dont_use $::dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Parasitics of the routed wires: one extraction, whose capacitance each corner scales as the
+# extraction rules' spread gives it, read into that corner's scenes of every mode, or alone into
+# a session of one corner
+proc read_extracted_parasitics {name {alone ""}} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $::results/$name.spef
+    set in [open $::results/$name.spef]
+    set text [read $in]
+    close $in
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line value unit]} {
+        error "read_extracted_parasitics: no *C_UNIT line in $name.spef"
+    }
+    set corners [expr {$alone eq "" ? [dict keys $::analysis_corners] : [list $alone]}]
+    foreach corner $corners {
+        set file $::results/${name}_$corner.spef
+        set out [open $file w]
+        puts -nonewline $out [string map [list $line "*C_UNIT [expr {$value * [dict get $::capacitance_scale $corner]}] $unit"] $text]
+        close $out
+        if {$alone ne ""} {
+            read_spef $file
+            continue
+        }
+        read_spef -corner $corner $file
+        foreach mode [lrange $::modes 1 end] {
+            read_spef -corner ${mode}_$corner $file
+        }
+    }
+}
+
+# Worst setup and hold slack of every scene, by path group
+proc report_scene_slacks {file} {
+    set out [open $file w]
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        foreach side {max min} {
+            with_output_to_variable report { report_checks -path_delay $side -scenes $name -format slack_only }
+            puts $out "== $name [expr {$side eq "max" ? "setup" : "hold"}]"
+            puts $out [string trim $report]
+        }
+    }
+    close $out
 }
 
 # An SDC query that matches nothing stops the stage, unless it says -quiet
@@ -40,9 +120,20 @@ proc read_constraints {{mode func}} {
 # Every data pin and output is timed
 proc check_constrained {} {
     with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
-    if {[string trim $report] ne ""} {
+    # With several modes loaded the timer also lists input ports that drive nothing (htrans[0]);
+    # these are no endpoints, and sign-off's structure check judges them as unread inputs
+    set endpoints {}
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Warning* $name]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input"
+            && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]]} continue
+        lappend endpoints $name
+    }
+    if {[llength $endpoints]} {
         puts $report
-        error "check_constrained: unconstrained endpoints"
+        error "check_constrained: unconstrained endpoints [lrange $endpoints 0 9]"
     }
     with_output_to_variable report { check_setup -verbose -loops -generated_clocks -no_clock }
     if {[string trim $report] ne ""} {
@@ -148,6 +239,13 @@ proc um {dbu} {
 
 proc dbu {um} {
     expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# The router's report of what it left holds nothing
+proc check_routed {report} {
+    if {[file size $report]} {
+        error "check_routed: the router left violations, listed in $report"
+    }
 }
 
 proc save_stage {name} {

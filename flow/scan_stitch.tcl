@@ -67,14 +67,15 @@ set scan_nets 0
 
 # Stitch: scan_in[i] into the first flip-flop, each Q into the next one's SCD, the last Q out
 dict for {id chain} $chains {
-    # A chain may not end on a synchronizer's first stage, which would then drive scan_out
-    set moved 0
-    while {[first_stage [lindex $chain end]]} {
-        if {[incr moved] >= [llength $chain]} {
-            error "scan_stitch: chain $id holds only first stages of synchronizers"
-        }
-        set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    # A chain may not end on a synchronizer's first stage, which would then drive scan_out: the
+    # last flip-flop that is none moves to the end. Swapping the last two alone goes round in
+    # circles where both are first stages.
+    set last [llength $chain]
+    while {[incr last -1] >= 0 && [first_stage [lindex $chain $last]]} {}
+    if {$last < 0} {
+        error "scan_stitch: chain $id holds only first stages of synchronizers"
     }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     set net [[$block findBTerm "scan_in\[$id\]"] getNet]
     foreach inst $chain {
         set scan_data [$inst findITerm SCD]

@@ -2,10 +2,19 @@ Runs
 ====
 
 One line per run that decided something. Slack is setup at the slow corner
-in the functional mode unless the record says otherwise.
+in the functional mode unless the record says otherwise; hold is the worst
+over corners and modes. From run 03 on, slack is on extracted parasitics
+(runs 04 and 05 as sign-off read it), overflow is global route's past the
+real capacity, DRC counts the router's markers (run 04: the kit's deck too)
+and area is that of the standard cells.
 
 === ======================== ============ ========== ========= ======= ========== ===== =================== ===========
 Run Record                   Stage        WNS (ns)   TNS (ns)  Hold    Overflow   DRC   Area (um2, cells)   Commit
 === ======================== ============ ========== ========= ======= ========== ===== =================== ===========
 01  01_trial_placement.rst   placement    +0.54      0         n/a     3 edges    n/a   714,536             before 4b14485
+02  02_clock_tree.rst        clock tree   +0.38      0         +0.10   n/a        n/a   851,573             on d0f250b
+03  03_first_route.rst       GDS          +0.38      0         +0.10   0          0     862,136             on d0f250b
+04  04_signoff_first.rst     sign-off     +0.381     0         +0.115  0          0     862,136, 63,476     on d0f250b
+05  05_rtl_update.rst        GDS          +0.205     0         +0.116  0          0     859,766, 63,278     on a97ade9
+06  06_signoff_final.rst     sign-off     +0.396     0         +0.046  0          0     859,953, 63,558     on 1b6a235
 === ======================== ============ ========== ========= ======= ========== ===== =================== ===========
