@@ -221,7 +221,8 @@ at 52% utilization and an aspect ratio of about 1.6:1 the floorplan script
 gives a core of 2167.68 x 1360.80 um (51.8% at the floorplan), and the die,
 with its ring margin, is 2187.84 x 1383.48 um (run 06). The script derives
 the outline from the frozen RTL's area, so it gives the same outline on
-every rebuild. From here on an RTL change needs a reason from a report, a review or a failing test.
+every rebuild. From here on an RTL change needs a reason from a report, a
+review or a failing test.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
 straps (also across the SRAMs' Metal4 supply pins, VDDARRAY! on VDD) and
