@@ -218,8 +218,8 @@ RTL freeze
 The RTL is frozen at commit bcbd68c. Synthesis of that RTL gives 55,627
 cells, 774,223 um2 of cells after the scan swap. With 751,616 um2 of macros
 at 52% utilization and an aspect ratio of about 1.6:1 the floorplan script
-gives a core of 2167.68 x 1360.80 um (51.8% at the floorplan), and the die,
-with its ring margin, is 2187.84 x 1383.48 um (run 06). The script derives
+gives a core of 2166.72 x 1360.80 um (51.8% at the floorplan), and the die,
+with its ring margin, is 2186.88 x 1383.48 um (run 06). The script derives
 the outline from the frozen RTL's area, so it gives the same outline on
 every rebuild. From here on an RTL change needs a reason from a report, a
 review or a failing test.

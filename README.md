@@ -38,7 +38,7 @@ that of the RTL freeze (bcbd68c), and every project check passed with it.
 | Skew over every clk sink, slow | at most 0.6 ns | 0.442 ns | 06 |
 | Port budgets (3.1, 2.8, 5.0 ns) | met | met, register skew at ports 0.196 ns | 06 |
 | Static IR drop | at most 3% per rail | 0.05% on VDD at 34.2 mW | 06 |
-| Utilization, outline | 52%, about 1.6:1 | 51.8% at floorplan, core 2167.68 x 1360.80 um (1.59:1) | 06 |
+| Utilization, outline | 52%, about 1.6:1 | 51.8% at floorplan, core 2166.72 x 1360.80 um (1.59:1) | 06 |
 | Routing | Metal1 to Metal5, no overflow | 0 overflow, 0 DRC, 0 antenna, LVS pass | 06 |
 | Scan | eight chains, full scan | 8 chains shift, 1397 cycles | 06 |
 | ECO revision | within 250 cells disturbed | not started | |
