@@ -76,3 +76,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_pair_cycles"
 max = 600
+
+# Outline, fixed at RTL freeze: die 2186.88 x 1383.48 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 3025600
