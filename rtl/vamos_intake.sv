@@ -113,10 +113,17 @@ module vamos_intake (
         end
     end
 
+    logic [11:0] sample_i;
+    logic [11:0] sample_q;
+
     always_ff @(posedge clk) begin
         sa_addr <= beat_q;
-        sa_din <= s_axis_tdata;
+        sample_i <= s_axis_tdata[11:0];
+        sample_q <= s_axis_tdata[27:16];
     end
+
+    // The ignored bits of TDATA are written as zeros, so they need no flip-flops
+    assign sa_din = {4'd0, sample_q, 4'd0, sample_i};
 
     // Events
     always_ff @(posedge clk) begin
