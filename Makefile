@@ -179,4 +179,5 @@ versions:
 clean:
 	rm -rf $(RESULTS)
 
+include eco.mk
 include ci.mk

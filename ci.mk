@@ -11,6 +11,7 @@ ci-function:
 # Port trace of the RTL against the recorded reference, cycle for cycle
 ci-trace:
 	tests/trace/run.sh compare 1
+	TREADY=high tests/trace/run.sh compare 1
 
 # The reference model against its case files and its own claims
 ci-model:

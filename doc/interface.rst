@@ -97,9 +97,50 @@ buffer covers (32 cycles or more), the first beat that finds all 16
 entries occupied at its write edge and every later
 beat of that burst are dropped, TLAST moves to the newest beat in the
 buffer, OVERFLOW is set and the OVERFLOWS count rises by one. The decoder
-therefore always sees one TLAST per burst. In the ECO revision the
-traceback and the trellis instead hold while the buffer holds 12 or more
-beats, so no beat is ever dropped.
+therefore always sees one TLAST per burst. This is the base revision's
+behaviour, which suits a decoder that holds TREADY low only between bursts.
+
+Output hold in the ECO revision
+-------------------------------
+
+The ECO revision serves a decoder that may hold TREADY low at any beat.
+Everything above holds for it, including the wait for a burst's first
+beat, with one change: the traceback and the trellis hold while the output
+buffer holds 12 or more beats, so no beat is ever dropped.
+
+The buffer's occupancy is the number of beats stored, counted at each clk
+edge. When it reads 12 or more after an edge, the traceback makes no
+progress in the following cycle. The trellis first finishes the two-cycle
+step that it is in, and an idle trellis does not start. Both resume in
+the cycle after the occupancy reads 11 or less. The beat being formed at
+the threshold still enters the buffer, so the occupancy reaches at most 14
+and never 16. With TREADY high the occupancy never reaches 12, and every
+port behaves exactly as in the base revision, cycle for cycle.
+
+=================================== ============================ ============================
+Case                                Base revision                ECO revision
+=================================== ============================ ============================
+TREADY low between bursts           traceback waits at the       same
+                                    burst's first beat
+TREADY low within a burst, up to    no effect on the output      no effect on the output
+31 cycles
+TREADY low within a burst, 32       rest of the burst dropped,   traceback and trellis hold,
+cycles or more                      TLAST on the newest stored   every beat leaves in order
+                                    beat, OVERFLOW set,          when TREADY returns
+                                    OVERFLOWS counts
+OVERFLOW and OVERFLOWS              set by a long stall          never set
+BURSTS                              one per TLAST                one per TLAST
+STATUS.BUSY                         high while any beat or       same, and high throughout a
+                                    burst is in the block        hold
+=================================== ============================ ============================
+
+A hold stops the trellis and not the intake. The intake goes on filling
+the free sample buffer, and TREADY on the sample stream falls in front of
+the next burst's beat 0 once both buffers are held, as it does at full
+input rate. A held trellis keeps its sample buffer and its survivor bank,
+so a stall of T cycles delays every later burst by about T cycles, and the
+sample stream is held back once the next burst has arrived. No burst is
+lost, and the modem's two instances and the decoder keep their order.
 
 AHB-Lite
 --------

@@ -1,17 +1,20 @@
 #!/bin/sh
 # Build the top-level bench with Verilator and run its runs.
 # Usage: tb/run.sh [test ...]   (default: every run)
+# DESIGN_JSON=path takes the design and the bench from another description
+# (the ECO revision's).
 set -eu
 cd "$(dirname "$0")/.."
 
+design=${DESIGN_JSON:-design.json}
 build=${BENCH_BUILD:-build/bench/run}
 mkdir -p "$build"
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 # Design files: design.json's list when there is one, else rtl/*.sv; the kit's
 # SRAM and clock-gate models are added in both cases
-if [ -f design.json ] && python3 -c 'import json,sys; sys.exit(0 if json.load(open("design.json")).get("files") else 1)'; then
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$build/files.txt"
+if [ -f "$design" ] && python3 -c 'import json,sys; sys.exit(0 if json.load(open(sys.argv[1])).get("files") else 1)' "$design"; then
+    python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$build/files.txt"
 else
     ls rtl/*.sv > "$build/files.txt"
 fi
@@ -24,9 +27,11 @@ for model in sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     echo "$kit/$model" >> "$build/files.txt"
 done
 
+bench=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' "$design")
+
 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
     -Mdir "$build/obj" --top-module vamos_mud_tb -o vamos_mud_tb \
-    tb/vamos_mud_tb.sv $(cat "$build/files.txt") > "$build/build.log" 2>&1 || {
+    "$bench" $(cat "$build/files.txt") > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"
     echo "bench build failed, see $build/build.log"
     exit 1

@@ -1,7 +1,10 @@
 #!/bin/sh
 # Record or compare the port trace of vamos_mud.
 # Usage: tests/trace/run.sh record|compare [LANES]
-# TRACE=path selects another trace file than tests/trace/reference.trace.
+# TRACE=path selects another trace file than tests/trace/reference.trace, and
+# DESIGN_JSON=path another design description (the ECO revision's).
+# TREADY=high holds the soft stream's TREADY high throughout; its reference is
+# tests/trace/reference_tready_high.trace.
 set -eu
 cd "$(dirname "$0")/../.."
 
@@ -15,15 +18,21 @@ case "$lanes" in
     1|2|3|4) ;;
     *) echo "LANES must be 1 to 4" >&2; exit 2 ;;
 esac
-trace=${TRACE:-tests/trace/reference.trace}
+sink=${TREADY:-stalls}
+case "$sink" in
+    stalls) trace=${TRACE:-tests/trace/reference.trace}; sink_args="" ;;
+    high) trace=${TRACE:-tests/trace/reference_tready_high.trace}; sink_args="+tready_high" ;;
+    *) echo "TREADY must be stalls or high" >&2; exit 2 ;;
+esac
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
-build=build/trace/lanes$lanes
+design=${DESIGN_JSON:-design.json}
+build=${TRACE_BUILD:-build/trace}/lanes$lanes$sink_args
 mkdir -p "$build"
 
 # Design files: design.json's list when there is one, else rtl/*.sv; the kit's
 # SRAM and clock-gate models are added in both cases
-if [ -f design.json ] && python3 -c 'import json,sys; sys.exit(0 if json.load(open("design.json")).get("files") else 1)'; then
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$build/files.txt"
+if [ -f "$design" ] && python3 -c 'import json,sys; sys.exit(0 if json.load(open(sys.argv[1])).get("files") else 1)' "$design"; then
+    python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$build/files.txt"
 else
     ls rtl/*.sv > "$build/files.txt"
 fi
@@ -51,8 +60,8 @@ fi
 
 # The simulator keeps random initial values out: every state starts at zero
 status=0
-timeout 60 "$build/obj/vamos_mud_trace" +verilator+rand+reset+0 +mode="$mode" +trace="$trace" \
-    +command="tests/trace/run.sh $mode $lanes" > "$build/$mode.log" 2>&1 || status=$?
+timeout 60 "$build/obj/vamos_mud_trace" +verilator+rand+reset+0 +mode="$mode" +trace="$trace" $sink_args \
+    +command="${TREADY:+TREADY=$TREADY }tests/trace/run.sh $mode $lanes" > "$build/$mode.log" 2>&1 || status=$?
 grep -E '^(TRACE|  expected|  got)' "$build/$mode.log" || true
 if [ "$status" -ne 0 ]; then
     echo "trace $mode failed (exit $status), see $build/$mode.log" >&2

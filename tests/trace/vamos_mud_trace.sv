@@ -235,6 +235,7 @@ module vamos_mud_trace #(
     int stall_at = -1;
     int stall_cycles = 0;
     int hold_left = 0;
+    bit tready_high = 1'b0;
     int beat = 0;
     int received = 0;
 
@@ -255,7 +256,7 @@ module vamos_mud_trace #(
                 end
             end
             @(clk_drive);
-            m_axis_tready = hold_left == 0;
+            m_axis_tready = hold_left == 0 || tready_high;
             if (hold_left > 0) hold_left--;
         end
     end
@@ -508,6 +509,7 @@ module vamos_mud_trace #(
             $fatal(1);
         end
         if (!$value$plusargs("trace=%s", path)) path = "tests/trace/reference.trace";
+        tready_high = $test$plusargs("tready_high");
         if (!$value$plusargs("command=%s", command)) command = "tests/trace/run.sh";
         case_dir = "tests/cases";
         void'($value$plusargs("case_dir=%s", case_dir));
