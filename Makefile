@@ -25,11 +25,12 @@ CORNER := slow_1p08V_125C
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER).lib
+# The cells' Liberty is the flow platform's copy, the one that sign-off reads
+STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER).lib
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(CORNER).lib)
 
-.PHONY: synth floorplan pdn place cts global-route route antenna eco fill gds handoff equivalence early \
+.PHONY: synth floorplan pdn place cts global-route route antenna eco fill gds handoff equivalence equivalence-final early \
 	check-floorplan check-clock-tree test-checks signoff picture picture-routed versions clean
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -139,25 +140,26 @@ $(HANDOFF)/$(DESIGN)_$(2).lib: $(RESULTS)/timing_model.sdc \
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))))))
 
-# Sign-off: every stage to GDS, the sign-off command's whole run, then our own checks. Each runs,
-# and the target fails at the end if any of them failed. Our checks read the files built before
-# the sign-off run, never a rebuild that an RTL change during the run would start.
+# Sign-off of both revisions: both layouts to GDS, the sign-off command on each configuration
+# and every check of our own, with one summary in build/signoff/summary.txt.
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
-signoff: $(RESULTS)/$(DESIGN).gds $(RESULTS)/final.v $(RESULTS)/placed.odb
-	failed=""; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log || failed="$$failed check-floorplan"; \
-	$(LAYOUT) flow/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log || failed="$$failed check-clock-tree"; \
-	if [ -e tests/scan/run.sh ]; then bash tests/scan/run.sh $(RESULTS)/final.v || failed="$$failed scan"; fi; \
-	if [ -e tools/xcheck.sh ]; then bash tools/xcheck.sh || failed="$$failed xcheck"; fi; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+signoff:
+	MAKE_FLAGS="THREADS=$(THREADS)" flow/signoff_all.sh $(SIGNOFF_FLAGS)
+
+# Equivalence of the final netlist with the RTL
+equivalence-final: $(RESULTS)/final.v $(RESULTS)/synth.v
+	$(call EQUIVALENCE,$(RESULTS)/final.v)
 
 # The checks of our own must fail where a figure is over its limit
 test-checks: $(RESULTS)/10_fill.odb
 	! CLOCK_SKEW_LIMIT=0.05 $(LAYOUT) flow/check_clock_tree.tcl > $(LOGS)/test_check_clock_tree.log 2>&1
 	grep -q '^FAIL skew' $(LOGS)/test_check_clock_tree.log
 	@echo "test-checks: check_clock_tree fails on skew over a limit of 0.05 ns"
+	! FROZEN_CORE="2164.80 1360.80" FROZEN_DIE="2184.96 1383.48" $(LAYOUT) flow/check_floorplan.tcl \
+		> $(LOGS)/test_check_floorplan.log 2>&1
+	grep -q '^FAIL frozen_core' $(LOGS)/test_check_floorplan.log
+	grep -q '^FAIL frozen_die' $(LOGS)/test_check_floorplan.log
+	@echo "test-checks: check_floorplan fails on another outline (run 01's core, 2164.80 x 1360.80 um)"
 
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def

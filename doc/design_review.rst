@@ -1,11 +1,15 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by engineers who
-had no part in it and worked concrete cases through it. The table keeps
-every case that held, with the fix now in the specification and the test
-or run that covers it. Cases DR-1 to DR-14 come from the first review and
-DR-15 to DR-19 from the second.
+The plan was checked twice before design work. Each pass took the
+requirements and the plan alone, worked concrete cases through the plan
+step by step (areas and pin counts against the floorplan, budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards), recomputed its budgets, and kept only the faults that a failing
+case could show. The plan was then fixed. The table keeps every such
+case, with the fix now in the specification and the test or run that
+covers it. Cases DR-1 to DR-14 come from the first pass and DR-15 to DR-19
+from the second.
 
 .. list-table::
    :header-rows: 1

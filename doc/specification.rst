@@ -126,6 +126,18 @@ asynchronous reset, so a reset can never cut a write in half. The read
 enable and the pin flip-flops of each macro stop with the enable of the
 unit that reads it, so a hold freezes every word in flight.
 
+Every data, address and control input of the macros keeps at least
+0.1 ns of hold slack as sign-off reads it, at every corner and mode,
+above the 0.05 ns of hold uncertainty that all registers get. We keep
+this margin at the macros for three reasons. Their hold requirement is
+large (0.39 ns at the fast corner) and comes from a Liberty view whose
+fast corner is characterized at -55 C, not at the block's -40 C. Their
+clock pins are scheduled about 0.25 ns early by delay cells, so any error
+in those cells' delay moves straight into the hold check. And a hold
+miss at a macro input writes a wrong word or address, which no later
+clock can repair. The flow keeps the margin by timing hold at the macros'
+clock pins against 0.15 ns of uncertainty.
+
 Clocks, resets and modes
 ------------------------
 
@@ -215,14 +227,23 @@ column holds the s_axis input registers and the clock entry.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit bcbd68c. Synthesis of that RTL gives 55,627
-cells, 774,223 um2 of cells after the scan swap. With 751,616 um2 of macros
-at 52% utilization and an aspect ratio of about 1.6:1 the floorplan script
-gives a core of 2166.72 x 1360.80 um (51.8% at the floorplan), and the die,
-with its ring margin, is 2186.88 x 1383.48 um (run 06). The script derives
-the outline from the frozen RTL's area, so it gives the same outline on
-every rebuild. From here on an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit bcbd68c. Synthesis of that RTL gave 55,627
+cells, 774,223 um2 of cells after the scan swap. With 751,616 um2 of
+macros at 52% utilization and an aspect ratio of about 1.6:1 the
+floorplan gave a core of 2166.72 x 1360.80 um (51.8% at the floorplan)
+and a die of 2186.88 x 1383.48 um with its ring margin (run 06). This
+outline is now fixed. The floorplan settings give it as figures, the
+floorplan stops if its rows would give another, and the floorplan check
+fails on any other core or die. The die area, 3,025,600 um2, is a goal of
+the specification's limits.
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test. One change has been made since the freeze. The intake
+stored TDATA bits 15:12 and 31:28 through eight flip-flops of their own,
+although nothing reads them back (a surviving mutant showed it), so these
+bits are now written as constant zeros. The port trace is unchanged. That
+change alone would have moved the core to 2166.24 um wide under the old
+area-derived outline, which is why the outline is now held as figures.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
 straps (also across the SRAMs' Metal4 supply pins, VDDARRAY! on VDD) and
@@ -242,6 +263,39 @@ script to keep insertion within 2.7 ns and skew within 0.6 ns. Leaf
 clusters hold at most 8 sinks (the kit's fanout limit), and at most 6
 around the trellis control and the output buffer, so that a late flop
 can join an existing leaf.
+
+Size
+----
+
+The requirements estimate about 31,000 cells. The method that this
+specification fixes needs about 55,000, and the trellis alone more than
+the whole estimate. The table gives the corrected plan per unit, from
+the arithmetic that sets it, with the synthesized counts of run 01 and
+of the closure run (run 07). Combinational cells are counted with the
+unit of the registers that they feed (``flow/unit_cells.py``). The cell
+ceiling of the specification's limits is 62,000.
+
+============ ============================================================ ========= ======== ========
+Unit         What sets the size                                           Planned   Run 01   Run 07
+============ ============================================================ ========= ======== ========
+u_acs        16 branch units, each with a three-operand subtract, two      30,000    30,000   29,869
+             13-bit squares and a carry-save add into a 27-bit path
+             metric; four four-way compares of 27-bit metrics; the
+             survivor words and per-survivor tails
+u_bmu        tap sums and differences of both users, the sixteen            7,600     7,600    7,447
+             residual terms of the next step and the four candidate
+             tails
+u_est        one complex multiply-accumulate lane, the 26-symbol           10,500    8,000    10,509
+             midamble sums, residual power and its shift
+u_soft       excess recursion over four states, soft scaling and the        5,000     4,900    5,022
+             16-beat output buffer
+others       intake, sequencer, registers, AHB front end, SRAM pin          2,300     n/a      2,343
+             flip-flops and wrappers
+total                                                                     55,400    55,620   55,190
+============ ============================================================ ========= ======== ========
+
+The estimate of 31,000 stays listed in signoff/pending with this figure.
+Nothing was cut to approach it, and nothing was added to reach a size.
 
 ECO designed in
 ---------------

@@ -39,6 +39,19 @@ verdict utilization [expr {$used >= $utilization - 0.02 && $used <= $utilization
 set ratio [expr {$core_width / $core_height}]
 verdict outline [expr {abs($ratio - $aspect) <= 0.1}] [format "aspect %.2f (planned %.2f)" $ratio $aspect]
 
+# The outline frozen at RTL freeze; FROZEN_CORE and FROZEN_DIE replace the figures for the check's own test
+set die [$block getDieArea]
+set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+set frozen_core [expr {[info exists ::env(FROZEN_CORE)] ? $::env(FROZEN_CORE) : $core_size}]
+set frozen_die [expr {[info exists ::env(FROZEN_DIE)] ? $::env(FROZEN_DIE) : $die_size}]
+lassign $frozen_core frozen_core_width frozen_core_height
+lassign $frozen_die frozen_die_width frozen_die_height
+verdict frozen_core [expr {abs($core_width - $frozen_core_width) < 0.001 && abs($core_height - $frozen_core_height) < 0.001}] \
+    [format "core %.2f x %.2f um (frozen %.2f x %.2f)" $core_width $core_height $frozen_core_width $frozen_core_height]
+verdict frozen_die [expr {abs($die_width - $frozen_die_width) < 0.001 && abs($die_height - $frozen_die_height) < 0.001}] \
+    [format "die %.2f x %.2f um (frozen %.2f x %.2f)" $die_width $die_height $frozen_die_width $frozen_die_height]
+
 # Macros: rows, columns, orientation, flush edges, the legal grid, fixed
 set by_name {}
 foreach inst [macros] {

@@ -9,8 +9,11 @@ set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+# The cells' Liberty is the flow platform's copy, which sign-off reads; the kit's own release
+# differs in its tables. The SRAMs' Liberty is the kit's.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner slow_1p08V_125C
-set libs [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+set libs [concat $cell_lib_dir/sg13g2_stdcell_$corner.lib \
     [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_$corner.lib }]]
 set sdc constraints/vamos_mud.sdc
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -22,11 +25,13 @@ set site_width 0.48
 set supply_pins {VDD VDD! VDDARRAY!}
 set ground_pins {VSS VSS!}
 
-# Floorplan: the outline holds the cells after scan insertion plus the macros at this
-# utilization and aspect; core_size, once set, freezes it as {width height}
+# Floorplan: the outline was derived at RTL freeze from the cells after scan insertion plus the
+# macros at this utilization and aspect, and is now fixed as {width height}. The floorplan stops,
+# and its check fails, if the rows would give another core or die.
 set utilization 0.52
 set aspect 1.6
-set core_size {}
+set core_size {2166.72 1360.80}
+set die_size {2186.88 1383.48}
 # The margin keeps the tracks on the cells' grid: 21 sites in x, 3 rows (27 tracks) in y
 set core_margin {10.08 11.34}
 
@@ -149,6 +154,10 @@ set clock_balance_rounds 12
 
 # Repair after the tree: the SRAMs' inputs need hold margin beyond the cells' own
 set hold_margin 0.1
+
+# Hold at the SRAM inputs is repaired against this much more clock uncertainty than the SDC's,
+# so that sign-off reads at least 0.1 ns there at every corner and mode
+set macro_hold_margin 0.1
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -87,6 +87,21 @@ set n2_top [expr {$n2_bottom + [row_height N2]}]
 set n1_bottom [on_grid [expr {$n2_top + $channel_n}] $row_height up]
 set core_height [on_grid [expr {$n1_bottom + [row_height N1]}] $row_height up]
 
+# With the outline frozen, N1 stays flush with the north edge and channel N takes what is left
+if {[llength $core_size]} {
+    set core_height [lindex $core_size 1]
+    set n1_bottom [on_grid [expr {$core_height - [row_height N1]}] $row_height]
+}
+
+# The frozen outline holds only if the rows still give it
+if {[llength $core_size]} {
+    lassign $core_size frozen_width frozen_height
+    if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+        error [format "floorplan: the rows give a core of %.2f x %.2f um, not the frozen %.2f x %.2f um" \
+            $core_width $core_height $frozen_width $frozen_height]
+    }
+}
+
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
     $cell_area $macro_area $core_width $core_height \
     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -17,7 +17,7 @@ proc read_libraries {{corners {}}} {
 }
 
 proc corner_libraries {corner} {
-    concat $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    concat $::cell_lib_dir/sg13g2_stdcell_$corner.lib \
         [lmap master $::macro_masters { string cat $::kit/sg13g2_sram/lib/${master}_[dict get $::macro_corners $corner].lib }]
 }
 
@@ -45,18 +45,71 @@ proc load_timed_stage {name} {
         }
     }
     set_mode [lindex $::modes 0]
+    keep_macro_hold_margin
     source $::rc_script
     set_dont_use $::dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Hold checks at the SRAMs' clock pins get the margin on top of the SDC's uncertainty, in every mode
+proc keep_macro_hold_margin {} {
+    set pins {}
+    foreach inst [macros] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *_CLK [[$iterm getMTerm] getName]]} {
+                lappend pins [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "keep_macro_hold_margin: no SRAM clock pin found"
+    }
+    # A pin's uncertainty replaces the clock's, so it starts from the SDC's own figure
+    set in [open $::sdc]
+    set text [read $in]
+    close $in
+    if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $text -> uncertainty]} {
+        error "keep_macro_hold_margin: no hold uncertainty in $::sdc"
+    }
+    foreach mode $::modes {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {$uncertainty + $::macro_hold_margin}] $pins
+    }
+    set_mode [lindex $::modes 0]
+}
+
+# The database carries the per-cut and per-square resistances of the estimates, which setRC.tcl
+# sets for placement and global routing (2 ohm a via). Extraction takes the technology LEF's
+# values, as sign-off's does (20 ohm a via).
+proc restore_lef_resistances {} {
+    set in [open $::tech_lef]
+    set layer ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        }
+    }
+    close $in
+    if {![info exists resistances] || ![dict exists $resistances Via1]} {
+        error "restore_lef_resistances: no layer resistances in $::tech_lef"
+    }
+    dict for {name ohms} $resistances {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
 }
 
 # Parasitics of the routed wires: one extraction, whose capacitance each corner scales as the
 # extraction rules' spread gives it, read into that corner's scenes of every mode, or alone into
 # a session of one corner
 proc read_extracted_parasitics {name {alone ""}} {
+    restore_lef_resistances
     extract_parasitics -ext_model_file $::rc_rules
-    write_spef $::results/$name.spef
-    set in [open $::results/$name.spef]
+    write_spef [file join $::results $name].spef
+    set in [open [file join $::results $name].spef]
     set text [read $in]
     close $in
     if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line value unit]} {
@@ -64,7 +117,7 @@ proc read_extracted_parasitics {name {alone ""}} {
     }
     set corners [expr {$alone eq "" ? [dict keys $::analysis_corners] : [list $alone]}]
     foreach corner $corners {
-        set file $::results/${name}_$corner.spef
+        set file [file join $::results ${name}_$corner].spef
         set out [open $file w]
         puts -nonewline $out [string map [list $line "*C_UNIT [expr {$value * [dict get $::capacitance_scale $corner]}] $unit"] $text]
         close $out

@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# Sign-off of both revisions: both layouts to GDS, the sign-off command on each configuration,
+# then every check of our own. Each step runs whatever the others gave; the summary lists each
+# failure and whether signoff/pending lists it.
+# Usage: flow/signoff_all.sh [SIGNOFF_FLAGS ...]   (--record renews runs/signoff.csv)
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+summary=build/signoff/summary.txt
+logs=build/signoff/logs
+mkdir -p "$logs"
+: > "$summary.new"
+make_flags=${MAKE_FLAGS:-}
+
+# A step passes when its command exits 0; its log keeps the output
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1 && ! { [ "${name%%-*}" = signoff ] && ! grep -q '^SIGNOFF PASS' "$logs/$name.log"; }; then
+        echo "PASS $name $((SECONDS - start)) s" | tee -a "$summary.new"
+    else
+        echo "FAIL $name $((SECONDS - start)) s, see $logs/$name.log" | tee -a "$summary.new"
+    fi
+}
+
+# The sign-off command passes only with SIGNOFF PASS; SIGNOFF OPEN counts as a failure that its
+# own pending rows hold
+signoff_run() {
+    signoff run "$@"
+    local status=$?
+    echo "exit $status"
+    [ "$status" -eq 0 ] || return 1
+}
+
+# A script that is missing fails its step
+script() {
+    [ -x "$1" ] || [ -f "$1" ] || { echo "missing script $1"; return 1; }
+    bash "$@"
+}
+
+# Layouts of both revisions
+step base-layout make $make_flags gds build/vamos_mud/final.v build/vamos_mud/placed.odb
+step eco-layout make $make_flags eco-layout
+
+# The sign-off command, one whole run at a time
+step signoff-base signoff_run signoff/vamos_mud.toml "$@"
+step signoff-eco signoff_run signoff/vamos_mud_eco.toml "$@"
+
+# Checks of our own on the base
+step check-floorplan make $make_flags check-floorplan
+step check-clock-tree make $make_flags check-clock-tree
+step test-checks make $make_flags test-checks
+step clock-latency make $make_flags clock-latency
+step equivalence make $make_flags equivalence-final
+step scan script tests/scan/run.sh build/vamos_mud/final.v build/scan/base
+step xcheck script tools/xcheck.sh
+
+# Checks of our own on the ECO revision
+step check-eco make $make_flags check-eco
+step eco-equivalence make $make_flags eco-equivalence
+step eco-scan make $make_flags eco-scan
+step eco-xcheck script tools/xcheck.sh build/vamos_mud_eco/src/rtl/vamos_soft.sv
+step eco-trace make $make_flags eco-trace
+
+# Port traces of the base against the first passing RTL
+step trace script tests/trace/run.sh compare 1
+step trace-tready-high env TREADY=high bash tests/trace/run.sh compare 1
+
+# The reference model against its cases and its own claims, one check a step
+for check in cases weights maxlog scale ber_right single_path ber_typical; do
+    step model-${check//_/-} python3 model/checks.py "$check"
+done
+
+# Summary: a failed step is open if signoff/pending has a row of its name, or, for the sign-off
+# command, if that run ended SIGNOFF OPEN
+echo "== summary" | tee -a "$summary.new"
+open=0
+failed=0
+while read -r verdict name rest; do
+    [ "$verdict" = FAIL ] || continue
+    case $name in
+        signoff-*) verdict_line=$(grep -E '^SIGNOFF ' "$logs/$name.log" | tail -1) ;;
+        *) verdict_line="" ;;
+    esac
+    row=$(grep -E "^$name[[:space:]]" signoff/pending | head -1)
+    if [ "${verdict_line%% *}" = "SIGNOFF" ] && [[ $verdict_line == "SIGNOFF OPEN"* ]]; then
+        echo "FAIL $name, pending: every failed check stands in signoff/pending ($verdict_line)" | tee -a "$summary.new"
+        open=$((open + 1))
+    elif [ -n "$row" ]; then
+        echo "FAIL $name, pending: ${row#"$name"}" | sed 's/pending: */pending: /' | tee -a "$summary.new"
+        open=$((open + 1))
+    else
+        echo "FAIL $name, not pending ${verdict_line:+($verdict_line)}" | tee -a "$summary.new"
+        failed=$((failed + 1))
+    fi
+done < <(grep -E '^(PASS|FAIL) ' "$summary.new")
+for name in signoff-base signoff-eco; do
+    verdict_line=$(grep -E '^SIGNOFF ' "$logs/$name.log" 2>/dev/null | tail -1)
+    echo "$name: ${verdict_line:-no verdict line}" | tee -a "$summary.new"
+done
+mv "$summary.new" "$summary"
+if [ "$failed" -gt 0 ]; then
+    echo "SIGNOFF SUMMARY FAIL: $failed failed, $open open" | tee -a "$summary"
+    exit 1
+fi
+if [ "$open" -gt 0 ]; then
+    echo "SIGNOFF SUMMARY OPEN: $open failures, all pending" | tee -a "$summary"
+    exit 0
+fi
+echo "SIGNOFF SUMMARY PASS: every step passed" | tee -a "$summary"
