@@ -15,7 +15,7 @@ read_constraints $mode
 if {[info exists ::env(COMPARE_SPEF)]} {
     read_spef $::env(COMPARE_SPEF)
 } else {
-    read_extracted_parasitics compare $corner
+    read_extracted_parasitics compare_$mode $corner
 }
 
 proc worst {side args} {

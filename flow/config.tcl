@@ -152,7 +152,9 @@ set clock_balance_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.40 sg1
 set clock_balance_tolerance 0.1
 set clock_balance_rounds 12
 
-# Repair after the tree: the SRAMs' inputs need hold margin beyond the cells' own
+# Repair after the tree: setup aims at a margin, since the flow's timing now reads within about
+# 0.03 ns of sign-off's; the SRAMs' inputs need hold margin beyond the cells' own
+set setup_margin 0.15
 set hold_margin 0.1
 
 # Hold at the SRAM inputs is repaired against this much more clock uncertainty than the SDC's,

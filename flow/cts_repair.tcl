@@ -11,7 +11,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 
 # Setup first, then hold at every corner and mode
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

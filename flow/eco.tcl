@@ -12,7 +12,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 # new cells are routed again
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

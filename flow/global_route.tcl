@@ -16,7 +16,7 @@ report_worst_slack -min >> $results/global_route_before_wns.rpt
 # Repairs on the routes' parasitics; moved and new cells are routed again
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/global_route_congestion.rpt
