@@ -113,33 +113,6 @@ equivalence: $(RESULTS)/placed.v $(RESULTS)/synth.v
 check-clock-tree: $(call stamp,$(RESULTS)/10_fill.odb flow/check_clock_tree.tcl $(LAYOUT_COMMON))
 	$(LAYOUT) flow/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
 
-# Hand-off views for the chip: each timing view in a session of its own
-HANDOFF := build/handoff
-HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .sdc _slow.spef _fast.spef) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(lastword $(subst :, ,$(corner))).lib)
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(DESIGN).gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/$(DESIGN).sdc: $(SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-$(RESULTS)/timing_model.sdc: $(SDC) flow/strip_driving_cells.awk
-	awk -f flow/strip_driving_cells.awk $< > $@
-$(addprefix $(HANDOFF)/$(DESIGN),.lef .v _slow.spef _fast.spef) &: \
-		$(call stamp,$(RESULTS)/10_fill.odb flow/handoff_views.tcl $(LAYOUT_COMMON))
-	@mkdir -p $(HANDOFF) $(LOGS)
-	HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_views.log
-define timing_view
-$(HANDOFF)/$(DESIGN)_$(2).lib: $(RESULTS)/timing_model.sdc \
-		$(call stamp,$(RESULTS)/10_fill.odb flow/timing_model.tcl $(LAYOUT_COMMON))
-	@mkdir -p $(LOGS)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) $$(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$(1).log
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))))))
-
 # Sign-off of both revisions: both layouts to GDS, the sign-off command on each configuration
 # and every check of our own, with one summary in build/signoff/summary.txt.
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
@@ -170,11 +143,6 @@ $(RESULTS)/placed.png: $(call stamp,$(RESULTS)/placed.odb flow/picture.tcl flow/
 	$(LAYOUT) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	$(or $(PYTHON_EXE),python3) flow/picture.py $(RESULTS)/placed_shapes.txt $@
 
-# Picture of the routed layout, from its GDS
-picture-routed: $(RESULTS)/routed.png
-$(RESULTS)/routed.png: $(RESULTS)/$(DESIGN).gds flow/picture_routed.py
-	$(PYTHON) flow/picture_routed.py $< $@
-
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -182,4 +150,5 @@ clean:
 	rm -rf $(RESULTS)
 
 include eco.mk
+include handoff.mk
 include ci.mk

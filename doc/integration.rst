@@ -2,43 +2,202 @@ Integration notes
 =================
 
 These notes are for the chip team that places two instances of
-``vamos_mud`` (one per receive branch) next to the channel decoder.
+``vamos_mud``, one per receive branch, next to the channel decoder. Both
+instances and the decoder share one clock root. The block comes in two
+revisions with the same ports and the same layout plan, and the chip takes
+the one that matches the decoder's stepping.
+
+Revisions
+---------
+
+========= ===================================== ==============================================
+Revision  Decoder stepping                      Soft stream when TREADY stays low in a burst
+========= ===================================== ==============================================
+base      holds TREADY low only between bursts  after 32 cycles or more the rest of the burst
+                                                is dropped and OVERFLOW is set
+ECO       the next stepping, which may hold     the traceback and the trellis hold once 12
+          TREADY low at any beat                beats are stored, and no beat is lost
+========= ===================================== ==============================================
+
+The port list is identical in both revisions, pin for pin, and so is the
+register map. Only the soft stream's behaviour under a long stall within a
+burst differs, as the interface document describes in its section "Output
+hold in the ECO revision". With TREADY held high every port of the two
+revisions behaves the same, cycle for cycle. A base instance behind a
+decoder of the next stepping would cut bursts short, so both instances must
+be of the revision that suits the decoder.
+
+The ECO revision is a patch on the base's routed layout, which adds two
+flip-flops and changes three enables next to the output buffer's occupancy
+register. Its outline, pins and supply grid therefore stay those of the
+base.
 
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``. Nothing in that folder is committed.
+``make handoff`` builds the views, tables and picture of both revisions,
+and ``make handoff-base`` or ``make handoff-eco`` those of one. Each revision's files
+go to a folder of its own, ``build/handoff/vamos_mud`` for the base and
+``build/handoff/vamos_mud_eco`` for the ECO revision. The cell is called
+``vamos_mud`` in both, so only the folder tells them apart. Nothing in these
+folders is committed.
 
-================== ===============================================================
-View               Contents
-================== ===============================================================
-vamos_mud.gds      the layout, cells and SRAMs merged, with pins on their text layers
-vamos_mud.lef      the abstract: outline, pins, obstructions on Metal1 to Metal5
-vamos_mud.v        the final netlist, scan chains stitched
-vamos_mud_*.lib    timing views at the slow, typical and fast corners, one run each
-vamos_mud_*.spef   parasitics at the slow and fast corners
-vamos_mud.sdc      the block's constraints, functional and shift modes
-================== ===============================================================
+=============================== ==============================================================
+File                            Contents
+=============================== ==============================================================
+vamos_mud.gds                   the layout, cells and SRAMs merged, pins on their text layers
+vamos_mud.lef                   the abstract, with outline, pins and obstructions on Metal1 to
+                                Metal5
+vamos_mud.v                     the final netlist with its scan chains, fill cells left out
+vamos_mud_slow_1p08V_125C.lib   timing view at the slow corner
+vamos_mud_typ_1p20V_25C.lib     timing view at the typical corner
+vamos_mud_fast_1p32V_m40C.lib   timing view at the fast corner
+vamos_mud_slow.spef             parasitics at the slow corner (maximum RC)
+vamos_mud_fast.spef             parasitics at the fast corner (minimum RC)
+vamos_mud_func.sdc              constraints of the functional mode
+vamos_mud_shift.sdc             constraints of the scan shift mode
+clock_latency.txt               the clock insertion delays of the Clock section
+pin_table.txt                   the pins by edge and layer, in order along each edge
+routed.png                      the routed block with its units, SRAMs and clock trunk
+=============================== ==============================================================
+
+Each timing view is written in a session of its own, because a session
+with several corners loaded gives the fast view the slow corner's
+clock-to-output times. The views are of the functional mode and come from
+the block's SDC without its ``set_driving_cell`` lines, so that the port's
+assumed driver is not counted into every arc. They carry the clock tree
+delay of clk and hclk.
+
+The two SDC files are written by the layout tool from the block's own SDC,
+read with each mode set on the routed block and its parasitics. The block's
+SDC places its port budgets against the mean clock arrival at its
+registers, and the written files do this with ``-reference_pin`` on the
+register whose arrival is nearest that mean. They need neither the mode
+variable nor the sign-off command's helper that the block's own SDC uses.
+
+The parasitics come from one extraction with the technology LEF's
+resistances. Its capacitance is scaled by 1.12 for the slow corner and by
+0.88 for the fast one, as sign-off scales them.
+
+The target reads its views back before it finishes. The LEF and the three
+timing views are loaded in one session, and every view must have exactly
+the LEF's pins and a clock tree delay for both clocks. The netlist is then
+linked with both SPEF files. Every net of the SPEF must be found by its
+name, and every driver of a loaded wire must have parasitics. Each mode's
+SDC is read on top, and its worst slacks by corner and path group must
+equal to 0.1 ps those that the block's own SDC gives on the same layout.
+``make test-handoff-checks`` shows these checks failing on a renamed LEF
+pin, a renamed SPEF net and a clock of another period.
+
+The base's views were built and read back on the base layout built from
+commit 59dfc67, and every check passed. The ECO revision's views have not
+been built, because its layout database does not exist yet.
+
+Pins
+----
+
+The signal pins stand on the west, south and east edges, none on the
+north. The west and east pins are on Metal3 and the south pins on Metal2,
+four routing tracks apart. The supply pins are the TopMetal1 straps of the
+Power section.
+
+====== ======= ===== ================ =============== ===========
+Edge   Layer   Pins  First (um)       Last (um)       Pitch (um)
+====== ======= ===== ================ =============== ===========
+west   Metal3  49    y = 719.04       y = 1221.36     1.68
+south  Metal2  110   x = 36.48        x = 1386.24     1.92
+east   Metal3  45    y = 719.04       y = 792.96      1.68
+====== ======= ===== ================ =============== ===========
+
+Coordinates count from the die's lower left corner, and the pitch is the
+smallest spacing between neighbours. Along each edge the pins stand in
+groups:
+
+====== ==================== ==========================================================
+Edge   Span (um)            Pins
+====== ==================== ==========================================================
+west   719.04 to 745.92     s_axis_tready, s_axis_tuser, s_axis_tlast, s_axis_tvalid
+west   949.20 to 994.56     s_axis_tdata, the 24 bits that carry I and Q
+west   1209.60 to 1221.36   s_axis_tdata[15:12] and [31:28], which the block ignores
+south  36.48 to 38.40       rst_n and clk, at the southwest corner
+south  51.84 to 65.28       scan_in
+south  136.32 to 153.60     scan_out, test_mode, scan_en
+south  950.40               htrans[0], which the block never reads
+south  1217.28 to 1386.24   the other AHB-Lite pins, hclk among them
+east   719.04 to 792.96     every m_axis pin
+====== ==================== ==========================================================
+
+The bits of a bus are not in index order along the edge. ``make
+pin-table`` writes each edge's full order to ``pin_table.txt``, with runs
+of consecutive bits written as ``name[first:last]``. These tables are
+those of the base layout built from commit 59dfc67, whose die is 2186.40 x
+1383.48 um. Commit 70b5391 fixes the outline at the RTL freeze's die of
+2186.88 x 1383.48 um, so the base must be built again and the tables
+renewed. The ECO revision keeps the base's pins.
 
 Clock
 -----
 
 The clk pin sits at the southwest corner of the block, next to the chip's
-clock root. The block's tree is built to at most 2.7 ns of insertion delay
-and 0.6 ns of skew at the slow corner. Its port budgets count from the
-mean clock arrival at the block's registers, so the chip must balance that
-mean arrival against the decoder's registers and the other instance. The
-timing views carry the measured latency.
+clock root. hclk enters on the south edge among the AHB-Lite pins and has
+a small tree of its own. The block's tree is built to at most 2.7 ns of insertion delay
+and 0.6 ns of skew at the slow corner, counted on late arrivals with the
+SDC's 5% derate. The port budgets count from the mean clock arrival at the
+block's registers, so the chip must balance that mean arrival against the
+decoder's registers and the other instance. The SRAM clock pins are
+clocked about 0.3 ns ahead of the registers on purpose, for the SRAMs' read
+paths and the hold of their inputs.
+
+The table gives the insertion delay from the clock port to each clock pin,
+on extracted wires and without the SDC's derates, since the chip applies
+its own. ``make clock-latency`` measures it in one session per corner and
+fails if a clock pin has no arrival of its clock or a corner's report
+lacks a section.
+
+========= ======== ==================== ================================
+Revision  Corner   Clock pins           Min, mean and max (ns)
+========= ======== ==================== ================================
+base      slow     4,820 clk registers  2.091, 2.255, 2.371
+base      slow     10 SRAM clock pins   1.924, 1.972, 2.037
+base      slow     100 hclk registers   0.291, 0.293, 0.296
+base      typical  4,820 clk registers  1.316, 1.412, 1.475
+base      typical  10 SRAM clock pins   1.213, 1.241, 1.270
+base      typical  100 hclk registers   0.186, 0.188, 0.189
+base      fast     4,820 clk registers  0.893, 0.944, 1.007
+base      fast     10 SRAM clock pins   0.829, 0.840, 0.851
+base      fast     100 hclk registers   0.126, 0.129, 0.131
+ECO       all      all                  not yet measured, no layout yet
+========= ======== ==================== ================================
+
+The base's figures were measured on the base layout built from commit
+59dfc67, the same layout as the pin tables, and must be measured again once
+the base is built at the fixed outline. The SRAM clock pins are A_CLK of
+the six single-port SRAMs and A_CLK and B_CLK of the two two-port ones.
 
 Power
 -----
 
 The supply pins are the TopMetal1 straps (VDD and VSS). TopMetal2 stays
-with the chip, which crosses the TopMetal1 straps and feeds them there.
-The block's static drop is held to 3% per rail at the crossings stated in
-the sign-off configuration (``power.sources``). The chip's own drop adds to
-the block's, so the chip must share the budget between the levels.
+with the chip, which crosses the TopMetal1 straps and feeds them there. The
+block's static drop is held to 3% per rail at the crossings stated in the
+sign-off configuration (``power.sources``). These assume the chip's
+TopMetal2 straps run east to west 100 um apart, VDD and VSS in turn. The
+chip's own drop adds to the block's, so the chip must share the budget
+between the levels.
+
+========== ================= ====================================================
+Revision   Power             Source
+========== ================= ====================================================
+base       34.2 mW           the sign-off command's last whole run of the base,
+                             run 06, on the sources of commit 644df36
+ECO        not yet measured  no layout and no sign-off run exist yet
+========== ================= ====================================================
+
+Run 06 measured the power at the typical corner with the activity of the
+testbench's workload. Of the 34.2 mW, 26.8 mW are internal, 7.4 mW
+switching and 0.01 mW leakage, and 11.0 mW are in the clock network. The
+static drop was 0.05% on VDD. That layout predates the intake change of
+commit 663e895, and the base has had no whole sign-off run since.
 
 Resets and test
 ---------------
@@ -47,4 +206,48 @@ Both resets are asynchronous inputs and must stay low for at least 100 ns
 (see the interface document). rst_n is synchronized inside the block on
 both edges, and hresetn is released synchronously. In scan shift mode
 test_mode is 1, scan_en shifts, both clocks run at 25 MHz and the reset
-synchronizers pass the reset ports through.
+synchronizers pass the reset ports through. Chains 0 to 6 hold clk
+flip-flops and chain 7 the hclk ones.
+
+Detection limit
+---------------
+
+Each half of the trellis decides its symbols from the two taps at its
+head. The left half gives the data symbols 3 to 60 (soft beats 0 to 28). It
+runs backward in time and decides from taps 4 and 3. The right half gives
+the symbols 87 to 144 (beats 29 to 57) and decides from taps 0 and 1. A
+channel whose energy sits only on taps that a half does not use leaves that
+half nothing to decide on, and about half of its bits come out wrong even
+without noise. This is design review case DR-15. It is open, and both
+revisions have it.
+
+The model's single-path check puts all of both users' energy on one tap at
+25 dB and counts the symbol errors of each half:
+
+====== =================== ====================
+Tap    Left half           Right half
+====== =================== ====================
+0      50.8% (fails)       0.00% (detected)
+1      49.6% (fails)       0.00% (detected)
+2      47.8% (fails)       47.6% (fails)
+3      0.00% (detected)    48.9% (fails)
+4      0.00% (detected)    50.5% (fails)
+====== =================== ====================
+
+The left half therefore detects a single path on taps 3 and 4 and the
+right half on taps 0 and 1. Tap 2 defeats both, and no timing offset serves
+both halves when the channel has a single path. The modem can allow for it
+as follows:
+
+- The synchronization should keep a dominant single path off tap 2.
+- A path on tap 0 or 1 keeps the right half and loses the left, which is
+  the usual case for an early path. A path on tap 3 or 4 does the reverse.
+- When the modem's own channel knowledge shows such a channel, the decoder
+  can treat the soft values of the half that cannot see the energy as
+  erasures. The block itself gives no sign of it.
+
+Energy spread over the taps serves both halves. On channels whose taps fall
+by a factor of 0.45 to 0.7 from each tap to the next, starting at tap 0,
+neither half made an error at 30 dB (model check ber_right). On random
+five-tap channels at 20 dB the right half made 4.1% and the left half 1.6%
+symbol errors (model check ber_typical).

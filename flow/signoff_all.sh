@@ -51,7 +51,7 @@ step signoff-eco signoff_run signoff/vamos_mud_eco.toml "$@"
 step check-floorplan make $make_flags check-floorplan
 step check-clock-tree make $make_flags check-clock-tree
 step test-checks make $make_flags test-checks
-step clock-latency make $make_flags clock-latency
+step clock-latency make $make_flags clock-latency-base
 step equivalence make $make_flags equivalence-final
 step scan script tests/scan/run.sh build/vamos_mud/final.v build/scan/base
 step xcheck script tools/xcheck.sh
@@ -62,6 +62,10 @@ step eco-equivalence make $make_flags eco-equivalence
 step eco-scan make $make_flags eco-scan
 step eco-xcheck script tools/xcheck.sh build/vamos_mud_eco/src/rtl/vamos_soft.sv
 step eco-trace make $make_flags eco-trace
+step eco-clock-latency make $make_flags clock-latency-eco
+
+# Hand-off views of both revisions, each read back
+step handoff make $make_flags handoff
 
 # Port traces of the base against the first passing RTL
 step trace script tests/trace/run.sh compare 1
