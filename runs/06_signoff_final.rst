@@ -55,7 +55,9 @@ The worst hold is at the fast corner into u_vram1's A_DIN[28], from
 u_acs.vram_din[28], with a hold buffer already on the path. The flow's own
 extraction read +0.10 ns there after the ECO stage: sign-off's extraction
 gives the SRAMs' input pins about 50 ps less. A later ECO should aim at
-0.1 ns at these pins.
+0.1 ns at these pins. Run 07 found the cause (the flow extracted with a
+tenth of the LEF's via resistance and read another release of the cell
+Liberty) and raised hold at every SRAM input above 0.1 ns.
 
 Stage times on four threads: synthesis 20 s, floorplan to scan stitching
 6 s, placement 22 s, clock tree 9 s, repair after the tree 32 s, global
@@ -66,3 +68,44 @@ The clock check without the parasitics read fails with
 ``FAIL drivers of wires without parasitics: 63739``, and with a skew limit
 of 0.05 ns with ``FAIL skew 0.460 ns`` (``make test-checks``). Without
 parasitics it would have read an insertion delay of 1.748 ns.
+
+
+Worst paths and both rails
+--------------------------
+
+From the run's sign-off folder by ``flow/signoff_excerpt.py`` (added after the run):
+
+::
+
+    verdict: PASS
+    worst setup, func, slow_1p08V_125C:
+      +0.397 ns  g_wram[3].u_wram.u_macro -> g_wram[3].u_wram.dout[50]$_DFF_P_  (SRAM read)
+      +0.397 ns  g_wram[3].u_wram.u_macro -> g_wram[3].u_wram.dout[51]$_DFF_P_  (SRAM read)
+      +0.469 ns  g_wram[3].u_wram.u_macro -> g_wram[3].u_wram.dout[42]$_DFF_P_  (SRAM read)
+    worst setup, shift, slow_1p08V_125C:
+      +18.683 ns  rst_n -> m_axis_tvalid  (port)
+      +18.984 ns  rst_n -> s_axis_tready  (port)
+      +24.677 ns  rst_n -> u_est.wram_wen[0]$_DFF_P_  (port)
+    worst hold, func, fast_1p32V_m40C:
+      +0.046 ns  u_acs.vram_din[23]$_DFF_P_ -> u_vram0.u_macro  (SRAM input)
+      +0.046 ns  u_acs.vram_din[28]$_DFF_P_ -> u_vram1.u_macro  (SRAM input)
+      +0.046 ns  u_acs.vram_din[36]$_DFF_P_ -> u_vram1.u_macro  (SRAM input)
+    worst hold, shift, fast_1p32V_m40C:
+      +0.046 ns  u_acs.vram_din[23]$_DFF_P_ -> u_vram0.u_macro  (SRAM input)
+      +0.046 ns  u_acs.vram_din[28]$_DFF_P_ -> u_vram1.u_macro  (SRAM input)
+      +0.046 ns  u_acs.vram_din[36]$_DFF_P_ -> u_vram1.u_macro  (SRAM input)
+    IR drop/VDD: 0.051917 % (at most 3), 0.623 mV at _054731_ (308.75, 203.788)
+    IR drop/VSS: 0.047 % (at most 3), 0.564 mV at _054230_ (437.39, 185.467)
+    power_mw: 34.1607
+    clock_power_mw: 10.9509
+    macro_power_mw: 0.971212
+    leakage_power_mw: 0.0123047
+    synth_cells: 55627
+    placed_cells: 63558
+    setup_slack_ns: 0.396496
+    hold_slack_ns: 0.04628
+    die_area_um2: 3.0255e+06
+
+The worst setup paths are SRAM reads into their pin flip-flops (g_wram[3]),
+and the worst hold paths are the survivor banks' data inputs. IR drop is
+0.05% on VDD and 0.05% on VSS.
