@@ -86,6 +86,13 @@ to 87 (beats 29 to 57). A positive value means symbol +1 (bit 0). TUSER
 holds the burst's tag on every beat and TLAST marks beat 57. Bursts leave
 in the order in which they arrived.
 
+With TREADY high, a burst whose 156 beats are accepted in consecutive
+cycles has its first beat valid exactly 474 cycles after the cycle in which
+its beat 155 is accepted, or exactly 275 cycles after the previous burst's
+first beat if that is later. The later case is a burst that waits for the
+estimator, such as the second of two bursts sent back to back, which comes
+out 593 cycles after its TLAST.
+
 The stream follows AXI4-Stream: once TVALID is high, TDATA, TUSER and
 TLAST hold until the beat is accepted.
 

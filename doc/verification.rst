@@ -167,21 +167,79 @@ same stimulus at LANES 4 gives an identical trace (design review DR-4).
 Mutants
 -------
 
-The sign-off command's mutant draw catches 26 of 30 over all modules and
-18 of 20 in control logic (run of commit 8a8527b). The survivors were
-studied one by one and none is visible at the ports within a short run:
+The sign-off of run 06 caught 26 of 30 mutants over all modules and 18 of
+20 in control logic. Since then the intake writes TDATA bits 31:28 as
+constant zeros, so the survivor on those bits is gone, and the bench has
+two new checks for two of the other survivors. We wrote each of these
+mutants by hand into a copy of the RTL and saw the check fail on it. The
+sign-off command's mutant check alone (``--only bench,mutants``) on the
+current RTL with this bench then caught 27 of 30 over all modules and 20 of
+20 in control logic, est_held in the overflow run and BURSTS bit 15 in
+burst_count. Without burst_count, which a release does not count, control
+logic stands at 19 of 20.
 
-* TDATA bit 31 stuck in the sample buffer's write data. The block stores
-  TDATA as received and never reads bits 31:28.
-* The bank-1 copy of the sample bank's read-enable mux with the trellis
-  term stuck. Only the first burst after a reset is estimated in the bank
-  of the last trellis, and that is always bank 0.
-* The estimator's cancel stuck at 0. The next burst's start restarts the
-  estimator, and the sequencer never starts a trellis on a cancelled
-  burst's result, so only a weight access's wait moves, within its range.
-* The trellis clock gate's test enable stuck at 1, set aside by the scan
-  entry in the sign-off configuration.
-* In the control draw, bit 15 of BURSTS (32,768 bursts to reach) and an
-  inverted sequencer flag that moves a burst's soft output by a few cycles
-  without changing it. The bench fixes no latency. The port trace fixes
-  every cycle, but it was not run on that mutant.
+================================ ============== ==================================================
+Mutant                           Caught by      With the mutant
+================================ ============== ==================================================
+est_held inverted (sequencer)    first-beat     8 of the 9 runs of ``tb/run.sh`` fail, all but
+                                 latency, in    reset_fabric. In the workload run 23 of the 30
+                                 every run      bursts come out a cycle early or late, the
+                                                second one after 592 cycles instead of 593. The
+                                                port trace comparison also fails, at line 8361.
+BURSTS bit 15 stuck at 0         burst_count    BURSTS reads 0 after 32,768 bursts instead of
+                                                0x8000. The read after 32,767 bursts passes.
+================================ ============== ==================================================
+
+The first mutant is at line 135 of ``rtl/vamos_seq.sv``. The inverted
+flag toggles every cycle, so the next estimation can start a cycle earlier
+or later than it should. The soft values stay the same and only move in
+time. The latency check applies the rule of the interface document (Soft
+stream) to every burst that came in at full rate while TREADY has been
+high since the block was last empty. The workload run checks all 30 of its
+bursts that way.
+
+The second acts on the increment at line 170 of ``rtl/vamos_regs.sv``.
+burst_count is an extra bench of the sign-off configuration and not in the
+design's run list, because it needs 32,768 bursts at the sustained rate,
+71 ms of simulated time and about 150 s of wall time. With ``+wrap`` it
+goes on to 65,536 bursts and checks that BURSTS wraps to 0. That took 142
+ms of simulated time and 291 s of wall time, and passed.
+
+The other three survivors cannot be seen at the ports as far as we can
+tell from the RTL. The arguments below are reasoning, not proofs. With
+each mutant written into a copy of the RTL, the bench runs and both port
+trace comparisons (TREADY with stalls and TREADY high) passed.
+
+* The estimator's cancel stuck at 0 (``vamos_seq.sv``, line 135). A
+  dropped burst's estimation then runs on to the end of its slot or to the
+  next start. The sequencer clears its own busy flag at the drop and never
+  starts a trellis on that result, and the next start restarts the slot and
+  clears the done flag, so the taps, nshift and the soft stream do not
+  change. The extra reads of the weight SRAMs can delay a weight access
+  from AHB by one clk cycle, which stays within the wait states that the
+  interface document allows. Strictly, the mutant can therefore move
+  hreadyout, although no run or trace showed it.
+* trl_run stuck at 1 in the bank-1 copy of the sample banks' read enable
+  (``vamos_mud.sv``, line 370). Bank 1's read enable then follows the
+  trellis's own, now stale, read enable whenever the last trellis used bank
+  1, also while the trellis is idle. The estimator reads bank 1 only for a
+  burst that follows one in bank 0, and only after that burst's trellis has
+  started, so the last trellis is in bank 0 for the whole estimation. After
+  a reset the first burst goes to bank 0, which is also the reset value of
+  the trellis bank. The extra reads only reload bank 1's output register,
+  and the next trellis or estimation in that bank reloads it again before
+  using it.
+* The test enable of the trellis clock gate stuck at 1 (``clock_gate.sv``,
+  line 9). The trellis registers then take every clk edge, also while the
+  trellis is idle with its count at 0. Such an edge repeats the first cycle
+  of a trellis start. It loads the taps and the training bits, forces the
+  first known selection and requests a sample that the read-enable mux
+  ignores while the trellis is idle. It writes no survivor word. The real
+  start then does the same with the burst's own values, so this rests on a
+  trellis start not depending on what the trellis registers held before,
+  which the bench shows for the states that traffic leaves but which we
+  have not proved. The argument holds for the base revision only, where the
+  gate's enable is the trellis's run flag. The branch-metric unit's
+  step-count assertion fails at once with this mutant, so its runs and
+  traces above were made with Verilator's assertions turned off, as the
+  mutant check reads the RTL without them.

@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in muxed-D flip-flops after the floorplan and stitches eight chains by location after the first placement"
 
+# BURSTS up to bit 15, about 150 s
+[[extra_bench]]
+top = "vamos_mud_tb"
+files = ["tb/vamos_mud_tb.sv"]
+plusargs = ["+test=burst_count"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -55,6 +61,12 @@ sdc = ["constraints/vamos_mud.sdc"]
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the front end tells an access by htrans[1] alone: NONSEQ and SEQ both have it set, IDLE and BUSY do not"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
+         "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "a sample is 12-bit I in TDATA 11:0 and Q in 27:16, and the other bits are ignored (interface document, Ports)"
 
 # Crossings: the asynchronous reset
 [[crossing]]

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build the top-level bench with Verilator and run its runs.
-# Usage: tb/run.sh [test ...]   (default: every run)
+# Usage: tb/run.sh [test ...]   (default: every run that the design description lists)
 # DESIGN_JSON=path takes the design and the bench from another description
 # (the ECO revision's).
 set -eu
@@ -37,14 +37,22 @@ verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -DFUNCTIONAL --timesc
     exit 1
 }
 
-tests=${*:-"workload stalls overflow framing gain ahb reset_core reset_fabric reset_both"}
+# Runs: the arguments name tests (test=NAME), else every plusargs entry of the description
+if [ $# -gt 0 ]; then
+    runs=$(for test in "$@"; do echo "+test=$test"; done)
+else
+    runs=$(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
+[ -n "$runs" ] || { echo "no bench runs in $design"; exit 1; }
 passed=0
 failed=0
-for test in $tests; do
-    log="$build/$test.log"
+while read -r plusargs; do
+    name=$(echo "$plusargs" | sed -e 's/+//g' -e 's/ /,/g')
+    log="$build/$name.log"
     start=$(date +%s.%N)
     status=0
-    timeout 120 "$build/obj/vamos_mud_tb" +test="$test" +period_ns=6.993 > "$log" 2>&1 || status=$?
+    # shellcheck disable=SC2086
+    timeout 400 "$build/obj/vamos_mud_tb" $plusargs +period_ns=6.993 > "$log" 2>&1 || status=$?
     end=$(date +%s.%N)
     last=$(grep -v '^- ' "$log" | tail -1)
     simulated=$(sed -n 's/.*\$finish at \([^;]*\);.*/\1/p' "$log")
@@ -55,8 +63,10 @@ for test in $tests; do
         failed=$((failed + 1))
         verdict=FAIL
     fi
-    printf '%-13s %-4s %8s simulated %6.2f s\n' "$test" "$verdict" "${simulated:-?}" "$(echo "$end - $start" | bc)"
+    printf '%-24s %-4s %8s simulated %6.2f s\n' "$name" "$verdict" "${simulated:-?}" "$(echo "$end - $start" | bc)"
     grep 'FIGURE' "$log" || true
-done
+done <<EOF_RUNS
+$runs
+EOF_RUNS
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,6 +16,8 @@ module vamos_mud_tb;
     localparam int SOFT_BEATS = 58;
     localparam int WEIGHT_WORDS = 2048;
     localparam int OUTPUT_BUFFER = 16;
+    localparam int FIRST_BEAT_LATENCY = 474;
+    localparam int FIRST_BEAT_SPACING = 275;
     localparam int DEFAULT_LANES = 1;
     localparam logic [31:0] ID_VALUE = 32'h564D_5544;
     localparam logic [31:0] CTRL_RESET = 32'h0000_0010;
@@ -367,6 +369,8 @@ module vamos_mud_tb;
         int          stall_len;
         bit          may_truncate;
         bit          must_truncate;
+        longint      tlast_cycle;
+        bit          full_rate;
     } expect_t;
 
     int tags_issued = 0;
@@ -400,6 +404,7 @@ module vamos_mud_tb;
     int intake_count = 0;
     bit intake_clean = 1'b0;
     item_t intake_item;
+    longint intake_first_cycle = 0;
     int model_drops = 0;
     int model_valid = 0;
     expect_t expect_queue[$];
@@ -414,6 +419,8 @@ module vamos_mud_tb;
         entry.stall_len = item.stall_len;
         entry.may_truncate = item.may_truncate;
         entry.must_truncate = item.must_truncate;
+        entry.tlast_cycle = clk_cycle;
+        entry.full_rate = clk_cycle - intake_first_cycle == SAMPLES - 1;
         expect_queue.push_back(entry);
         model_valid++;
     endfunction
@@ -429,6 +436,7 @@ module vamos_mud_tb;
         if (intake_count == 0) begin
             intake_item = item;
             intake_clean = beat == 0;
+            intake_first_cycle = clk_cycle;
         end
         intake_count++;
         if (last) begin
@@ -517,6 +525,10 @@ module vamos_mud_tb;
     // Soft stream scoreboard and sink
     int sink_beat = 0;
     int sink_first_waited = 0;
+    bit sink_first_seen = 1'b0;
+    longint previous_first_valid = -1;
+    bit ready_steady = 1'b1;
+    int timed_bursts = 0;
     int sink_hold_left = 0;
     int sink_stall_left = 0;
     bit sink_stalling = 1'b0;
@@ -581,6 +593,7 @@ module vamos_mud_tb;
             bursts_since_reset++;
             sink_beat = 0;
             sink_first_waited = 0;
+            sink_first_seen = 1'b0;
             sink_stall_done = 1'b0;
             sink_stalling = 1'b0;
             sink_hold_left = sink_hold_after_tlast;
@@ -591,10 +604,32 @@ module vamos_mud_tb;
         end
     endfunction
 
+    // First soft beat of a burst that came in at full rate, with TREADY high
+    // since the block was last empty
+    function automatic void check_first_beat();
+        expect_t entry;
+        longint expected;
+        entry = expect_queue[0];
+        sink_first_seen = 1'b1;
+        expected = entry.tlast_cycle + FIRST_BEAT_LATENCY;
+        if (previous_first_valid >= 0 && previous_first_valid + FIRST_BEAT_SPACING > expected)
+            expected = previous_first_valid + FIRST_BEAT_SPACING;
+        if (entry.full_rate && ready_steady) begin
+            timed_bursts++;
+            if (clk_cycle != expected)
+                fail($sformatf("burst %0d tag %h: first soft beat %0d cycles after TLAST in, expected %0d",
+                               entry.burst, entry.tag, clk_cycle - entry.tlast_cycle, expected - entry.tlast_cycle));
+        end
+        previous_first_valid = clk_cycle;
+    endfunction
+
     function automatic void sink_sample();
         if (rst_n !== 1'b1) begin
             sink_beat = 0;
             sink_first_waited = 0;
+            sink_first_seen = 1'b0;
+            previous_first_valid = -1;
+            ready_steady = 1'b1;
             sink_stall_done = 1'b0;
             sink_stalling = 1'b0;
             sink_hold_left = 0;
@@ -620,6 +655,12 @@ module vamos_mud_tb;
                 fail($sformatf("soft beat changed while stalled: %h/%h/%b became %h/%h/%b",
                                previous_data, previous_user, previous_last, m_axis_tdata, m_axis_tuser, m_axis_tlast));
         end
+        if (m_axis_tvalid === 1'b1 && sink_beat == 0 && !sink_first_seen && expect_queue.size() > 0)
+            check_first_beat();
+        if (expect_queue.size() == 0 && sink_beat == 0 && intake_count == 0 && m_axis_tvalid !== 1'b1)
+            ready_steady = 1'b1;
+        else if (m_axis_tready !== 1'b1)
+            ready_steady = 1'b0;
         if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
             check_soft_beat();
         else if (m_axis_tvalid === 1'b1 && sink_beat == 0)
@@ -1927,10 +1968,48 @@ module vamos_mud_tb;
         check_weights(0, WEIGHT_WORDS, "full read-back after both resets");
     endtask
 
+    // BURSTS through bit 15 and its wrap, at the sustained rate
+    task automatic send_stream(int count);
+        for (int i = 0; i < count; i++) begin
+            while (source_queue.size() >= 4) @(clk_drive);
+            send_burst(i);
+        end
+        wait_quiet(4000);
+    endtask
+
+    task automatic test_burst_count();
+        localparam int HALF = 32768;
+        int sent;
+
+        load_weights();
+        send_stream(HALF - 1);
+        expect_read(ADDR_BURSTS, 32'h7FFF, "BURSTS after 32,767 bursts");
+        send_stream(1);
+        expect_read(ADDR_BURSTS, 32'h8000, "BURSTS after 32,768 bursts");
+        sent = HALF;
+
+        // The wrap doubles the run, so it is left to +wrap
+        if ($test$plusargs("wrap")) begin
+            send_stream(HALF - 1);
+            expect_read(ADDR_BURSTS, 32'hFFFF, "BURSTS after 65,535 bursts");
+            send_stream(1);
+            expect_read(ADDR_BURSTS, 32'h0000, "BURSTS after 65,536 bursts");
+            sent += HALF;
+        end
+
+        check_counters(0, 0, sent, 32'h0, "after the long stream");
+        if (received_bursts != sent)
+            fail($sformatf("%0d soft bursts received, expected %0d", received_bursts, sent));
+    endtask
+
     // Watchdog
     initial begin : watchdog
         int limit_us;
+        string name;
         limit_us = 2000;
+        // burst_count takes about 71 ms at 6.993 ns, twice that with +wrap
+        if ($value$plusargs("test=%s", name) && name == "burst_count")
+            limit_us = $test$plusargs("wrap") ? 200_000 : 100_000;
         void'($value$plusargs("watchdog_us=%d", limit_us));
         #(limit_us * 1us);
         fatal($sformatf("watchdog: run still going after %0d us of simulated time", limit_us));
@@ -1949,6 +2028,7 @@ module vamos_mud_tb;
     initial begin @(test_start); if (test_name == "reset_core") begin test_reset_core(); test_done = 1'b1; end end
     initial begin @(test_start); if (test_name == "reset_fabric") begin test_reset_fabric(); test_done = 1'b1; end end
     initial begin @(test_start); if (test_name == "reset_both") begin test_reset_both(); test_done = 1'b1; end end
+    initial begin @(test_start); if (test_name == "burst_count") begin test_burst_count(); test_done = 1'b1; end end
 
     // Run selection
     initial begin : main
@@ -1965,7 +2045,7 @@ module vamos_mud_tb;
             fatal($sformatf("clk period %0d ps too short for the bench", clk_period_ps));
         measure_clocks();
         if (!(test_name inside {"workload", "stalls", "overflow", "framing", "gain", "ahb", "reset_core",
-                                "reset_fabric", "reset_both"}))
+                                "reset_fabric", "reset_both", "burst_count"}))
             fatal($sformatf("unknown test '%s'", test_name));
         load_cases();
         power_on_reset();
@@ -1974,8 +2054,8 @@ module vamos_mud_tb;
         wait_clk(300);
         if (!stream_quiet())
             fail($sformatf("stream still busy at the end: %0d bursts outstanding", expect_queue.size()));
-        note($sformatf("%0d bursts received, %0d cut short, %0d beats", received_bursts, truncated_bursts,
-                       received_beats));
+        note($sformatf("%0d bursts received, %0d cut short, %0d beats, %0d first beats timed", received_bursts,
+                       truncated_bursts, received_beats, timed_bursts));
         finish_run();
     end
 
