@@ -45,13 +45,13 @@ Conventions:
 ============ ========================================================================= ==================
 Run          Checks                                                                    Covers
 ============ ========================================================================= ==================
-workload     24 bursts at full rate, then 6 at one burst per 600 cycles; every beat,  DR-9, DR-10, DR-11
+workload     24 bursts at full rate, then 6 at one burst per 600 cycles; every beat,   DR-9, DR-10, DR-11
              tag and TLAST; BUSY during traffic; the counters, LAST_BURST (pair and
              nshift) and a write-clear of BURSTS at the end. Prints
              ``FIGURE burst_pair_cycles``, the mean TLAST interval of bursts 2 to
              20, and fails above 600.
 stalls       TVALID gaps with random TREADY gaps; TREADY low for 0, 40, 100 and 1000   DR-2, DR-3, DR-10,
-             cycles after each TLAST; first-beat holds of 1, 2 and 7 cycles after     DR-11
+             cycles after each TLAST; first-beat holds of 1, 2 and 7 cycles after      DR-11
              TREADY gaps of 0, 5 and 13 cycles; short TREADY stalls at beats 1, 2,
              14, 29, 56 and 57. Each burst 58 beats with one TLAST, no overflow.
 overflow     TREADY stalls of 400, 300 and 1000 cycles after beats 1, 20 and 33:       DR-2, DR-11
@@ -68,42 +68,78 @@ framing      TLAST on beats 155, 157, 600, 1, 100 and 87 (each dropped, counted 
              after 400 idle cycles; no TLAST on beat 155 and 90 beats more, the
              next burst at once (its estimation starts before the dropped one's
              would have ended).
-gain         SOFT_GAIN 40 against the gain-40 expectations, with input and output     DR-11, DR-17
+gain         SOFT_GAIN 40 against the gain-40 expectations, with input and output      DR-11, DR-17
              gaps, then 16 and 40 again between bursts. The 12 residual-power
              bursts (P at a power of two or one below it, see Case files), one at
              a time at gain 16 with LAST_BURST (pair and nshift) after each, then
              at full rate at gain 40.
-ahb          Reset values, read-only registers, unlisted bits, CTRL width, W1C and    DR-12
+ahb          Reset values, read-only registers, unlisted bits, CTRL width, W1C and     DR-12
              write-clear with real events; ERROR for unmapped addresses, every
              wrong size and every unaligned offset, with no effect; zero-wait OKAY
              for IDLE and BUSY; unselected transfers and an address phase held by
              hready low; back-to-back sequences with ERRORs inside; the weight map
              and halves; full weight read-back; a rewrite of a pair with its own
              values during its estimation, with the burst still exact.
-reset_core   rst_n at input beats 1, 50 and 156 and during output; ERROR for core    DR-5, DR-6, DR-7
+reset_core   rst_n at input beats 1, 50 and 156 and during output; ERROR for core      DR-5, DR-6, DR-7
              transfers in reset while ID and CONFIG answer; a beat, a ready sink and
              a core write in the first cycle after rst_n; minimum-length rst_n in
              traffic; rst_n in each cycle of a weight write (old or new value, new
              after OKAY) and a full read-back; rst_n in each cycle of a register read
              and a weight read (ERROR or correct data). Bursts after each reset exact.
-reset_fabric hresetn alone, minimum and long, in full-rate traffic with gain 40: the  DR-5, DR-12
+reset_fabric hresetn alone, minimum and long, in full-rate traffic with gain 40: the   DR-5, DR-12
              stream and the core registers are untouched; hresetn in each cycle of a
              weight write that waits out an estimation, then a write and read-back of
              the same word in the first cycle after release; hresetn in each cycle of
              a register read and of a weight read, then a first read elsewhere; full
              read-back.
-reset_both   Both resets together for 100 ns at six seeded points of traffic with     DR-5
+reset_both   Both resets together for 100 ns at six seeded points of traffic with      DR-5
              concurrent weight reads; after each, CTRL and ID, two exact bursts and
              the counters; full read-back at the end.
+burst_count  32,768 bursts at full rate; BURSTS reads exactly 0x7FFF after 32,767 and
+             0x8000 after 32,768 (with ``+wrap``, 65,536 bursts and the wrap to 0).
+             An extra bench of the sign-off configuration, about 150 s.
 ============ ========================================================================= ==================
 
 Every run also covers DR-10 and DR-11: each soft beat is checked against
-the expected beat of the burst whose tag it carries.
+the expected beat of the burst whose tag it carries. Every run also checks
+the first-beat latency of the Soft stream section exactly, for each burst
+sent at full rate while TREADY has been high since the block was last
+empty (all 30 bursts of the workload run).
 
 ``tb/run.sh [TEST ...]`` builds the bench with Verilator in
 ``build/bench/run`` (or ``$BENCH_BUILD``) and runs the given runs, or all of
-them, printing the verdict, the simulated time and the wall time of each.
-All nine take about 4 s of wall time after the build.
+them, or else every run of the design description's list, printing the
+verdict, the simulated time and the wall time of each. The ten runs of
+the list take about 7 s of wall time after the build.
+
+ECO revision
+~~~~~~~~~~~~
+
+``eco/tb.patch`` turns the bench into the ECO revision's, which ``make
+eco-bench`` runs on the patched RTL. Its list has twelve runs: the ten
+above and stalls with seeds 2 and 3. In the ECO revision the overflow run
+repeats the base's long stalls and expects every beat, with OVERFLOW and
+OVERFLOWS at 0. The stalls run adds TREADY low for 100 cycles at the first
+beat and at beats 1, 29, 46, 50, 56 and 57; stalls of 3 to 31 cycles at
+beat 10; 800 cycles from beats 44 and 57 with five bursts queued behind;
+3,000 cycles with eight bursts queued (BUSY high throughout, at most two
+bursts taken in behind the held output); a sweep of stall length (20 to
+41 cycles) against the next burst's offset, so that the occupancy crosses
+11 to 12 and 12 to 11 on both cycles of a trellis step; and random TREADY
+high on 10%, 50% and 90% of cycles. reset_core and reset_fabric each
+assert their reset while the trellis is held. In every run s_axis_tready
+may fall only in front of a beat 0, every beat must arrive exactly once and
+in order, OVERFLOWS must read 0 and BURSTS must count every burst.
+
+The ECO bench was seen to fail on the base RTL (stalls, overflow and
+reset_fabric), on a copy with a threshold of 16 (the same three) and on a
+copy whose trellis is not held (stalls). It does not tell a threshold of
+14 from 12, nor a trellis that holds within its step from one that
+finishes it, because neither changes what the ports show: at most one
+beat was seen in flight past the threshold, so 14 still leaves room, and
+a held step resumes where it stopped. Equivalence of the ECO netlist with
+the patched RTL covers the implementation, not this reading of the
+interface document.
 
 Case files
 ----------
@@ -131,13 +167,11 @@ most 40 units to hit it exactly; the 2^L bursts include clipped,
 near-full-scale ones and set every pair of bits 0 to 9 together in some
 residual magnitude, in I and in Q. The script checks all of this.
 
-Not covered: the saturation of FRAME_DROPS and OVERFLOWS and the wrap of
-BURSTS (65535 events each), an event and a clear meeting in one clk cycle,
-and the ECO revision's output hold (the overflow run expects the base
-revision's drops). The interface document gives no exact latency from a
-burst's TLAST to its first soft beat and only a range of AHB wait states,
-so the bench fixes neither cycle count; the port trace compares both cycle
-for cycle.
+Not covered: the saturation of FRAME_DROPS and OVERFLOWS (65535 events
+each), BURSTS's wrap except in the opt-in ``+wrap`` run (about 290 s), and
+an event and a clear meeting in one clk cycle. The interface document
+gives only a range of AHB wait states, so the bench fixes no AHB cycle
+count; the port trace compares them cycle for cycle.
 
 Port trace
 ----------
