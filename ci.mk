@@ -1,17 +1,25 @@
 # Landing checks, run by .ci/run. Each step fails the target when it fails.
 
-.PHONY: ci ci-function ci-trace ci-model ci-layout ci-xcheck
+.PHONY: ci ci-function ci-trace ci-eco ci-model ci-layout ci-xcheck
 
-ci: ci-function ci-trace ci-model ci-layout ci-xcheck
+# The mutant runs repeat the 150-second burst_count run, so they get more jobs than the flow
+CI_JOBS := 8
+
+ci: ci-function ci-trace ci-eco ci-model ci-layout ci-xcheck
 
 # Bench, design description, lock, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-function
 
 # Port trace of the RTL against the recorded reference, cycle for cycle
 ci-trace:
 	tests/trace/run.sh compare 1
 	TREADY=high tests/trace/run.sh compare 1
+
+# The ECO revision: the patches applied to a copy, its bench and its trace with TREADY high
+ci-eco:
+	$(MAKE) eco-bench
+	$(MAKE) eco-trace
 
 # The reference model against its case files and its own claims
 ci-model:
