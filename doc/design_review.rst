@@ -9,7 +9,7 @@ hazards), recomputed its budgets, and kept only the faults that a failing
 case could show. The plan was then fixed. The table keeps every such
 case, with the fix now in the specification and the test or run that
 covers it. Cases DR-1 to DR-14 come from the first pass and DR-15 to DR-19
-from the second.
+from the second. DR-20 was found when the ECO revision was built.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,8 @@ from the second.
      - rst_n falling just before an edge clears the grant and address counters asynchronously, so the macro's unreset input registers capture a mixed address with write enable set.
      - rst_n is synchronized on both edges and the core's registers are reset synchronously. Only the two port handshake outputs see the raw reset.
      - Sign-off crossings (reset scheme) and bench run reset_core.
+   * - DR-20
+     - medium
+     - In the base revision the sample banks' capture is constant 1, because the trellis enable equals trl_run there, so synthesis dropped the hold path of their pin flip-flops. A 12-beat hold that stops the trellis mid-burst would then let those flip-flops load the next word, the fault of DR-2.
+     - The ECO patch restores the hold path with one hold multiplexer for each of the 48 sample bits that are read, inside the 250-cell budget. The specification's ECO section counts them.
+     - ECO bench run stalls (the threshold sweep over both cycles of a trellis step), the ECO's equivalence with the patched RTL, and check-eco.

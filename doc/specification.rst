@@ -307,7 +307,25 @@ that this lands in three assignments next to the output buffer's
 occupancy register (the trellis clock-gate enable, the traceback enable
 and the step counter's enable), with at most 4 beats in flight between
 the traceback enable and the buffer write. Every read path already
-freezes under those enables.
+freezes under those enables in the RTL.
+
+The ECO revision is built as the requirements ask. ``eco/rtl.patch``
+adds two flip-flops next to the occupancy register (``buffer_high``, the
+occupancy at 12 or more, and ``trellis_hold``, set at a step boundary) and
+changes the three enables, and ``eco/tb.patch`` the bench; make applies
+both to a copy. The layout is a patch on the base's final routed
+database. A script compares the base's final netlist with the patched
+RTL's synthesis by simulation and finds the pins that the new flip-flops
+must gate, each with an AND or an OR. Where no such gate mends an
+endpoint it adds a hold multiplexer, and it never gates a cell on a scan
+path. The base netlist had no hold path on the sample banks' pin
+flip-flops, because their capture enable is constant there (design
+review DR-20), so the patch restores it with 48 multiplexers. The two
+flip-flops join a leaf of the branches ``control`` and ``output`` and
+the nearest scan chain. The patch is routed incrementally, its own cells
+and nets are repaired on extracted parasitics, and the fill is redone.
+Its size is checked against the 250 cells by ``make check-eco`` and by
+the goal of the ECO revision's sign-off configuration.
 
 Sign-off
 --------

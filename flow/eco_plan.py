@@ -295,6 +295,28 @@ class Patch:
                          Context(self, Stimulus(seed + 500, pinned), constants)]
         self.level = self.levels()
         self.partners = self.partner_signals()
+        self.on_scan_path = self.scan_path_cells()
+
+    def scan_path_cells(self):
+        """Combinational cells that reach a scan data pin or a scan output: forcing one of their
+        inputs would put a new flip-flop into a chain in shift mode"""
+        frontier = [nets[0] for master, _, pins in self.base.cells for pin, nets in pins.items()
+                    if pin == "SCD" and nets]
+        frontier += [name for direction, name in self.base.ports
+                     if direction == "output" and re.fullmatch(r"scan_out\[\d+\]", name)]
+        found = set()
+        while frontier:
+            following = []
+            for net in frontier:
+                driver = self.base.driver.get(net)
+                if driver is None or self.base.is_sequential(driver[0]) or driver[0] in found:
+                    continue
+                found.add(driver[0])
+                following.extend(self.base.cells[driver[0]][2][pin][0] for pin in self.base.inputs(driver[0])
+                                 if self.base.cells[driver[0]][2][pin])
+            frontier = following
+        print(f"eco_plan: {len(found)} cells on the scan paths are never forced")
+        return found
 
     def partner_signals(self):
         """Signals that the new netlist combines with each new flip-flop in its first cells"""
@@ -468,6 +490,8 @@ class Patch:
         """Forcings to try: one pin at a time, and all pins of a cell that carry one signal"""
         context = self.contexts[0]
         for index, pin in self.fan_in(keys, depth):
+            if index in self.on_scan_path:
+                continue
             if pin is not None:
                 pins = [pin]
             else:
