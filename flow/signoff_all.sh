@@ -43,9 +43,12 @@ script() {
 step base-layout make $make_flags gds build/vamos_mud/final.v build/vamos_mud/placed.odb
 step eco-layout make $make_flags eco-layout
 
-# The sign-off command, one whole run at a time
-step signoff-base signoff_run signoff/vamos_mud.toml "$@"
-step signoff-eco signoff_run signoff/vamos_mud_eco.toml "$@"
+# The sign-off command, one whole run at a time, beside our own checks
+{
+    step signoff-base signoff_run signoff/vamos_mud.toml "$@"
+    step signoff-eco signoff_run signoff/vamos_mud_eco.toml "$@"
+} &
+signoff_runs=$!
 
 # Checks of our own on the base
 step check-floorplan make $make_flags check-floorplan
@@ -58,6 +61,7 @@ step xcheck script tools/xcheck.sh
 
 # Checks of our own on the ECO revision
 step check-eco make $make_flags check-eco
+step test-check-eco make $make_flags test-check-eco
 step eco-equivalence make $make_flags eco-equivalence
 step eco-scan make $make_flags eco-scan
 step eco-xcheck script tools/xcheck.sh build/vamos_mud_eco/src/rtl/vamos_soft.sv
@@ -66,6 +70,7 @@ step eco-clock-latency make $make_flags clock-latency-eco
 
 # Hand-off views of both revisions, each read back
 step handoff make $make_flags handoff
+step test-handoff-checks make $make_flags test-handoff-checks
 
 # Port traces of the base against the first passing RTL
 step trace script tests/trace/run.sh compare 1
@@ -75,6 +80,8 @@ step trace-tready-high env TREADY=high bash tests/trace/run.sh compare 1
 for check in cases weights maxlog scale ber_right single_path ber_typical; do
     step model-${check//_/-} python3 model/checks.py "$check"
 done
+
+wait "$signoff_runs"
 
 # Summary: a failed step is open if signoff/pending has a row of its name, or, for the sign-off
 # command, if that run ended SIGNOFF OPEN
