@@ -59,6 +59,7 @@ $$($(1)_WORK)/check_handoff.rpt: $$($(1)_VIEWS) $(call stamp,flow/check_handoff.
 	cat $$(foreach part,abstract $(HANDOFF_MODES),$$($(1)_WORK)/check_$$(part).rpt) > $$@
 
 $$($(1)_OUT)/clock_latency.txt: $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_WORK)/clock_latency_$$(call corner_name,$$(corner)).txt)
+	@mkdir -p $$(@D)
 	CLOCK_LATENCY_TABLE=$$@ $$($(1)_ENV) $$(LAYOUT) flow/clock_latency.tcl 2>&1 | tee $$($(1)_WORK)/clock_latency.log
 
 $$($(1)_OUT)/pin_table.txt: $(2)/$(3).def flow/pin_table.py
