@@ -41,7 +41,7 @@ $(ECO_STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: eco-synth eco-layout eco-equivalence check-eco test-check-eco eco-scan
+.PHONY: eco-synth eco-layout eco-equivalence check-eco test-check-eco check-clock-tree-eco eco-scan
 
 # Synthesis of the patched copy, with the base's script and settings
 eco-synth: $(ECO_RESULTS)/synth.v
@@ -104,6 +104,11 @@ test-check-eco: $(call eco_stamp,$(ECO_RESULTS)/e3_fill.odb flow/check_eco.tcl $
 		$(LAYOUT) flow/check_eco.tcl > $(ECO_LOGS)/test_check_eco.log 2>&1
 	grep -q '^FAIL cells' $(ECO_LOGS)/test_check_eco.log
 	@echo "test-check-eco: check_eco fails on cells over a limit of 5"
+
+# Insertion delay and skew of the ECO's clock tree, as for the base
+check-clock-tree-eco: private RESULTS := $(ECO_RESULTS)
+check-clock-tree-eco: $(call eco_stamp,$(ECO_RESULTS)/e3_fill.odb flow/check_clock_tree.tcl $(ECO_LAYOUT_COMMON))
+	FINAL_STAGE=e3_fill $(LAYOUT) flow/check_clock_tree.tcl 2>&1 | tee $(ECO_LOGS)/check_clock_tree.log
 
 # Scan shift through every chain of the ECO's final netlist
 eco-scan: $(ECO_RESULTS)/final.v

@@ -2,6 +2,10 @@ source flow/config.tcl
 source flow/procs.tcl
 set_thread_count $thread_count
 
+# FINAL_STAGE names another revision's final database (the ECO's e3_fill)
+if {[info exists ::env(FINAL_STAGE)]} {
+    set final_stage $::env(FINAL_STAGE)
+}
 set clock_tree_built 1
 load_stage $final_stage
 read_extracted_parasitics clock_check slow

@@ -62,6 +62,7 @@ step xcheck script tools/xcheck.sh
 # Checks of our own on the ECO revision
 step check-eco make $make_flags check-eco
 step test-check-eco make $make_flags test-check-eco
+step eco-check-clock-tree make $make_flags check-clock-tree-eco
 step eco-equivalence make $make_flags eco-equivalence
 step eco-scan make $make_flags eco-scan
 step eco-xcheck script tools/xcheck.sh build/vamos_mud_eco/src/rtl/vamos_soft.sv
