@@ -89,9 +89,8 @@ equal to 0.1 ps those that the block's own SDC gives on the same layout.
 ``make test-handoff-checks`` shows these checks failing on a renamed LEF
 pin, a renamed SPEF net and a clock of another period.
 
-The base's views were built and read back on the base layout built from
-commit 59dfc67, and every check passed. The ECO revision's views have not
-been built, because its layout database does not exist yet.
+Both revisions' views were built and read back in the release run (run
+09, commit a29c492), and every check passed.
 
 Pins
 ----
@@ -104,9 +103,9 @@ Power section.
 ====== ======= ===== ================ =============== ===========
 Edge   Layer   Pins  First (um)       Last (um)       Pitch (um)
 ====== ======= ===== ================ =============== ===========
-west   Metal3  49    y = 719.04       y = 1221.36     1.68
+west   Metal3  49    y = 722.40       y = 1221.36     1.68
 south  Metal2  110   x = 36.48        x = 1386.24     1.92
-east   Metal3  45    y = 719.04       y = 792.96      1.68
+east   Metal3  45    y = 722.40       y = 796.32      1.68
 ====== ======= ===== ================ =============== ===========
 
 Coordinates count from the die's lower left corner, and the pitch is the
@@ -116,24 +115,24 @@ groups:
 ====== ==================== ==========================================================
 Edge   Span (um)            Pins
 ====== ==================== ==========================================================
-west   719.04 to 745.92     s_axis_tready, s_axis_tuser, s_axis_tlast, s_axis_tvalid
-west   949.20 to 994.56     s_axis_tdata, the 24 bits that carry I and Q
-west   1209.60 to 1221.36   s_axis_tdata[15:12] and [31:28], which the block ignores
+west   722.40 to 749.28     s_axis_tready, s_axis_tuser, s_axis_tlast, s_axis_tvalid
+west   750.96 to 756.00     s_axis_tdata[31:28], which the block ignores
+west   950.88 to 992.88     s_axis_tdata, the 24 bits that carry I and Q
+west   1216.32 to 1221.36   s_axis_tdata[15:12], which the block ignores
 south  36.48 to 38.40       rst_n and clk, at the southwest corner
 south  51.84 to 65.28       scan_in
 south  136.32 to 153.60     scan_out, test_mode, scan_en
 south  950.40               htrans[0], which the block never reads
 south  1217.28 to 1386.24   the other AHB-Lite pins, hclk among them
-east   719.04 to 792.96     every m_axis pin
+east   722.40 to 796.32     every m_axis pin
 ====== ==================== ==========================================================
 
 The bits of a bus are not in index order along the edge. ``make
 pin-table`` writes each edge's full order to ``pin_table.txt``, with runs
 of consecutive bits written as ``name[first:last]``. These tables are
-those of the base layout built from commit 59dfc67, whose die is 2186.40 x
-1383.48 um. Commit 70b5391 fixes the outline at the RTL freeze's die of
-2186.88 x 1383.48 um, so the base must be built again and the tables
-renewed. The ECO revision keeps the base's pins.
+those of the release run (run 09, commit a29c492), whose die is the frozen
+2186.88 x 1383.48 um. The ECO revision keeps the base's pins, which its
+sign-off configuration's frozen check and ``make check-eco`` confirm.
 
 Clock
 -----
@@ -157,22 +156,31 @@ lacks a section.
 ========= ======== ==================== ================================
 Revision  Corner   Clock pins           Min, mean and max (ns)
 ========= ======== ==================== ================================
-base      slow     4,820 clk registers  2.091, 2.255, 2.371
-base      slow     10 SRAM clock pins   1.924, 1.972, 2.037
-base      slow     100 hclk registers   0.291, 0.293, 0.296
-base      typical  4,820 clk registers  1.316, 1.412, 1.475
-base      typical  10 SRAM clock pins   1.213, 1.241, 1.270
-base      typical  100 hclk registers   0.186, 0.188, 0.189
-base      fast     4,820 clk registers  0.893, 0.944, 1.007
-base      fast     10 SRAM clock pins   0.829, 0.840, 0.851
-base      fast     100 hclk registers   0.126, 0.129, 0.131
-ECO       all      all                  not yet measured, no layout yet
+base      slow     4,820 clk registers  2.003, 2.196, 2.291
+base      slow     10 SRAM clock pins   1.819, 1.880, 1.975
+base      slow     100 hclk registers   0.298, 0.300, 0.302
+base      typical  4,820 clk registers  1.257, 1.383, 1.439
+base      typical  10 SRAM clock pins   1.150, 1.186, 1.236
+base      typical  100 hclk registers   0.187, 0.191, 0.194
+base      fast     4,820 clk registers  0.853, 0.929, 0.959
+base      fast     10 SRAM clock pins   0.788, 0.805, 0.829
+base      fast     100 hclk registers   0.125, 0.130, 0.133
+ECO       slow     4,822 clk registers  2.003, 2.197, 2.294
+ECO       slow     10 SRAM clock pins   1.819, 1.880, 1.975
+ECO       slow     100 hclk registers   0.298, 0.300, 0.302
+ECO       typical  4,822 clk registers  1.257, 1.383, 1.441
+ECO       typical  10 SRAM clock pins   1.150, 1.186, 1.236
+ECO       typical  100 hclk registers   0.187, 0.191, 0.194
+ECO       fast     4,822 clk registers  0.854, 0.930, 0.959
+ECO       fast     10 SRAM clock pins   0.788, 0.805, 0.829
+ECO       fast     100 hclk registers   0.125, 0.130, 0.133
 ========= ======== ==================== ================================
 
-The base's figures were measured on the base layout built from commit
-59dfc67, the same layout as the pin tables, and must be measured again once
-the base is built at the fixed outline. The SRAM clock pins are A_CLK of
-the six single-port SRAMs and A_CLK and B_CLK of the two two-port ones.
+Both revisions' figures come from the release run (run 09, commit
+a29c492). The ECO revision adds two registers to existing leaves, which
+moves the mean by at most 1 ps, so the chip balances both revisions alike.
+The SRAM clock pins are A_CLK of the six single-port SRAMs and A_CLK and
+B_CLK of the two two-port ones.
 
 Power
 -----

@@ -98,5 +98,15 @@ Sign-off setup, slow            +0.446 ns        +0.165 ns
 Sign-off hold, all corners      +0.114 ns        +0.118 ns
 =============================== ================ ================
 
-Only slack and the comparison were run on the trials (``signoff run
---only slack``); the whole sign-off of the closure is run 08.
+Slack and the comparison were run on both trials (``signoff run --only
+slack``). A whole sign-off run on the second trial ended::
+
+    FAIL  structure    6 of 7 items passed
+            fail unread_input: 8 unread inputs not listed under [[allow]] what = "unread_input": s_axis_tdata[12], ...
+    SIGNOFF FAIL vamos_mud (not signed off): 28 passed; failed: structure, record
+
+The eight inputs are the TDATA bits that the interface ignores, which
+have had no flip-flops since commit 663e895; they are now listed, with
+that reason. The record check failed because the figures had moved from
+run 06 (setup +0.165 against +0.396 ns), and the release run renews them.
+DRC, LVS, IR drop and every other check passed on that layout.
