@@ -196,16 +196,15 @@ between the levels.
 ========== ================= ====================================================
 Revision   Power             Source
 ========== ================= ====================================================
-base       34.2 mW           the sign-off command's last whole run of the base,
-                             run 06, on the sources of commit 644df36
-ECO        not yet measured  no layout and no sign-off run exist yet
+base       33.4 mW           the release run (run 09, commit a29c492)
+ECO        33.5 mW           the release run (run 09, commit a29c492)
 ========== ================= ====================================================
 
-Run 06 measured the power at the typical corner with the activity of the
-testbench's workload. Of the 34.2 mW, 26.8 mW are internal, 7.4 mW
-switching and 0.01 mW leakage, and 11.0 mW are in the clock network. The
-static drop was 0.05% on VDD. That layout predates the intake change of
-commit 663e895, and the base has had no whole sign-off run since.
+The sign-off command measures power at the typical corner with the
+activity of the testbench's workload, with TREADY high, so both revisions
+run the same traffic. Of the base's 33.4 mW, 26.1 mW are internal, 7.4 mW
+switching and 0.01 mW leakage, and 10.4 mW are in the clock network. The
+static drop was 0.045% on VDD and 0.038% on VSS in both revisions.
 
 Resets and test
 ---------------

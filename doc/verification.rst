@@ -201,8 +201,10 @@ same stimulus at LANES 4 gives an identical trace (design review DR-4).
 Mutants
 -------
 
-The sign-off of run 06 caught 26 of 30 mutants over all modules and 18 of
-20 in control logic. Since then the intake writes TDATA bits 31:28 as
+The release run (run 09) caught 27 of 30 mutants over all modules and 20
+of 20 in control logic on the base revision, and 28 of 30 and 20 of 20 on
+the ECO revision's patched RTL with its own bench. The sign-off of run 06
+had caught 26 of 30 and 18 of 20. Since then the intake writes TDATA bits 31:28 as
 constant zeros, so the survivor on those bits is gone, and the bench has
 two new checks for two of the other survivors. We wrote each of these
 mutants by hand into a copy of the RTL and saw the check fail on it. The

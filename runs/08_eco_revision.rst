@@ -1,5 +1,5 @@
 Run 08: the ECO revision on the base's routed database
-=====================================================
+======================================================
 
 The ECO revision (the 12-beat hold of the traceback and the trellis) was
 built as a scripted patch on the base's final routed database, first on

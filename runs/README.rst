@@ -17,4 +17,8 @@ Run Record                   Stage        WNS (ns)   TNS (ns)  Hold    Overflow 
 04  04_signoff_first.rst     sign-off     +0.381     0         +0.115  0          0     862,136, 63,476     on d0f250b
 05  05_rtl_update.rst        GDS          +0.205     0         +0.116  0          0     859,766, 63,278     on a97ade9
 06  06_signoff_final.rst     sign-off     +0.396     0         +0.046  0          0     859,953, 63,558     on 1b6a235
+07  07_flow_correlation.rst  sign-off     +0.165     0         +0.118  0          0     857,400, 63,087     on 70a863d
+08  08_eco_revision.rst      ECO          +0.424     0         +0.114  0          n/a   ECO: 82 cells       on ec089fc
+09  09_release.rst           sign-off     +0.165     0         +0.118  0          0     857,400, 63,087     a29c492
+    (ECO revision)           sign-off     +0.150     0         +0.118  0          0     858,772, 63,174     a29c492
 === ======================== ============ ========== ========= ======= ========== ===== =================== ===========

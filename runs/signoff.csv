@@ -1,15 +1,30 @@
 name,figure,value
 vamos_mud,bench_burst_pair_cycles,309
-vamos_mud,cell_area_um2,859953
+vamos_mud,cell_area_um2,857400
 vamos_mud,core_area_um2,2.94847e+06
 vamos_mud,die_area_um2,3.0255e+06
-vamos_mud,excepted_endpoints,10666
+vamos_mud,excepted_endpoints,10650
 vamos_mud,exceptions,9
-vamos_mud,hold_slack_ns,0.04628
+vamos_mud,hold_slack_ns,0.117915
 vamos_mud,max_delays_ns,46.993
 vamos_mud,period_ns,6.993
-vamos_mud,power_mw,34.1607
-vamos_mud,setup_slack_ns,0.396496
-vamos_mud,synth_cells,55627
-vamos_mud,timed_endpoints,26356
-vamos_mud,wire_length_um,3.20839e+06
+vamos_mud,power_mw,33.4367
+vamos_mud,setup_slack_ns,0.165026
+vamos_mud,synth_cells,55182
+vamos_mud,timed_endpoints,26284
+vamos_mud,wire_length_um,3.23902e+06
+vamos_mud_eco,bench_burst_pair_cycles,309
+vamos_mud_eco,cell_area_um2,858772
+vamos_mud_eco,core_area_um2,2.94847e+06
+vamos_mud_eco,die_area_um2,3.0255e+06
+vamos_mud_eco,eco_cells_disturbed,89
+vamos_mud_eco,excepted_endpoints,10654
+vamos_mud_eco,exceptions,9
+vamos_mud_eco,hold_slack_ns,0.117915
+vamos_mud_eco,max_delays_ns,46.993
+vamos_mud_eco,period_ns,6.993
+vamos_mud_eco,power_mw,33.4533
+vamos_mud_eco,setup_slack_ns,0.150413
+vamos_mud_eco,synth_cells,55185
+vamos_mud_eco,timed_endpoints,26294
+vamos_mud_eco,wire_length_um,3.24665e+06
