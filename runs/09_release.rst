@@ -153,7 +153,10 @@ The ECO's own checks and the sign-off command's frozen check::
     equiv: 4922 of 4922 registers; rtl: 4932 of 4932 registers, 79 of 79 outputs
     eqcheck: EQUIVALENT (exit 0)
 
-The moved cells are the base's repair buffers rebuffer1335 and
+The 87 added cells are the two flip-flops, two tie cells for their
+resets, 70 logic gates (14 AND and OR gates on the enables, 6 for the new
+flip-flops' next state, 2 selects and 48 hold multiplexers) and 13 buffers
+from the patch's own repair. The moved cells are the base's repair buffers rebuffer1335 and
 rebuffer5006, and the resized ones rebuffer5006 and rebuffer5008, all
 base repair buffers on or beside the patch's nets. Slack before and
 after, as sign-off reads it (ns):
