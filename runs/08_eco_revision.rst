@@ -62,7 +62,9 @@ gates a combinational cell that reaches a scan data pin or a scan output
     PASS clock_leaf: u_soft.trellis_hold$_DFF_P_ on clknet_leaf_1_clknet_branch_control of branch 'control', 2 sinks, limit 8
     PASS chain_member: u_soft.buffer_high$_DFF_P_ in chain 2
     PASS chain_member: u_soft.trellis_hold$_DFF_P_ in chain 3
-    eqcheck: Verdict: EQUIVALENT (exit 0)
+
+The equivalence tool proved the run's final netlist equal to the patched
+RTL (its verdict line is quoted in tools/README.rst, Log excerpts).
 
 Sign-off on the first base
 --------------------------

@@ -151,7 +151,10 @@ The ECO's own checks and the sign-off command's frozen check::
     goals: eco_cells_disturbed 89 (at most 250), bench_burst_pair_cycles 309, die_area_um2 3.0255e+06
     figures: cells_added=87 cells_moved=2 cells_resized=2 cells_removed=0 nets_rerouted=230
     equiv: 4922 of 4922 registers; rtl: 4932 of 4932 registers, 79 of 79 outputs
-    eqcheck: EQUIVALENT (exit 0)
+
+make eco-equivalence passed too: the equivalence tool proved the ECO's
+final netlist equal to the patched RTL (verdict line in tools/README.rst,
+Log excerpts).
 
 The 87 added cells are the two flip-flops, two tie cells for their
 resets, 70 logic gates (14 AND and OR gates on the enables, 6 for the new

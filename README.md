@@ -29,7 +29,10 @@ Release 1.0 is the commit of main that carries this README. Its figures
 come from run 09, one `make signoff` from a clean checkout of commit
 a29c492, which built both revisions from the RTL to GDS and gave SIGNOFF
 PASS on both configurations: `vamos_mud` (29 checks passed) and
-`vamos_mud_eco` (30 passed). Every check of our own passed except the two
+`vamos_mud_eco` (30 passed). A later `make signoff` from a clean checkout
+of commit f96647d repeated run 09 figure for figure, and the sign-off
+command then counted 30 and 31 checks passed, because its record check
+applies from that commit on; the counts in this README are run 09's. Every check of our own passed except the two
 model checks of the detection limit, which stand in `signoff/pending`
 (summary SIGNOFF SUMMARY OPEN, see runs/09_release.rst). The commits after
 a29c492 change documents and run records, and add the ECO revision's
@@ -63,7 +66,7 @@ Figures from run 09 (commit a29c492) unless the row says otherwise.
 | Routing | Metal1 to Metal5, clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean |
 | Scan | full scan, every chain shifts | 8 chains, 4,920 flip-flops | 8 chains, 4,922 flip-flops |
 | ECO size | at most 250 cells added or moved | | 87 added, 2 moved (89); 2 resized, 0 removed |
-| ECO equivalence with the patched RTL | proved | | sign-off equiv and rtl, eqcheck EQUIVALENT |
+| ECO equivalence with the patched RTL | proved | | sign-off equiv and rtl pass; the equivalence tool proves it (verdict in tools/README.rst) |
 | Power, typical, workload | (reported) | 33.4 mW | 33.5 mW |
 
 Timing and power rest on the kit's SRAM Liberty at each corner. IR drop is
