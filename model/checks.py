@@ -42,8 +42,13 @@ def weight_window(pair):
     return model.weight_words(pair)
 
 
-def decode(burst, gain=model.RESET_GAIN):
-    return model.detect(weight_window(burst["pair"]), burst["samples"], gain)
+# CTRL.OFFSET_MODE of every decode; --offsets choice sets it
+OFFSET_MODE = model.OFFSET_FIXED
+
+
+def decode(burst, gain=model.RESET_GAIN, offset_mode=None):
+    mode = OFFSET_MODE if offset_mode is None else offset_mode
+    return model.detect(weight_window(burst["pair"]), burst["samples"], gain, mode)
 
 
 def symbol_errors(burst, result):
@@ -423,6 +428,106 @@ def check_ber_typical(report, arguments):
     report.info("left half symbol error rate %.2f%% (no limit)" % (100 * rates["left"]))
 
 
+# Per-burst offsets (review cases DR-21 and DR-22)
+
+def placed_channel(source, placement):
+    """Channel with the given (user, tap, amplitude) paths, the users at least 30 degrees apart where they share a tap."""
+    while True:
+        channel = [[(0, 0)] * model.TAPS, [(0, 0)] * model.TAPS]
+        for user, position, amplitude in placement:
+            channel[user][position] = cases.make_tap(source, Decimal(amplitude))
+        shared = [k for k in range(model.TAPS) if channel[0][k] != (0, 0) and channel[1][k] != (0, 0)]
+        if all(separated(channel, k) for k in shared):
+            return channel
+
+
+# 400 ten dB down
+WEAK = "126.49"
+
+PAIR_CASES = (
+    ("user 0 on taps 1 and 2, user 1 on tap 0 10 dB weaker", "right", 0, ((0, 1, 400), (0, 2, 400), (1, 0, WEAK))),
+    ("user 0 on taps 0 (10 dB weaker) and 1, user 1 on tap 2", "right", 1, ((0, 0, WEAK), (0, 1, 400), (1, 2, 400))),
+    ("user 0 on taps 3 and 2, user 1 on tap 4 10 dB weaker", "left", 4, ((0, 3, 400), (0, 2, 400), (1, 4, WEAK))),
+    ("user 0 on taps 4 (10 dB weaker) and 3, user 1 on tap 2", "left", 3, ((0, 4, WEAK), (0, 3, 400), (1, 2, 400))),
+)
+
+
+def check_pairs(report, arguments):
+    source = cases.Source(7606)
+    for label, half, expected, placement in PAIR_CASES:
+        offsets = []
+        errors = [0, 0]
+        for trial in range(16):
+            burst = cases.make_burst(source, (5 * trial + 1) % model.PAIRS, placed_channel(source, placement), 25)
+            result = decode(burst)
+            offsets.append(result["offsets"][half])
+            counts = symbol_errors(burst, result)
+            for user in range(2):
+                errors[user] += counts[(half, user)]
+        symbols = 16 * model.DATA_SYMBOLS
+        rates = [count / symbols for count in errors]
+        report.result(offsets.count(expected) == 16 and max(rates) < 0.05,
+                      "%s, 25 dB, %s half: offset %d in %d of 16 bursts (%s), symbol errors %.2f%% and %.2f%% "
+                      "(limit 5%% each)" % (label, half, expected, offsets.count(expected),
+                                            " ".join(str(offset) for offset in offsets), 100 * rates[0], 100 * rates[1]))
+
+
+def check_main_users(report, arguments):
+    windows = model.read_weights(os.path.join(arguments.cases, "weights.hex"))
+    bursts = cases.main_bursts()
+    changed = 0
+    for index, burst in enumerate(bursts):
+        words = windows[burst["pair"]]
+        fixed = model.detect(words, burst["samples"], model.RESET_GAIN, model.OFFSET_FIXED)
+        chosen = model.detect(words, burst["samples"], model.RESET_GAIN, OFFSET_MODE)
+        before = symbol_errors(burst, fixed)
+        after = symbol_errors(burst, chosen)
+        if chosen["offsets"] == fixed["offsets"]:
+            continue
+        changed += 1
+        worse = [key for key in before if after[key] > before[key]]
+        report.result(not worse, "main burst %d (%s, %s dB): offsets left %d right %d, errors left %d+%d right %d+%d, "
+                      "at release 1.0's offsets %d+%d and %d+%d" % (
+                          index, burst["category"], burst["snr"], chosen["offsets"]["left"], chosen["offsets"]["right"],
+                          after[("left", 0)], after[("left", 1)], after[("right", 0)], after[("right", 1)],
+                          before[("left", 0)], before[("left", 1)], before[("right", 0)], before[("right", 1)]))
+    report.result(True, "%d of %d main bursts change an offset, the rest keep release 1.0's" % (changed, len(bursts)))
+
+
+SCALE_CASES = (
+    ("taps 400, 280, 120, 60, 30", (400, 280, 120, 60, 30)),
+    ("taps 30, 60, 120, 280, 400", (30, 60, 120, 280, 400)),
+    ("single path on tap 0", (400, 0, 0, 0, 0)),
+    ("single path on tap 4", (0, 0, 0, 0, 400)),
+)
+
+
+def check_scale_halves(report, arguments):
+    """Each half's shift against the noise plus the energy that its offset leaves out."""
+    source = cases.Source(7808)
+    for label, amplitudes in SCALE_CASES:
+        placement = [(user, k, amplitude) for user in range(2) for k, amplitude in enumerate(amplitudes) if amplitude]
+        ratios = {half: [] for half in model.HALVES}
+        offsets = {half: set() for half in model.HALVES}
+        for trial in range(8):
+            channel = placed_channel(source, placement)
+            burst = cases.make_burst(source, (3 * trial + 2) % model.PAIRS, channel, 25)
+            result = decode(burst)
+            noise = float(cases.noise_sigma(channel, 25)) ** 2
+            energies = [[tap[0] ** 2 + tap[1] ** 2 for tap in channel[user]] for user in range(2)]
+            for half in model.HALVES:
+                offset = result["offsets"][half]
+                offsets[half].add(offset)
+                interference = noise + model.left_out(energies, half, offset)
+                ratios[half].append(interference / (1 << result["shifts"][half]))
+        for half in model.HALVES:
+            middle = sorted(ratios[half])[len(ratios[half]) // 2]
+            report.result(4 <= middle <= 14, "%s, 25 dB, %s half (offsets %s): noise and left-out power over "
+                          "2^shift %.1f to %.1f, median %.1f (limits 4 to 14)" % (
+                              label, half, " ".join(str(value) for value in sorted(offsets[half])),
+                              min(ratios[half]), max(ratios[half]), middle))
+
+
 CHECKS = {
     "cases": check_cases,
     "weights": check_weights,
@@ -431,20 +536,31 @@ CHECKS = {
     "ber_right": check_ber_right,
     "single_path": check_single_path,
     "ber_typical": check_ber_typical,
+    "pairs": check_pairs,
+    "main_users": check_main_users,
+    "scale_halves": check_scale_halves,
 }
+
+# Checks of the per-burst choice; run them with --offsets choice
+CHOICE_CHECKS = ("pairs", "main_users", "scale_halves")
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="reference model checks; all of them when no name is given")
     parser.add_argument("names", nargs="*", metavar="NAME", help=", ".join(CHECKS))
     parser.add_argument("--cases", default=DEFAULT_CASES, help="folder of the committed case files")
+    parser.add_argument("--offsets", choices=("fixed", "choice"), default="fixed",
+                        help="release 1.0's fixed offsets, or the per-burst choice of revision 2")
     arguments = parser.parse_args(argv)
+    global OFFSET_MODE
+    OFFSET_MODE = model.OFFSET_CHOICE if arguments.offsets == "choice" else model.OFFSET_FIXED
     unknown = [name for name in arguments.names if name not in CHECKS]
     if unknown:
         parser.error("unknown check %s" % ", ".join(unknown))
 
     failed = []
-    for name in arguments.names or list(CHECKS):
+    default = [name for name in CHECKS if arguments.offsets == "choice" or name not in CHOICE_CHECKS]
+    for name in arguments.names or default:
         report = Report(name)
         began = time.monotonic()
         try:

@@ -215,19 +215,91 @@ def rel(difference, nshift):
     return min(REL_MAX, difference >> nshift)
 
 
+# Per-burst offsets
+# A half's step for symbol m reads sample m + offset. Release 1.0 is offset 4
+# on the left and 0 on the right; OFFSET_CHOICE picks them per burst.
+
+FIXED_OFFSETS = {"left": 4, "right": 0}
+OFFSET_FIXED = 0
+OFFSET_CHOICE = 1
+
+
+def tap_energies(taps):
+    return [[taps[TAPS * user + k][0] ** 2 + taps[TAPS * user + k][1] ** 2 for k in range(TAPS)]
+            for user in range(2)]
+
+
+def tap_index(half, offset, k):
+    """Tap of the channel that a half's renamed tap k stands for, or None for a zero tap."""
+    index = offset + k if half == "right" else offset - k
+    return index if 0 <= index < TAPS else None
+
+
+def left_out(energies, half, offset):
+    """Energy of both users on the taps that the offset leaves out (those of undecided symbols)."""
+    taps = range(offset) if half == "right" else range(offset + 1, TAPS)
+    return sum(energies[user][k] for user in range(2) for k in taps)
+
+
+LEFT_OUT_WEIGHT = 4
+
+
+def offset_score(energies, half, offset):
+    """The weaker user's head energy less four times the energy left out of both users."""
+    heads = []
+    for user in range(2):
+        head = 0
+        for k in range(2):
+            index = tap_index(half, offset, k)
+            head += energies[user][index] if index is not None else 0
+        heads.append(head)
+    return min(heads) - LEFT_OUT_WEIGHT * left_out(energies, half, offset)
+
+
+def choose_offsets(taps):
+    """Offsets of both halves: the greatest score, release 1.0's offset on a tie, then the nearest to it."""
+    energies = tap_energies(taps)
+    offsets = {}
+    for half in HALVES:
+        fixed = FIXED_OFFSETS[half]
+        order = sorted(range(TAPS), key=lambda offset: abs(offset - fixed))
+        best = fixed
+        for offset in order:
+            if offset_score(energies, half, offset) > offset_score(energies, half, best):
+                best = offset
+        offsets[half] = best
+    return offsets
+
+
+# P holds the noise of 12 of the 22 observations' dimensions (ten taps are
+# fitted), so the left-out energy of a sample joins it twelve times
+RESIDUAL_DIMENSIONS = OBSERVATIONS - COLUMNS
+
+
+def half_shift(power, taps, half, offset):
+    """Reliability shift of a half: the residual power plus the left-out energy, on the same footing."""
+    return noise_shift(power + RESIDUAL_DIMENSIONS * left_out(tap_energies(taps), half, offset))
+
+
 # Halves
 
-def half_setup(half, taps, bits):
+def half_setup(half, taps, bits, offset=None):
+    offset = FIXED_OFFSETS[half] if offset is None else offset
+    renamed = []
+    for user in range(2):
+        row = []
+        for k in range(TAPS):
+            index = tap_index(half, offset, k)
+            row.append(taps[TAPS * user + index] if index is not None else (0, 0))
+        renamed.append(row)
     if half == "left":
-        renamed = [[taps[TAPS * user + 4 - k] for k in range(TAPS)] for user in range(2)]
         start = bits[0][0] | bits[1][0] << 1
         tails = [bits[user][1] | bits[user][2] << 1 | bits[user][3] << 2 for user in range(2)]
-        indices = [64 - j for j in range(STEPS)]
+        indices = [60 + offset - j for j in range(STEPS)]
     else:
-        renamed = [[taps[TAPS * user + k] for k in range(TAPS)] for user in range(2)]
         start = bits[0][25] | bits[1][25] << 1
         tails = [bits[user][24] | bits[user][23] << 1 | bits[user][22] << 2 for user in range(2)]
-        indices = [87 + j for j in range(STEPS)]
+        indices = [87 + offset + j for j in range(STEPS)]
     return renamed, start, tails, indices
 
 
@@ -356,15 +428,17 @@ def soft_value(magnitude, bit, gain):
 
 # Burst
 
-def detect(words, samples, gain=RESET_GAIN):
+def detect(words, samples, gain=RESET_GAIN, offset_mode=OFFSET_FIXED):
     """Run one burst; words are the pair's 64 weight-window words, samples 156 (I, Q) pairs."""
     weights, bits = unpack_weights(words)
     taps, power, nshift = estimate(weights, bits, samples)
+    offsets = choose_offsets(taps) if offset_mode == OFFSET_CHOICE else dict(FIXED_OFFSETS)
+    shifts = {half: half_shift(power, taps, half, offsets[half]) for half in HALVES}
     result = {"taps": taps, "power": power, "nshift": nshift, "bits": bits,
-              "known": known_field(bits), "halves": {}}
+              "known": known_field(bits), "offsets": offsets, "shifts": shifts, "halves": {}}
     for half in HALVES:
-        renamed, start, tails, indices = half_setup(half, taps, bits)
-        trellis = run_trellis(renamed, start, tails, [samples[n] for n in indices], nshift)
+        renamed, start, tails, indices = half_setup(half, taps, bits, offsets[half])
+        trellis = run_trellis(renamed, start, tails, [samples[n] for n in indices], shifts[half])
         trellis.update(renamed=renamed, start=start, tails=tails, indices=indices)
         trellis["records"] = traceback(trellis["words"])
         result["halves"][half] = trellis
@@ -445,8 +519,8 @@ def read_bursts(path):
 
 # Dump
 
-def dump(burst, words, gain, index, output):
-    result = detect(words, burst["samples"], gain)
+def dump(burst, words, gain, index, output, offset_mode=OFFSET_FIXED):
+    result = detect(words, burst["samples"], gain, offset_mode)
     out = []
     out.append("burst %d" % index)
     out.append("tuser 0x%08x" % burst["tuser"])
@@ -460,6 +534,10 @@ def dump(burst, words, gain, index, output):
         out.append("tap.u%d.k%d %d %d" % (c // TAPS, c % TAPS, tap[0], tap[1]))
     out.append("P %d" % result["power"])
     out.append("nshift %d" % result["nshift"])
+    out.append("offset_mode %d" % offset_mode)
+    for half in HALVES:
+        out.append("offset.%s %d" % (half, result["offsets"][half]))
+        out.append("shift.%s %d" % (half, result["shifts"][half]))
 
     for half in HALVES:
         trellis = result["halves"][half]
@@ -495,6 +573,7 @@ def main(argv=None):
     parser.add_argument("--dump", nargs=2, metavar=("BURSTS", "INDEX"), required=True,
                         help="print every intermediate value of one burst of a burst file")
     parser.add_argument("--gain", type=int, default=RESET_GAIN, help="SOFT_GAIN, 0 to 255")
+    parser.add_argument("--choose", action="store_true", help="offsets chosen per burst (CTRL.OFFSET_MODE 1)")
     parser.add_argument("--weights", help="weight window image, default weights.hex beside the burst file")
     arguments = parser.parse_args(argv)
 
@@ -506,7 +585,8 @@ def main(argv=None):
     if not 0 <= index < len(bursts):
         parser.error("burst index %d out of range 0 to %d" % (index, len(bursts) - 1))
     windows = read_weights(weights_path)
-    dump(bursts[index], windows[bursts[index]["pair"]], arguments.gain, index, sys.stdout)
+    dump(bursts[index], windows[bursts[index]["pair"]], arguments.gain, index, sys.stdout,
+         OFFSET_CHOICE if arguments.choose else OFFSET_FIXED)
     return 0
 
 
