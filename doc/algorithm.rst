@@ -230,11 +230,87 @@ Limits of the method
 --------------------
 
 A half decides its new symbol from tap ``t_u[0]`` and its state from
-``t_u[1]``. The left half runs backward in time, so these are taps 4 and
-3, while the right half uses taps 0 and 1. A channel whose energy sits in
-taps the half does not use as head taps gives that half little to decide
-on before the decision is already taken. A single path on tap 0 or 1
-defeats the left half, one on tap 3 or 4 the right half, and one on tap 2
-both. The usual channel, with its energy in the early taps, therefore
-costs the left half most. This limit is open in this revision, and the
-model's single-path check shows it.
+``t_u[1]``. In release 1.0 the left half runs backward in time, so these
+are taps 4 and 3, while the right half uses taps 0 and 1. A channel whose
+energy sits in taps the half does not use as head taps gives that half
+little to decide on before the decision is already taken. A single path
+on tap 0 or 1 defeats the left half, one on tap 3 or 4 the right half, and
+one on tap 2 both. The usual channel, with its energy in the early taps,
+therefore costs the left half most. Release 1.0's two revisions keep this
+limit. Revision 2 removes most of it with a sample offset per half, below.
+
+Sample offsets (revision 2)
+---------------------------
+
+In revision 2 each half reads its samples at an offset, the right half at
+``t`` and the left half at ``s`` (0 to 4 each). Release 1.0 is ``t = 0``
+and ``s = 4``, and CTRL.OFFSET_MODE 0 keeps it. With OFFSET_MODE 1 the
+block chooses both offsets per burst from the taps.
+
+========== ============== =============== ================================= ================
+Half       Symbol of x(j) Sample          Taps t_u[k]                       Left out
+========== ============== =============== ================================= ================
+Left       60 - j         r[60 + s - j]   h_u[s - k], zero below 0          h_u[s+1 .. 4]
+Right      87 + j         r[87 + t + j]   h_u[t + k], zero above 4          h_u[0 .. t-1]
+========== ============== =============== ================================= ================
+
+Everything else of a half, its tables, steps, start state and traceback,
+is as above. The taps left out multiply symbols that the half has not
+decided yet, so they act as interference. The samples read stay within
+0 to 151.
+
+**Choice.** With ``E_u[k] = (Re h_u[k])^2 + (Im h_u[k])^2`` (24 bits,
+exact) and ``E_u[k] = 0`` outside 0 to 4, the head energy of user ``u``
+at an offset is ``E_u[t] + E_u[t+1]`` in the right half and
+``E_u[s] + E_u[s-1]`` in the left half, and ``L`` is the sum of
+``E_u[k]`` over both users and the taps left out. The score of an offset
+is
+
+    score = min over u of (head energy of u)  -  4 L
+
+and each half takes the offset with the highest score. On equal scores
+the offset nearer release 1.0's wins (``t`` lower, ``s`` higher), so a
+burst keeps release 1.0's offset unless another one scores strictly
+higher. Each user's own energies enter, never their sum: two bursts with
+the same summed profile can need different offsets (design review DR-22).
+The weaker user decides, because a user with nothing in the head is lost
+and its wrongly cancelled tail then disturbs the other user too. The
+factor 4 on ``L`` keeps the offset where the gain in head energy would be
+paid for with interference, which on the model's main cases makes no user
+worse than at release 1.0's offsets.
+
+**Shift per half.** Each half gets its own reliability shift from the
+residual power and its own left-out energy,
+
+    P_half = P + 12 L_half,   shift_half = highest set bit of P_half - 6 (0 if that is 6 or less)
+
+``P`` holds the noise of 12 of the 22 observations' complex dimensions,
+because the estimate fits 10 taps, so the left-out energy of one sample
+enters 12 times to keep both on one footing. At ``t = 0`` and ``s = 4``
+nothing is left out and both shifts equal ``nshift``. Without this the
+left half of a burst with taps (400, 280, 120, 60, 30) and ``s = 1``
+would send soft values about 20 times too large (DR-21).
+
+**Examples.** A single path on any tap, for both users: each half takes
+the offset nearest release 1.0's that holds the path in a head tap, which
+puts it on the state tap where it can (``t`` one below the path's tap and
+``s`` one above it, ``t = 0`` for tap 0 and ``s = 4`` for tap 4). Both
+halves then decide without error at 25 dB in the model. User 0 on
+taps 1 and 2 at amplitude 400 with user 1 on tap 0 ten dB weaker: ``t =
+0`` stays, since ``t = 1`` would leave user 1 nothing. User 0 on taps 0
+(ten dB weaker) and 1 with user 1 on tap 2: ``t = 1`` serves both, and
+the weak tap 0 left out costs about 4% symbol errors at 25 dB, against
+over 40% for user 1 at ``t = 0``.
+
+**Spreads that are served.** A half serves both users when one offset
+puts energy of both users into its two head taps while the taps that it
+leaves out carry less than a quarter of the weaker user's head energy.
+Every channel whose users share a tap or sit on neighbouring taps, with
+little energy on the side that the half leaves out, is served, and so is
+every channel that release 1.0 serves, since its offsets stay unless
+another one scores higher. Users whose energy sits two or more taps
+apart, with strong taps on both sides, are not served: with user 0 on
+taps 0 and 1 and user 1 on tap 2, all at amplitude 400, ``t = 1`` would
+leave out as much as it gains, so the right half keeps ``t = 0`` and user
+1 is lost there (over 40% symbol errors). The left half of the DR-22
+case above is not served for the same reason.

@@ -185,7 +185,9 @@ Address         Domain       Contents
 0x2014          clk          BURSTS
 0x2018          clk          LAST_BURST
 0x201C          hclk         CONFIG
-0x2020-0x3FFF                unmapped (ERROR)
+0x2020                       unmapped (ERROR)
+0x2024          clk          LAST_OFFSETS (revision 2; unmapped in release 1.0)
+0x2028-0x3FFF                unmapped (ERROR)
 =============== ============ ================================================
 
 Weight window
@@ -220,6 +222,8 @@ Register     Bits      Access Reset       Function
 ============ ========= ====== =========== ==================================================
 ID           31:0      RO     0x564D5544  identifies the block
 CTRL         7:0       RW     0x10        SOFT_GAIN ``G`` of the soft values
+CTRL         8         RW     0           OFFSET_MODE (revision 2): 0 release 1.0's offsets,
+                                          1 offsets chosen per burst
 STATUS       0         W1C    0           OVERFLOW, a burst lost beats at the output
 STATUS       1         W1C    0           FRAME_ERROR, a burst was dropped at the input
 STATUS       2         RO     0           BUSY, a burst is anywhere in the block
@@ -229,7 +233,23 @@ BURSTS       15:0      RC     0           bursts sent with TLAST, wrapping
 LAST_BURST   4:0       RO     0           reliability shift ``nshift`` of the newest trellis
 LAST_BURST   11:8      RO     0           pair index of the newest trellis
 CONFIG       2:0       RO     LANES       number of estimator lanes
+LAST_OFFSETS 2:0       RO     0           right-half offset ``t`` of the newest trellis
+LAST_OFFSETS 6:4       RO     4           left-half offset ``s`` of the newest trellis
+LAST_OFFSETS 12:8      RO     0           right-half reliability shift of the newest trellis
+LAST_OFFSETS 20:16     RO     0           left-half reliability shift of the newest trellis
+LAST_OFFSETS 24        RO     0           OFFSET_MODE that the newest trellis's burst used
 ============ ========= ====== =========== ==================================================
+
+CTRL.OFFSET_MODE and LAST_OFFSETS exist in revision 2 only. In release
+1.0's revisions CTRL bit 8 reads 0 and ignores writes, and 0x2024 is
+unmapped. A burst uses the OFFSET_MODE that is set when its estimation
+starts, which is when its sample 86 has arrived and the estimator is free
+(at the earliest one cycle after the previous burst's trellis has taken
+its taps), and keeps it to its last soft value. A write that meets that
+cycle takes effect for that burst or for the next one, and which is not
+specified. LAST_OFFSETS and LAST_BURST change together, when a trellis
+starts, and in revision 2 LAST_BURST's ``nshift`` is the burst's shift
+from ``P`` alone, which both halves use at OFFSET_MODE 0.
 
 Unlisted bits read 0 and ignore writes. RC means that any write clears the
 register. If an event and the clear or a W1C write meet in one clk cycle,

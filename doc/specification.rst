@@ -327,6 +327,66 @@ and nets are repaired on extracted parasitics, and the fill is redone.
 Its size is checked against the 250 cells by ``make check-eco`` and by
 the goal of the ECO revision's sign-off configuration.
 
+Revision 2
+----------
+
+Release 1.0's two revisions detect a channel only where its energy sits in
+the head taps of each half (design review DR-15). Revision 2 removes that
+limit with a sample offset per half, chosen per burst from both users'
+tap energies, and a reliability shift per half. The detection algorithm
+document gives the rule and its arithmetic, and which channel spreads are
+served. Revision 2 includes the ECO revision's 12-beat hold, so it serves
+both decoder steppings. It is a full implementation of its own (level
+``vamos_mud_rev2``) with the frozen outline, pins, SRAM placement, grid
+and clock structure, not a patch on a layout.
+
+CTRL.OFFSET_MODE (bit 8) selects release 1.0's offsets (0, the reset
+value) or the per-burst choice (1). The estimator takes it at the start
+of each burst's estimation, so a write never splits a burst. LAST_OFFSETS
+holds the newest trellis's offsets and shifts. With OFFSET_MODE 0 the
+port trace equals the reference with TREADY high, and under TREADY stalls
+it equals the ECO revision's (DR-23). In both settings every port keeps
+release 1.0's cycle timing, because the choice and the re-indexing of the
+taps fit into the estimation slot and only values change.
+
+Schedule
+~~~~~~~~
+
+The taps are final in cycle 227 of the estimation slot, and the choice
+works in the slot's last 43 cycles, which release 1.0 leaves idle.
+
+============ ================================================================
+Slot cycle   Action
+============ ================================================================
+0            OFFSET_MODE taken with the burst's pair
+227          taps copied into two re-index sets, ``h_u[k]`` for the right
+             half and ``h_u[4-k]`` for the left half
+228 to 239   tap energies, one tap of one user a cycle, read from the right
+             set as it turns; scores of both halves as the energies arrive
+240 to 243   each set shifted towards tap 0 by its offset, zero taps entering
+             at the far end
+254          residual power ``P`` final
+255 to 257   ``P + 12 L`` and the shift of each half
+270          estimation done
+============ ================================================================
+
+The trellis takes both sets, both shifts and both offsets at its count 0,
+the same edge at which release 1.0 takes the taps, and the estimator may
+start the next burst only after that. The left set loads the branch-metric
+array's tap registers as before. The right set waits in a bank of its own
+until count 126, where release 1.0 reversed the taps, so an ECO hold at
+any step cannot let the next estimation change a half in progress. The
+re-index sets are their own register stage beside the estimator, so the
+tap transfer, release 1.0's worst setup path (+0.165 ns), keeps its
+length. The sample address of a half is its base (``60 + s`` or
+``24 + t``, in the count's terms) plus or minus the count, a feed-forward
+adder ahead of the address register.
+
+Revision 2 adds about 1,500 flip-flops' worth of registers and logic by
+estimate (the two re-index sets of 240 bits, the right bank, the energy
+and score path, the per-half shifts), under 3,500 cells, so synthesis
+stays under the ceiling of 62,000 cells.
+
 Sign-off
 --------
 
