@@ -150,5 +150,6 @@ clean:
 	rm -rf $(RESULTS)
 
 include eco.mk
+include rev2.mk
 include handoff.mk
 include ci.mk

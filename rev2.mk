@@ -1,0 +1,65 @@
+# Revision 2: the ECO revision's RTL and bench with the patches of rev2/ on top, applied to a
+# copy, and a full implementation of its own from synthesis to GDS with the base's scripts and
+# settings. Release 1.0's files stay as they are.
+
+REV2_DESIGN := $(DESIGN)_rev2
+REV2_RESULTS := build/$(REV2_DESIGN)
+REV2_SRC := $(REV2_RESULTS)/src
+REV2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard rev2/*.patch))
+REV2_JSON := $(REV2_RESULTS)/design.json
+REV2_STAMPS := $(REV2_RESULTS)/stamps
+rev2_stamp = $(addprefix $(REV2_STAMPS)/,$(addsuffix .sha,$(1)))
+$(REV2_STAMPS)/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: rev2-source rev2-bench rev2-trace eco-trace-record rev2-scan rev2-xcheck
+
+rev2-source: $(REV2_JSON)
+
+# The patches may add RTL files, which they list in the copy's description
+$(REV2_JSON): $(call rev2_stamp,design.json $(RTL_FILES) tb/vamos_mud_tb.sv $(REV2_PATCHES))
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp --parents design.json $(RTL_FILES) tb/vamos_mud_tb.sv $(REV2_SRC)/
+	for patch in $(REV2_PATCHES); do patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch --forward < $$patch; done
+	python3 -c 'import json, sys; \
+	    src = sys.argv[2]; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [src + "/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = [src + "/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(REV2_SRC)/design.json $(REV2_SRC) $@
+
+rev2-bench: $(REV2_JSON)
+	DESIGN_JSON=$(REV2_JSON) BENCH_BUILD=$(REV2_RESULTS)/bench tb/run.sh
+
+# With TREADY high the trace equals the first passing RTL's, and under stalls the ECO revision's
+rev2-trace: $(REV2_JSON)
+	DESIGN_JSON=$(REV2_JSON) TRACE_BUILD=$(REV2_RESULTS)/trace TREADY=high tests/trace/run.sh compare 1
+	DESIGN_JSON=$(REV2_JSON) TRACE_BUILD=$(REV2_RESULTS)/trace TRACE=tests/trace/reference_eco.trace \
+		tests/trace/run.sh compare 1
+
+# The ECO revision's trace under stalls, recorded from its patched RTL
+eco-trace-record: $(ECO_JSON)
+	DESIGN_JSON=$(ECO_JSON) TRACE_BUILD=$(ECO_RESULTS)/trace TRACE=tests/trace/reference_eco.trace \
+		tests/trace/run.sh record 1
+	sed -i '1a # recorded from the ECO revision of release 1.0 (eco/rtl.patch on the frozen RTL), with the current stimulus and its TREADY stalls' \
+		tests/trace/reference_eco.trace
+
+# Layout: the base's stages and checks on revision 2's RTL, in its own results folder. Each
+# target below runs the base's target of the same name there, for example make rev2-gds.
+rev2_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV2_JSON))
+REV2_MAKE = $(MAKE) RESULTS=$(REV2_RESULTS) RTL_FILES="$(rev2_files)"
+REV2_TARGETS := synth place gds check-floorplan check-clock-tree equivalence equivalence-final early picture
+.PHONY: $(addprefix rev2-,$(REV2_TARGETS))
+$(addprefix rev2-,$(REV2_TARGETS)): rev2-%: $(REV2_JSON)
+	$(REV2_MAKE) $*
+rev2-final: rev2-gds
+
+# Scan shift through every chain, and the four-state check on the revision's RTL
+rev2-scan: rev2-gds
+	tests/scan/run.sh $(REV2_RESULTS)/final.v $(REV2_RESULTS)/scan
+
+rev2-xcheck: $(REV2_JSON)
+	tools/xcheck.sh $$(python3 -c 'import json, sys; print(" ".join(name for name in json.load(open(sys.argv[1]))["files"] \
+	    if "/rtl/vamos_" in name))' $(REV2_JSON))
