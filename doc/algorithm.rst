@@ -259,8 +259,12 @@ is as above. The taps left out multiply symbols that the half has not
 decided yet, so they act as interference. The samples read stay within
 0 to 151.
 
-**Choice.** With ``E_u[k] = (Re h_u[k])^2 + (Im h_u[k])^2`` (24 bits,
-exact) and ``E_u[k] = 0`` outside 0 to 4, the head energy of user ``u``
+**Choice.** The energies are coarse, in units of 64. With ``c(x)`` the
+ones' complement magnitude of a 12-bit part shifted right by three (``x
+>> 3`` for ``x >= 0`` and ``(-x - 1) >> 3`` below, 8 bits), ``E_u[k] =
+c(Re h_u[k])^2 + c(Im h_u[k])^2`` (17 bits), and ``E_u[k] = 0`` outside 0
+to 4. A tap below 8 in both parts, which is noise at any level the block
+serves, then counts nothing. The head energy of user ``u``
 at an offset is ``E_u[t] + E_u[t+1]`` in the right half and
 ``E_u[s] + E_u[s-1]`` in the left half, and ``L`` is the sum of
 ``E_u[k]`` over both users and the taps left out. The score of an offset
@@ -282,11 +286,11 @@ worse than at release 1.0's offsets.
 **Shift per half.** Each half gets its own reliability shift from the
 residual power and its own left-out energy,
 
-    P_half = P + 12 L_half,   shift_half = highest set bit of P_half - 6 (0 if that is 6 or less)
+    P_half = P + 768 L_half,   shift_half = highest set bit of P_half - 6 (0 if that is 6 or less)
 
 ``P`` holds the noise of 12 of the 22 observations' complex dimensions,
 because the estimate fits 10 taps, so the left-out energy of one sample
-enters 12 times to keep both on one footing. At ``t = 0`` and ``s = 4``
+enters 12 times (768 in units of 64) to keep both on one footing. At ``t = 0`` and ``s = 4``
 nothing is left out and both shifts equal ``nshift``. Without this the
 left half of a burst with taps (400, 280, 120, 60, 30) and ``s = 1``
 would send soft values about 20 times too large (DR-21).

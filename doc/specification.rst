@@ -359,33 +359,32 @@ works in the slot's last 43 cycles, which release 1.0 leaves idle.
 Slot cycle   Action
 ============ ================================================================
 0            OFFSET_MODE taken with the burst's pair
-227          taps copied into two re-index sets, ``h_u[k]`` for the right
-             half and ``h_u[4-k]`` for the left half
-228 to 239   tap energies, one tap of one user a cycle, read from the right
-             set as it turns; scores of both halves as the energies arrive
-240 to 243   each set shifted towards tap 0 by its offset, zero taps entering
-             at the far end
-254          residual power ``P`` final
-255 to 257   ``P + 12 L`` and the shift of each half
+228 to 237   tap energies, one tap of one user a cycle
+230 to 241   scores of both halves as the energies arrive, each formed in one
+             cycle and compared in the next
+242          offsets and left-out energies of both halves
+254, 255     ``P + 768 L`` of the left half, then of the right half
+255, 256     the left half's shift, then the right half's
 270          estimation done
 ============ ================================================================
 
-The trellis takes both sets, both shifts and both offsets at its count 0,
-the same edge at which release 1.0 takes the taps, and the estimator may
-start the next burst only after that. The left set loads the branch-metric
-array's tap registers as before. The right set waits in a bank of its own
-until count 126, where release 1.0 reversed the taps, so an ECO hold at
-any step cannot let the next estimation change a half in progress. The
-re-index sets are their own register stage beside the estimator, so the
-tap transfer, release 1.0's worst setup path (+0.165 ns), keeps its
-length. The sample address of a half is its base (``60 + s`` or
-``24 + t``, in the count's terms) plus or minus the count, a feed-forward
-adder ahead of the address register.
+The trellis takes the taps, both shifts and both offsets at its count 0,
+the edge at which release 1.0 takes the taps, and the estimator may start
+the next burst only after that. The branch-metric array copies the taps
+into a bank of its own, a register stage with no logic ahead of it, so the
+tap transfer (release 1.0's worst setup path, +0.165 ns) gets shorter, not
+longer. At count 1 it renames the bank's taps for the left half's offset
+into its tap registers, which the first step needs only at count 3, and
+at count 126, where release 1.0 reversed the taps, it renames them for the
+right half. The bank stays until then, so an ECO hold at any step cannot
+let the next estimation change a half in progress. The sample address of
+a half is its base (``60 + s`` or ``24 + t``, in the count's terms) plus
+or minus the count, a feed-forward adder ahead of the address register.
 
-Revision 2 adds about 1,500 flip-flops' worth of registers and logic by
-estimate (the two re-index sets of 240 bits, the right bank, the energy
-and score path, the per-half shifts), under 3,500 cells, so synthesis
-stays under the ceiling of 62,000 cells.
+Revision 2 adds the energy and score path with its registers to the
+estimator and the tap bank and renaming multiplexers to the branch-metric
+array. Synthesis of run 10 gave 60,712 cells, 5,519 more than the ECO
+revision and under the ceiling of 62,000.
 
 Sign-off
 --------

@@ -224,9 +224,17 @@ OFFSET_FIXED = 0
 OFFSET_CHOICE = 1
 
 
+# Energies in units of 64, from each part's ones' complement magnitude less its low three bits
+ENERGY_DROP = 3
+
+
+def coarse(value):
+    return (value if value >= 0 else ~value) >> ENERGY_DROP
+
+
 def tap_energies(taps):
-    return [[taps[TAPS * user + k][0] ** 2 + taps[TAPS * user + k][1] ** 2 for k in range(TAPS)]
-            for user in range(2)]
+    return [[coarse(taps[TAPS * user + k][0]) ** 2 + coarse(taps[TAPS * user + k][1]) ** 2
+             for k in range(TAPS)] for user in range(2)]
 
 
 def tap_index(half, offset, k):
@@ -278,7 +286,7 @@ RESIDUAL_DIMENSIONS = OBSERVATIONS - COLUMNS
 
 def half_shift(power, taps, half, offset):
     """Reliability shift of a half: the residual power plus the left-out energy, on the same footing."""
-    return noise_shift(power + RESIDUAL_DIMENSIONS * left_out(tap_energies(taps), half, offset))
+    return noise_shift(power + (RESIDUAL_DIMENSIONS * left_out(tap_energies(taps), half, offset) << 2 * ENERGY_DROP))
 
 
 # Halves
