@@ -43,7 +43,7 @@ rev2-trace: $(REV2_JSON)
 eco-trace-record: $(ECO_JSON)
 	DESIGN_JSON=$(ECO_JSON) TRACE_BUILD=$(ECO_RESULTS)/trace TRACE=tests/trace/reference_eco.trace \
 		tests/trace/run.sh record 1
-	sed -i '1a # recorded from the ECO revision of release 1.0 (eco/rtl.patch on the frozen RTL), with the current stimulus and its TREADY stalls' \
+	sed -i '1a # recorded by make eco-trace-record from the ECO revision of release 1.0 (eco/rtl.patch on the frozen RTL), with the current stimulus and its TREADY stalls' \
 		tests/trace/reference_eco.trace
 
 # Layout: the base's stages and checks on revision 2's RTL, in its own results folder. Each

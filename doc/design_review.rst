@@ -9,7 +9,10 @@ hazards), recomputed its budgets, and kept only the faults that a failing
 case could show. The plan was then fixed. The table keeps every such
 case, with the fix now in the specification and the test or run that
 covers it. Cases DR-1 to DR-14 come from the first pass and DR-15 to DR-19
-from the second. DR-20 was found when the ECO revision was built.
+from the second. DR-20 was found when the ECO revision was built. DR-21 to
+DR-23 come from the review of revision 2's plan, and the later cases from
+the review of its specification and reference model, which ran beside the
+writing of its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +96,8 @@ from the second. DR-20 was found when the ECO revision was built.
    * - DR-15
      - high
      - The left half decides its new symbol from tap 4 and its state from tap 3. With all energy in tap 0 (a single path), every left decision is taken by the tie-break before its sample is read, and about half the left bits are wrong without noise.
-     - Open. A per-burst prefilter that moves both users' energy into each half's head taps needs a joint design for two users and is not in this revision.
-     - Model check single_path, which fails and is listed in signoff/pending.
+     - Open in release 1.0's two revisions. Revision 2 reads each half's samples at an offset chosen per burst from both users' tap energies (detection algorithm document, Sample offsets).
+     - Model check single_path, which fails at release 1.0's offsets (listed in signoff/pending) and passes on every tap for both halves with the per-burst choice.
    * - DR-16
      - high
      - The stored reliability was the local compare difference, so a two-symbol error event kept a high reliability (4.4 against a max-log value of 0.8).
@@ -120,3 +123,18 @@ from the second. DR-20 was found when the ECO revision was built.
      - In the base revision the sample banks' capture is constant 1, because the trellis enable equals trl_run there, so synthesis dropped the hold path of their pin flip-flops. A 12-beat hold that stops the trellis mid-burst would then let those flip-flops load the next word, the fault of DR-2.
      - The ECO patch restores the hold path with one hold multiplexer for each of the 48 sample bits that are read, inside the 250-cell budget. The specification's ECO section counts them.
      - ECO bench run stalls (the threshold sweep over both cycles of a trellis step), the ECO's equivalence with the patched RTL, and check-eco.
+   * - DR-21
+     - medium
+     - Both users with taps (400, 280, 120, 60, 30) at 25 dB: the left half chooses s = 1 and leaves out 37,800 of energy per sample against a noise power of about 1,600, so with one shift for the burst its soft values come out about 20 times too large against the right half's.
+     - One reliability shift per half, from P plus 12 times the half's left-out energy of both users (the 12 of the 22 observations' dimensions that P holds). At t = 0 and s = 4 both equal release 1.0's shift.
+     - Model check scale_halves (noise and left-out power over 2^shift between 4 and 14 for each half; with one shift for the burst the case reads 154), and the port trace at OFFSET_MODE 0.
+   * - DR-22
+     - medium
+     - User 0 on taps 1 and 2 (amplitude 400) with user 1 on tap 0 ten dB weaker: the summed profile favours t = 1, which leaves user 1 nothing. User 0 on taps 0 and 1 with user 1 on tap 2 gives the same summed profile but needs t = 1.
+     - The score is the weaker user's head energy less four times the left-out energy of both users, from each user's own energies, and release 1.0's offset stays on a tie.
+     - Model check pairs (both cases and their left-half mirrors, 16 bursts each) and main_users, and the bench run pairs through the RTL.
+   * - DR-23
+     - low
+     - TREADY low at beat 20 for 200 cycles: the base drops beats and moves TLAST, revision 2 with the ECO's hold sends all 58 beats, so its trace differs from the reference although the offsets are fixed.
+     - At OFFSET_MODE 0 revision 2's trace equals the reference with TREADY high, and under stalls it equals the ECO revision's trace (recorded from the ECO revision's RTL).
+     - make rev2-trace (both comparisons).
