@@ -130,8 +130,8 @@ def random_bursts():
                 continue
             pair = (5 * len(bursts) + 4) % model.PAIRS
             burst = cases.make_burst(source, pair, channel, snr)
-            weights, bits = model.unpack_weights(model.weight_words(pair))
-            change = model.choose_offsets(model.estimate(weights, bits, burst["samples"])[0]) != model.FIXED_OFFSETS
+            chosen = model.detect(model.weight_words(pair), burst["samples"], GAIN, model.OFFSET_CHOICE)
+            change = chosen["offsets"] != model.FIXED_OFFSETS
             if counts[change] >= (changed if change else kept):
                 continue
             counts[change] += 1
