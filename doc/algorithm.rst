@@ -273,15 +273,20 @@ is
     score = min over u of (head energy of u)  -  4 L
 
 and each half takes the offset with the highest score. On equal scores
-the offset nearer release 1.0's wins (``t`` lower, ``s`` higher), so a
-burst keeps release 1.0's offset unless another one scores strictly
-higher. Each user's own energies enter, never their sum: two bursts with
+the offset nearer release 1.0's wins (``t`` lower, ``s`` higher). A half
+keeps release 1.0's offset, whatever the scores, while the weaker user's
+head energy there is at least four times the noise power per sample, that
+is ``192 h >= P`` with ``h`` in units of 64 (``P`` holds 12 times the
+noise). Such a half already decides well, and another offset would add a
+floor of errors from the taps it leaves out: with user 0 on tap 1 and user
+1 on taps 0 (ten dB weaker) and 2, ``t = 1`` scores higher but gives about
+4% symbol errors at any SNR where ``t = 0`` gives none. Each user's own energies enter, never their sum: two bursts with
 the same summed profile can need different offsets (design review DR-22).
 The weaker user decides, because a user with nothing in the head is lost
 and its wrongly cancelled tail then disturbs the other user too. The
 factor 4 on ``L`` keeps the offset where the gain in head energy would be
-paid for with interference, which on the model's main cases makes no user
-worse than at release 1.0's offsets.
+paid for with interference. On the model's main cases no user does worse
+than at release 1.0's offsets.
 
 **Shift per half.** Each half gets its own reliability shift from the
 residual power and its own left-out energy,
@@ -310,11 +315,15 @@ over 40% for user 1 at ``t = 0``.
 puts energy of both users into its two head taps while the taps that it
 leaves out carry less than a quarter of the weaker user's head energy.
 Every channel whose users share a tap or sit on neighbouring taps, with
-little energy on the side that the half leaves out, is served, and so is
-every channel that release 1.0 serves, since its offsets stay unless
-another one scores higher. Users whose energy sits two or more taps
+little energy on the side that the half leaves out, is served, and a half
+that release 1.0 serves with a head of at least four times the noise keeps
+release 1.0's offset. A burst in which one user is absent is not served
+where the present user's energy lies outside release 1.0's head, because
+the absent user's head energy is zero at every offset (design review
+DR-25). Users whose energy sits two or more taps
 apart, with strong taps on both sides, are not served: with user 0 on
 taps 0 and 1 and user 1 on tap 2, all at amplitude 400, ``t = 1`` would
 leave out as much as it gains, so the right half keeps ``t = 0`` and user
-1 is lost there (over 40% symbol errors). The left half of the DR-22
-case above is not served for the same reason.
+1 is lost there (over 40% symbol errors). The left half of the first
+DR-22 case (user 0 on taps 1 and 2, user 1 on tap 0) is not served for
+the same reason.

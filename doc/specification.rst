@@ -352,8 +352,9 @@ taps fit into the estimation slot and only values change.
 Schedule
 ~~~~~~~~
 
-The taps are final in cycle 227 of the estimation slot, and the choice
-works in the slot's last 43 cycles, which release 1.0 leaves idle.
+The taps are final in cycle 227 of the estimation slot. The choice has
+squarers of its own and runs beside the residual power pass, and it ends
+before the slot does.
 
 ============ ================================================================
 Slot cycle   Action
@@ -362,9 +363,11 @@ Slot cycle   Action
 228 to 237   tap energies, one tap of one user a cycle
 230 to 241   scores of both halves as the energies arrive, each formed in one
              cycle and compared in the next
-242          offsets and left-out energies of both halves
-254, 255     ``P + 768 L`` of the left half, then of the right half
-255, 256     the left half's shift, then the right half's
+242          best offset and its left-out energy for each half
+254          ``P`` final; each half's test of release 1.0's head against it
+255          offsets and left-out energies of both halves
+256, 257     ``P + 768 L`` of the left half, then of the right half
+257, 258     the left half's shift, then the right half's
 270          estimation done
 ============ ================================================================
 

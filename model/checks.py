@@ -449,6 +449,8 @@ PAIR_CASES = (
     ("user 0 on taps 0 (10 dB weaker) and 1, user 1 on tap 2", "right", 1, ((0, 0, WEAK), (0, 1, 400), (1, 2, 400))),
     ("user 0 on taps 3 and 2, user 1 on tap 4 10 dB weaker", "left", 4, ((0, 3, 400), (0, 2, 400), (1, 4, WEAK))),
     ("user 0 on taps 4 (10 dB weaker) and 3, user 1 on tap 2", "left", 3, ((0, 4, WEAK), (0, 3, 400), (1, 2, 400))),
+    ("user 0 on tap 1, user 1 on taps 0 (10 dB weaker) and 2", "right", 0, ((0, 1, 400), (1, 0, WEAK), (1, 2, 400))),
+    ("user 0 on tap 3, user 1 on taps 4 (10 dB weaker) and 2", "left", 4, ((0, 3, 400), (1, 4, WEAK), (1, 2, 400))),
 )
 
 

@@ -252,8 +252,8 @@ def left_out(energies, half, offset):
 LEFT_OUT_WEIGHT = 4
 
 
-def offset_score(energies, half, offset):
-    """The weaker user's head energy less four times the energy left out of both users."""
+def head_energy(energies, half, offset):
+    """The weaker user's energy on the two head taps."""
     heads = []
     for user in range(2):
         head = 0
@@ -261,11 +261,22 @@ def offset_score(energies, half, offset):
             index = tap_index(half, offset, k)
             head += energies[user][index] if index is not None else 0
         heads.append(head)
-    return min(heads) - LEFT_OUT_WEIGHT * left_out(energies, half, offset)
+    return min(heads)
 
 
-def choose_offsets(taps):
-    """Offsets of both halves: the greatest score, release 1.0's offset on a tie, then the nearest to it."""
+def offset_score(energies, half, offset):
+    """The weaker user's head energy less four times the energy left out of both users."""
+    return head_energy(energies, half, offset) - LEFT_OUT_WEIGHT * left_out(energies, half, offset)
+
+
+# Release 1.0's offset stays while its weaker head energy is at least four times the noise
+# power per sample, 12 h >= 4 P with h in units of 64
+KEEP_FACTOR = 192
+
+
+def choose_offsets(taps, power):
+    """Offsets of both halves: release 1.0's while its head is strong enough, else the greatest score,
+    release 1.0's offset on a tie, then the nearest to it."""
     energies = tap_energies(taps)
     offsets = {}
     for half in HALVES:
@@ -275,7 +286,7 @@ def choose_offsets(taps):
         for offset in order:
             if offset_score(energies, half, offset) > offset_score(energies, half, best):
                 best = offset
-        offsets[half] = best
+        offsets[half] = fixed if KEEP_FACTOR * head_energy(energies, half, fixed) >= power else best
     return offsets
 
 
@@ -440,7 +451,7 @@ def detect(words, samples, gain=RESET_GAIN, offset_mode=OFFSET_FIXED):
     """Run one burst; words are the pair's 64 weight-window words, samples 156 (I, Q) pairs."""
     weights, bits = unpack_weights(words)
     taps, power, nshift = estimate(weights, bits, samples)
-    offsets = choose_offsets(taps) if offset_mode == OFFSET_CHOICE else dict(FIXED_OFFSETS)
+    offsets = choose_offsets(taps, power) if offset_mode == OFFSET_CHOICE else dict(FIXED_OFFSETS)
     shifts = {half: half_shift(power, taps, half, offsets[half]) for half in HALVES}
     result = {"taps": taps, "power": power, "nshift": nshift, "bits": bits,
               "known": known_field(bits), "offsets": offsets, "shifts": shifts, "halves": {}}
