@@ -275,8 +275,8 @@ is
 and each half takes the offset with the highest score. On equal scores
 the offset nearer release 1.0's wins (``t`` lower, ``s`` higher). A half
 keeps release 1.0's offset, whatever the scores, while the weaker user's
-head energy there is at least four times the noise power per sample, that
-is ``192 h >= P`` with ``h`` in units of 64 (``P`` holds 12 times the
+head energy there is more than four times the noise power per sample, that
+is ``192 h > P`` with ``h`` in units of 64 (``P`` holds 12 times the
 noise). Such a half already decides well, and another offset would add a
 floor of errors from the taps it leaves out: with user 0 on tap 1 and user
 1 on taps 0 (ten dB weaker) and 2, ``t = 1`` scores higher but gives about
@@ -316,7 +316,7 @@ puts energy of both users into its two head taps while the taps that it
 leaves out carry less than a quarter of the weaker user's head energy.
 Every channel whose users share a tap or sit on neighbouring taps, with
 little energy on the side that the half leaves out, is served, and a half
-that release 1.0 serves with a head of at least four times the noise keeps
+that release 1.0 serves with a head of more than four times the noise keeps
 release 1.0's offset. A burst in which one user is absent is not served
 where the present user's energy lies outside release 1.0's head, because
 the absent user's head energy is zero at every offset (design review

@@ -449,6 +449,10 @@ PAIR_CASES = (
     ("user 0 on taps 0 (10 dB weaker) and 1, user 1 on tap 2", "right", 1, ((0, 0, WEAK), (0, 1, 400), (1, 2, 400))),
     ("user 0 on taps 3 and 2, user 1 on tap 4 10 dB weaker", "left", 4, ((0, 3, 400), (0, 2, 400), (1, 4, WEAK))),
     ("user 0 on taps 4 (10 dB weaker) and 3, user 1 on tap 2", "left", 3, ((0, 4, WEAK), (0, 3, 400), (1, 2, 400))),
+)
+
+# Halves that release 1.0 serves with a strong head, where another offset scores higher (DR-24)
+KEEP_CASES = (
     ("user 0 on tap 1, user 1 on taps 0 (10 dB weaker) and 2", "right", 0, ((0, 1, 400), (1, 0, WEAK), (1, 2, 400))),
     ("user 0 on tap 3, user 1 on taps 4 (10 dB weaker) and 2", "left", 4, ((0, 3, 400), (1, 4, WEAK), (1, 2, 400))),
 )
@@ -456,7 +460,7 @@ PAIR_CASES = (
 
 def check_pairs(report, arguments):
     source = cases.Source(7606)
-    for label, half, expected, placement in PAIR_CASES:
+    for label, half, expected, placement in PAIR_CASES + KEEP_CASES:
         offsets = []
         errors = [0, 0]
         for trial in range(16):

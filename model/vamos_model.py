@@ -269,8 +269,8 @@ def offset_score(energies, half, offset):
     return head_energy(energies, half, offset) - LEFT_OUT_WEIGHT * left_out(energies, half, offset)
 
 
-# Release 1.0's offset stays while its weaker head energy is at least four times the noise
-# power per sample, 12 h >= 4 P with h in units of 64
+# Release 1.0's offset stays while its weaker head energy is more than four times the noise
+# power per sample, 12 h > 4 P with h in units of 64
 KEEP_FACTOR = 192
 
 
@@ -286,7 +286,7 @@ def choose_offsets(taps, power):
         for offset in order:
             if offset_score(energies, half, offset) > offset_score(energies, half, best):
                 best = offset
-        offsets[half] = fixed if KEEP_FACTOR * head_energy(energies, half, fixed) >= power else best
+        offsets[half] = fixed if KEEP_FACTOR * head_energy(energies, half, fixed) > power else best
     return offsets
 
 
