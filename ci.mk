@@ -1,11 +1,21 @@
 # Landing checks, run by .ci/run. Each step fails the target when it fails.
 
-.PHONY: ci ci-function ci-trace ci-eco ci-model ci-layout ci-xcheck
+.PHONY: ci ci-side ci-function ci-trace ci-eco ci-rev2 ci-model ci-layout ci-xcheck
 
 # The mutant runs repeat the 150-second burst_count run, so they get more jobs than the flow
 CI_JOBS := 8
 
-ci: ci-function ci-trace ci-eco ci-model ci-layout ci-xcheck
+# Three lines side by side, each in its own folders: the sign-off command's function checks,
+# the flow through placement, and the simulations and model checks one after another
+ci:
+	$(MAKE) -j3 ci-function ci-layout ci-side
+
+ci-side:
+	$(MAKE) ci-trace
+	$(MAKE) ci-eco
+	$(MAKE) ci-rev2
+	$(MAKE) ci-model
+	$(MAKE) ci-xcheck
 
 # Bench, design description, lock, coverage and mutants on the RTL
 ci-function:

@@ -5,14 +5,14 @@ HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_MODES := func shift
 ECO_FINAL_STAGE ?= e3_fill
 
-.PHONY: handoff handoff-base handoff-eco clock-latency clock-latency-base clock-latency-eco \
-	pin-table pin-table-base pin-table-eco picture-routed picture-routed-base picture-routed-eco \
-	test-handoff-checks
+.PHONY: handoff handoff-base handoff-eco handoff-rev2 clock-latency clock-latency-base clock-latency-eco \
+	clock-latency-rev2 pin-table pin-table-base pin-table-eco pin-table-rev2 picture-routed picture-routed-base \
+	picture-routed-eco picture-routed-rev2 test-handoff-checks
 
-handoff: handoff-base handoff-eco
-clock-latency: clock-latency-base clock-latency-eco
-pin-table: pin-table-base pin-table-eco
-picture-routed: picture-routed-base picture-routed-eco
+handoff: handoff-base handoff-eco handoff-rev2
+clock-latency: clock-latency-base clock-latency-eco clock-latency-rev2
+pin-table: pin-table-base pin-table-eco pin-table-rev2
+picture-routed: picture-routed-base picture-routed-eco picture-routed-rev2
 
 corner_name = $(firstword $(subst :, ,$(1)))
 library_corner = $(lastword $(subst :, ,$(1)))
@@ -98,6 +98,7 @@ add_revision = $(eval $(call revision,$(1),$(2),$(3))) \
 
 $(call add_revision,base,$(RESULTS),10_fill)
 $(call add_revision,eco,$(ECO_RESULTS),$(ECO_FINAL_STAGE))
+$(call add_revision,rev2,$(REV2_RESULTS),10_fill)
 
 # The read-back and latency checks must fail on bad inputs: a LEF pin of another name, a clock of
 # another period, a SPEF net of another name, constraints without clocks, and a corner's table

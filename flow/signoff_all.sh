@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of both revisions: both layouts to GDS, the sign-off command on each configuration,
-# then every check of our own. Each step runs whatever the others gave; the summary lists each
+# Sign-off of every level: release 1.0's base and ECO revisions and revision 2, each layout to
+# GDS, the sign-off command on each configuration, then every check of our own. Each step runs whatever the others gave; the summary lists each
 # failure and whether signoff/pending lists it.
 # Usage: flow/signoff_all.sh [SIGNOFF_FLAGS ...]   (--record renews runs/signoff.csv)
 set -u -o pipefail
@@ -39,14 +39,16 @@ script() {
     bash "$@"
 }
 
-# Layouts of both revisions
+# Layouts of every level
 step base-layout make $make_flags gds build/vamos_mud/final.v build/vamos_mud/placed.odb
 step eco-layout make $make_flags eco-layout
+step rev2-layout make $make_flags rev2-gds
 
 # The sign-off command, one whole run at a time, beside our own checks
 {
     step signoff-base signoff_run signoff/vamos_mud.toml "$@"
     step signoff-eco signoff_run signoff/vamos_mud_eco.toml "$@"
+    step signoff-rev2 signoff_run signoff/vamos_mud_rev2.toml "$@"
 } &
 signoff_runs=$!
 
@@ -69,7 +71,16 @@ step eco-xcheck script tools/xcheck.sh build/vamos_mud_eco/src/rtl/vamos_soft.sv
 step eco-trace make $make_flags eco-trace
 step eco-clock-latency make $make_flags clock-latency-eco
 
-# Hand-off views of both revisions, each read back
+# Checks of our own on revision 2
+step rev2-check-floorplan make $make_flags rev2-check-floorplan
+step rev2-check-clock-tree make $make_flags rev2-check-clock-tree
+step rev2-equivalence make $make_flags rev2-equivalence-final
+step rev2-scan make $make_flags rev2-scan
+step rev2-xcheck make $make_flags rev2-xcheck
+step rev2-trace make $make_flags rev2-trace
+step rev2-clock-latency make $make_flags clock-latency-rev2
+
+# Hand-off views of every level, each read back
 step handoff make $make_flags handoff
 step test-handoff-checks make $make_flags test-handoff-checks
 
@@ -80,6 +91,11 @@ step trace-tready-high env TREADY=high bash tests/trace/run.sh compare 1
 # The reference model against its cases and its own claims, one check a step
 for check in cases weights maxlog scale ber_right single_path ber_typical; do
     step model-${check//_/-} python3 model/checks.py "$check"
+done
+
+# The same model with revision 2's per-burst choice of the sample offsets
+for check in single_path ber_typical pairs main_users scale_halves; do
+    step model-rev2-${check//_/-} python3 model/checks.py --offsets choice "$check"
 done
 
 wait "$signoff_runs"
@@ -107,7 +123,7 @@ while read -r verdict name rest; do
         failed=$((failed + 1))
     fi
 done < <(grep -E '^(PASS|FAIL) ' "$summary.new")
-for name in signoff-base signoff-eco; do
+for name in signoff-base signoff-eco signoff-rev2; do
     verdict_line=$(grep -E '^SIGNOFF ' "$logs/$name.log" 2>/dev/null | tail -1)
     echo "$name: ${verdict_line:-no verdict line}" | tee -a "$summary.new"
 done
