@@ -30,8 +30,8 @@ The received signal is modelled as
 
     r[n] = sum over u and k = 0..4 of  h_u[k] * a_u[n-k]  + noise
 
-so sample ``n`` depends on symbols ``n-4`` to ``n``. Samples 0 to 3 are
-never read.
+so sample ``n`` depends on symbols ``n-4`` to ``n``. At release 1.0's
+offsets samples 0 to 3 are never read.
 
 The two users' training sequences are stored with the pair's weights. Bit
 ``i`` of user ``u``'s training field is the bit of symbol ``61 + i``.
@@ -282,7 +282,7 @@ floor of errors from the taps it leaves out: with user 0 on tap 1 and user
 1 on taps 0 (ten dB weaker) and 2, ``t = 1`` scores higher but gives about
 4% symbol errors at any SNR where ``t = 0`` gives none. Each user's own energies enter, never their sum: two bursts with
 the same summed profile can need different offsets (design review DR-22).
-The weaker user decides, because a user with nothing in the head is lost
+The weaker user present decides, because a user with nothing in the head is lost
 and its wrongly cancelled tail then disturbs the other user too. The
 factor 4 on ``L`` keeps the offset where the gain in head energy would be
 paid for with interference. On the model's main cases no user does worse
@@ -317,10 +317,10 @@ leaves out carry less than a quarter of the weaker user's head energy.
 Every channel whose users share a tap or sit on neighbouring taps, with
 little energy on the side that the half leaves out, is served, and a half
 that release 1.0 serves with a head of more than four times the noise keeps
-release 1.0's offset. A burst in which one user is absent is not served
-where the present user's energy lies outside release 1.0's head, because
-the absent user's head energy is zero at every offset (design review
-DR-25). Users whose energy sits two or more taps
+release 1.0's offset. A user whose total energy ``sum over k of E_u[k]`` is below 1/64 of the
+other user's (18 dB) counts as absent, and the weaker head energy is then
+the present user's own, so a single user is served like a single path
+(design review DR-25). Users whose energy sits two or more taps
 apart, with strong taps on both sides, are not served: with user 0 on
 taps 0 and 1 and user 1 on tap 2, all at amplitude 400, ``t = 1`` would
 leave out as much as it gains, so the right half keeps ``t = 0`` and user

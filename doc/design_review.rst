@@ -138,3 +138,13 @@ writing of its RTL.
      - TREADY low at beat 20 for 200 cycles: the base drops beats and moves TLAST, revision 2 with the ECO's hold sends all 58 beats, so its trace differs from the reference although the offsets are fixed.
      - At OFFSET_MODE 0 revision 2's trace equals the reference with TREADY high, and under stalls it equals the ECO revision's trace (recorded from the ECO revision's RTL).
      - make rev2-trace (both comparisons).
+   * - DR-24
+     - high
+     - User 0 on tap 1 at 400 with user 1 on tap 0 ten dB weaker and on tap 2 at 400: t = 1 scores higher than t = 0 and is chosen, and both users go from 0.00% to about 4% symbol errors at 25 and 30 dB, a floor from the left-out tap. The left-half mirror does the same with s = 3.
+     - A half keeps release 1.0's offset while the weaker user's head energy there is more than four times the noise power per sample (192 h > P in units of 64), tested once P is final in slot cycle 254.
+     - Model check pairs (the two keep cases) and main_users.
+   * - DR-25
+     - medium
+     - User 1 absent (a subchannel in discontinuous transmission): the weaker head energy is about zero at every offset, so the fixed offsets stay and a single path of user 0 on tap 0 still loses the left half (49% symbol errors) as in DR-15.
+     - A user whose total tap energy is below 1/64 of the other's counts as absent and leaves the minimum. The estimator sums each user's energy in a first pass over the taps and scores in a second.
+     - Model check single_user (user 0 alone on every tap, both halves under 1%; it fails at release 1.0's offsets). No bench run has a single user yet.

@@ -360,10 +360,12 @@ before the slot does.
 Slot cycle   Action
 ============ ================================================================
 0            OFFSET_MODE taken with the burst's pair
-228 to 237   tap energies, one tap of one user a cycle
-230 to 241   scores of both halves as the energies arrive, each formed in one
+228 to 237   tap energies, one tap of one user a cycle, summed per user
+239          a user below 1/64 of the other's total marked absent
+238 to 247   the tap energies again
+240 to 251   scores of both halves as the energies arrive, each formed in one
              cycle and compared in the next
-242          best offset and its left-out energy for each half
+252          best offset and its left-out energy for each half
 254          ``P`` final; each half's test of release 1.0's head against it
 255          offsets and left-out energies of both halves
 256, 257     ``P + 768 L`` of the left half, then of the right half

@@ -500,6 +500,23 @@ def check_main_users(report, arguments):
     report.result(True, "%d of %d main bursts change an offset, the rest keep release 1.0's" % (changed, len(bursts)))
 
 
+def check_single_user(report, arguments):
+    """A single path of user 0 on each tap with user 1 absent (DR-25)."""
+    source = cases.Source(7909)
+    for position in range(model.TAPS):
+        errors = {half: 0 for half in model.HALVES}
+        for trial in range(8):
+            channel = placed_channel(source, ((0, position, 400),))
+            burst = cases.make_burst(source, (3 * trial + position) % model.PAIRS, channel, 25)
+            counts = symbol_errors(burst, decode(burst))
+            for half in model.HALVES:
+                errors[half] += counts[(half, 0)]
+        for half in model.HALVES:
+            rate = errors[half] / (8 * model.DATA_SYMBOLS)
+            report.result(rate < 0.01, "user 0 alone on tap %d, 25 dB, %s half: symbol error rate %.2f%%" % (
+                position, half, 100 * rate))
+
+
 SCALE_CASES = (
     ("taps 400, 280, 120, 60, 30", (400, 280, 120, 60, 30)),
     ("taps 30, 60, 120, 280, 400", (30, 60, 120, 280, 400)),
@@ -545,10 +562,11 @@ CHECKS = {
     "pairs": check_pairs,
     "main_users": check_main_users,
     "scale_halves": check_scale_halves,
+    "single_user": check_single_user,
 }
 
 # Checks of the per-burst choice; run them with --offsets choice
-CHOICE_CHECKS = ("pairs", "main_users", "scale_halves")
+CHOICE_CHECKS = ("pairs", "main_users", "scale_halves", "single_user")
 
 
 def main(argv=None):

@@ -252,10 +252,19 @@ def left_out(energies, half, offset):
 LEFT_OUT_WEIGHT = 4
 
 
+# A user whose energy is below 1/64 of the other's (18 dB) counts as absent
+ABSENT_SHIFT = 6
+
+
+def present_users(energies):
+    totals = [sum(energies[user]) for user in range(2)]
+    return [user for user in range(2) if totals[user] << ABSENT_SHIFT >= totals[1 - user]]
+
+
 def head_energy(energies, half, offset):
-    """The weaker user's energy on the two head taps."""
+    """The weaker present user's energy on the two head taps."""
     heads = []
-    for user in range(2):
+    for user in present_users(energies):
         head = 0
         for k in range(2):
             index = tap_index(half, offset, k)
@@ -265,7 +274,7 @@ def head_energy(energies, half, offset):
 
 
 def offset_score(energies, half, offset):
-    """The weaker user's head energy less four times the energy left out of both users."""
+    """The weaker present user's head energy less four times the energy left out of both users."""
     return head_energy(energies, half, offset) - LEFT_OUT_WEIGHT * left_out(energies, half, offset)
 
 
