@@ -94,7 +94,7 @@ for check in cases weights maxlog scale ber_right single_path ber_typical; do
 done
 
 # The same model with revision 2's per-burst choice of the sample offsets
-for check in single_path ber_typical pairs main_users scale_halves; do
+for check in single_path ber_typical pairs main_users scale_halves single_user; do
     step model-rev2-${check//_/-} python3 model/checks.py --offsets choice "$check"
 done
 
