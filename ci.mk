@@ -31,9 +31,17 @@ ci-eco:
 	$(MAKE) eco-bench
 	$(MAKE) eco-trace
 
-# The reference model against its case files and its own claims
+# Revision 2: the patches on the ECO revision's copy, its bench and both port traces
+ci-rev2:
+	$(MAKE) rev2-bench
+	$(MAKE) rev2-trace
+
+# The reference model against its case files and its own claims, at release 1.0's offsets and with
+# revision 2's choice, and revision 2's bench cases against their generator
 ci-model:
 	python3 model/checks.py cases weights maxlog scale ber_right
+	python3 model/checks.py --offsets choice single_path pairs main_users scale_halves single_user
+	python3 model/gen_rev2_cases.py --check
 
 # Flow through placement, the floorplan checks, equivalence and the early sign-off run
 ci-layout:
