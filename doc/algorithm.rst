@@ -259,11 +259,11 @@ is as above. The taps left out multiply symbols that the half has not
 decided yet, so they act as interference. The samples read stay within
 0 to 151.
 
-**Choice.** The energies are coarse, in units of 64. With ``c(x)`` the
-ones' complement magnitude of a 12-bit part shifted right by three (``x
->> 3`` for ``x >= 0`` and ``(-x - 1) >> 3`` below, 8 bits), ``E_u[k] =
-c(Re h_u[k])^2 + c(Im h_u[k])^2`` (17 bits), and ``E_u[k] = 0`` outside 0
-to 4. A tap below 8 in both parts, which is noise at any level the block
+**Choice.** The energies are coarse, in units of 256. With ``c(x)`` the
+ones' complement magnitude of a 12-bit part shifted right by four (``x
+>> 4`` for ``x >= 0`` and ``(-x - 1) >> 4`` below, 7 bits), ``E_u[k] =
+c(Re h_u[k])^2 + c(Im h_u[k])^2`` (15 bits), and ``E_u[k] = 0`` outside 0
+to 4. A tap below 16 in both parts, which is noise at any level the block
 serves, then counts nothing. The head energy of user ``u``
 at an offset is ``E_u[t] + E_u[t+1]`` in the right half and
 ``E_u[s] + E_u[s-1]`` in the left half, and ``L`` is the sum of
@@ -275,9 +275,9 @@ is
 and each half takes the offset with the highest score. On equal scores
 the offset nearer release 1.0's wins (``t`` lower, ``s`` higher). A half
 keeps release 1.0's offset, whatever the scores, while the weaker user's
-head energy there is more than four times the noise power per sample, that
-is ``192 h > P`` with ``h`` in units of 64 (``P`` holds 12 times the
-noise). Such a half already decides well, and another offset would add a
+head energy there is more than three times the noise power per sample,
+that is ``1024 h > P`` with ``h`` in units of 256 (``P`` holds 12 times
+the noise). Such a half already decides well, and another offset would add a
 floor of errors from the taps it leaves out: with user 0 on tap 1 and user
 1 on taps 0 (ten dB weaker) and 2, ``t = 1`` scores higher but gives about
 4% symbol errors at any SNR where ``t = 0`` gives none. Each user's own energies enter, never their sum: two bursts with
@@ -291,11 +291,11 @@ than at release 1.0's offsets.
 **Shift per half.** Each half gets its own reliability shift from the
 residual power and its own left-out energy,
 
-    P_half = P + 768 L_half,   shift_half = highest set bit of P_half - 6 (0 if that is 6 or less)
+    P_half = P + 3072 L_half,   shift_half = highest set bit of P_half - 6 (0 if that is 6 or less)
 
 ``P`` holds the noise of 12 of the 22 observations' complex dimensions,
 because the estimate fits 10 taps, so the left-out energy of one sample
-enters 12 times (768 in units of 64) to keep both on one footing. At ``t = 0`` and ``s = 4``
+enters 12 times (3072 in units of 256) to keep both on one footing. At ``t = 0`` and ``s = 4``
 nothing is left out and both shifts equal ``nshift``. Without this the
 left half of a burst with taps (400, 280, 120, 60, 30) and ``s = 1``
 would send soft values about 20 times too large (DR-21).
@@ -316,7 +316,7 @@ puts energy of both users into its two head taps while the taps that it
 leaves out carry less than a quarter of the weaker user's head energy.
 Every channel whose users share a tap or sit on neighbouring taps, with
 little energy on the side that the half leaves out, is served, and a half
-that release 1.0 serves with a head of more than four times the noise keeps
+that release 1.0 serves with a head of more than three times the noise keeps
 release 1.0's offset. A user whose total energy ``sum over k of E_u[k]`` is below 1/64 of the
 other user's (18 dB) counts as absent, and the weaker head energy is then
 the present user's own, so a single user is served like a single path

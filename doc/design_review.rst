@@ -141,7 +141,7 @@ writing of its RTL.
    * - DR-24
      - high
      - User 0 on tap 1 at 400 with user 1 on tap 0 ten dB weaker and on tap 2 at 400: t = 1 scores higher than t = 0 and is chosen, and both users go from 0.00% to about 4% symbol errors at 25 and 30 dB, a floor from the left-out tap. The left-half mirror does the same with s = 3.
-     - A half keeps release 1.0's offset while the weaker user's head energy there is more than four times the noise power per sample (192 h > P in units of 64), tested once P is final in slot cycle 254.
+     - A half keeps release 1.0's offset while the weaker user's head energy there is more than three times the noise power per sample (1024 h > P in units of 256), tested once P is final in slot cycle 254.
      - Model check pairs (the two keep cases) and main_users.
    * - DR-25
      - medium

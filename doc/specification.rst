@@ -368,7 +368,7 @@ Slot cycle   Action
 252          best offset and its left-out energy for each half
 254          ``P`` final; each half's test of release 1.0's head against it
 255          offsets and left-out energies of both halves
-256, 257     ``P + 768 L`` of the left half, then of the right half
+256, 257     ``P + 3072 L`` of the left half, then of the right half
 257, 258     the left half's shift, then the right half's
 270          estimation done
 ============ ================================================================
@@ -388,8 +388,10 @@ or minus the count, a feed-forward adder ahead of the address register.
 
 Revision 2 adds the energy and score path with its registers to the
 estimator and the tap bank and renaming multiplexers to the branch-metric
-array. Synthesis of run 10 gave 60,712 cells, 5,519 more than the ECO
-revision and under the ceiling of 62,000.
+array. Synthesis of run 10 gave 61,134 cells, 5,941 more than the ECO
+revision and under the ceiling of 62,000. The coarse energies (units of
+256) and the power-of-two thresholds keep it there: with 8-bit magnitudes
+and a threshold of 192 the same RTL gave 62,151.
 
 Sign-off
 --------

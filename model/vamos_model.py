@@ -224,8 +224,8 @@ OFFSET_FIXED = 0
 OFFSET_CHOICE = 1
 
 
-# Energies in units of 64, from each part's ones' complement magnitude less its low three bits
-ENERGY_DROP = 3
+# Energies in units of 256, from each part's ones' complement magnitude less its low four bits
+ENERGY_DROP = 4
 
 
 def coarse(value):
@@ -278,9 +278,9 @@ def offset_score(energies, half, offset):
     return head_energy(energies, half, offset) - LEFT_OUT_WEIGHT * left_out(energies, half, offset)
 
 
-# Release 1.0's offset stays while its weaker head energy is more than four times the noise
-# power per sample, 12 h > 4 P with h in units of 64
-KEEP_FACTOR = 192
+# Release 1.0's offset stays while its weaker head energy is more than three times the noise
+# power per sample, 12 h > 3 P with h in units of 256
+KEEP_FACTOR = 1024
 
 
 def choose_offsets(taps, power):
