@@ -17,12 +17,23 @@ GAIN = model.RESET_GAIN
 SINGLE_SEED = 20_456_401
 PAIR_SEED = 20_456_402
 RANDOM_SEED = 20_456_403
+KEEP_SEED = 20_456_404
+ALONE_SEED = 20_456_405
 
 SINGLE_PER_TAP = 3
 SINGLE_AMPLITUDE = 400
 SINGLE_SNR = 25
 PAIR_BURSTS = 2
 PAIR_SNR = 25
+ALONE_SNR = 25
+
+# User, tap and amplitude of each path of a burst with one user present (DR-25); 40 is 20 dB
+# below 400, under the 1/64 at which a user counts as absent
+ALONE_PLAN = tuple(((0, position, 400),) for position in range(5)) + (
+    ((1, 1, 400),),
+    ((1, 3, 400),),
+    ((0, 2, 400), (1, 0, 40)),
+)
 
 # Category, tap magnitudes, SNR in dB, bursts that move an offset and bursts that keep both
 RANDOM_PLAN = (
@@ -49,12 +60,23 @@ def last_offsets(result, mode):
             | shifts["left"] << 16 | mode << 24)
 
 
+def sign_users(burst):
+    """Users whose soft values must carry the sign of the bit sent at OFFSET_MODE 1."""
+    if burst["kind"] == "single":
+        return (0, 1)
+    if burst["kind"] == "alone":
+        return (burst["present"],)
+    return ()
+
+
 def sent_bits(burst, result):
-    """Per beat, the sent bits in the order of the beat's bytes (bit 0 is byte 0)."""
+    """Per beat, the sent bits in the order of the beat's bytes (bit 0 is byte 0), and in bits 7:4
+    the bytes whose sign the bench checks."""
     beats = []
     symbols = result["symbols"]
+    mask = sum(1 << (2 * position + user) for position in range(2) for user in sign_users(burst))
     for first, second in zip(symbols[0::2], symbols[1::2]):
-        value = 0
+        value = mask << 4
         for position, (index, _, _) in enumerate((first, second)):
             truth = cases.true_bits(burst, index)
             for user in range(2):
@@ -73,9 +95,9 @@ def ties(result):
     return counts
 
 
-def symbol_errors(burst, result):
+def symbol_errors(burst, result, users=(0, 1)):
     return sum(bits[user] != cases.true_bits(burst, index)[user]
-               for index, bits, _ in result["symbols"] for user in range(2))
+               for index, bits, _ in result["symbols"] for user in users)
 
 
 # Bursts
@@ -107,6 +129,33 @@ def pair_bursts():
                 burst = cases.make_burst(source, pair, checks.placed_channel(source, users), PAIR_SNR)
                 burst.update(kind="pair", label=label + mirror, half=half, half_offset=offset)
                 bursts.append(burst)
+    return bursts
+
+
+def keep_bursts():
+    source = cases.Source(KEEP_SEED)
+    bursts = []
+    for number, (label, half, offset, placement) in enumerate(checks.KEEP_CASES):
+        for mirror, users, count in (("", placement, PAIR_BURSTS), (", users swapped", swapped(placement), 1)):
+            for trial in range(count):
+                pair = (5 * number + 3 * len(bursts) + 6) % model.PAIRS
+                burst = cases.make_burst(source, pair, checks.placed_channel(source, users), PAIR_SNR)
+                burst.update(kind="keep", label=label + mirror, half=half, half_offset=offset)
+                bursts.append(burst)
+    return bursts
+
+
+def alone_bursts():
+    source = cases.Source(ALONE_SEED)
+    bursts = []
+    for number, placement in enumerate(ALONE_PLAN):
+        present = max(placement, key=lambda path: path[2])[0]
+        pair = (3 * number + 5) % model.PAIRS
+        burst = cases.make_burst(source, pair, checks.placed_channel(source, placement), ALONE_SNR)
+        burst.update(kind="alone", present=present, label="user %d alone on tap %s" % (
+            present, " and ".join(str(path[1]) for path in placement if path[0] == present))
+            + (", the other 20 dB weaker" if len(placement) > 1 else ""))
+        bursts.append(burst)
     return bursts
 
 
@@ -142,11 +191,11 @@ def random_bursts():
 
 
 # The bench finds each group by these positions in rev2_bursts.hex
-GROUPS = (("single", 0, 20), ("pair", 20, 12), ("random", 32, 11))
+GROUPS = (("single", 0, 20), ("pair", 20, 12), ("random", 32, 11), ("keep", 43, 6), ("alone", 49, 8))
 
 
 def rev2_bursts():
-    bursts = single_path_bursts() + pair_bursts() + random_bursts()
+    bursts = single_path_bursts() + pair_bursts() + random_bursts() + keep_bursts() + alone_bursts()
     for kind, first, count in GROUPS:
         if [burst["kind"] for burst in bursts[first:first + count]] != [kind] * count:
             raise AssertionError("%s bursts are not at %d to %d" % (kind, first, first + count - 1))
@@ -177,8 +226,14 @@ def check_burst(burst, results):
             raise AssertionError("single path, %s: a soft value of 0 has no sign" % burst["label"])
         if burst["snr"] is None and max(ties(chosen).values()) < 2:
             raise AssertionError("single path, %s: no half has a tie of scores" % burst["label"])
-    if burst["kind"] == "pair" and chosen["offsets"][burst["half"]] != burst["half_offset"]:
+    if burst["kind"] in ("pair", "keep") and chosen["offsets"][burst["half"]] != burst["half_offset"]:
         raise AssertionError("%s: %s offset %d" % (burst["label"], burst["half"], chosen["offsets"][burst["half"]]))
+    if burst["kind"] == "alone":
+        present = (burst["present"],)
+        if symbol_errors(burst, chosen, present):
+            raise AssertionError("%s: symbol errors at OFFSET_MODE 1" % burst["label"])
+        if any(value[burst["present"]] == 0 for value in model.soft_symbols(chosen, GAIN).values()):
+            raise AssertionError("%s: a soft value of 0 has no sign" % burst["label"])
 
 
 # Files
