@@ -30,8 +30,17 @@ $(REV2_JSON): $(call rev2_stamp,design.json $(RTL_FILES) tb/vamos_mud_tb.sv $(RE
 	    design["bench"]["files"] = [src + "/" + name for name in design["bench"]["files"]]; \
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(REV2_SRC)/design.json $(REV2_SRC) $@
 
+# The description's twelve runs, then the runs that the sign-off configuration adds as an extra bench
+REV2_EXTRA_RUNS := "+test=gain" "+test=reset_both +seed=1" "+test=reset_both +seed=5" "+test=stalls +seed=2" \
+	"+test=stalls +seed=3" "+test=choice_reset_core" "+test=choice_reset_fabric"
 rev2-bench: $(REV2_JSON)
 	DESIGN_JSON=$(REV2_JSON) BENCH_BUILD=$(REV2_RESULTS)/bench tb/run.sh
+	for run in $(REV2_EXTRA_RUNS); do \
+	    log=$(REV2_RESULTS)/bench/extra_$$(echo "$$run" | tr -d '+' | tr ' =' ',_').log; \
+	    timeout 400 $(REV2_RESULTS)/bench/obj/vamos_mud_tb $$run +period_ns=6.993 > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "$$run pass"; else echo "$$run FAIL, see $$log"; exit 1; fi; \
+	done
 
 # With TREADY high the trace equals the first passing RTL's, and under stalls the ECO revision's
 rev2-trace: $(REV2_JSON)
