@@ -98,7 +98,11 @@ add_revision = $(eval $(call revision,$(1),$(2),$(3))) \
 
 $(call add_revision,base,$(RESULTS),10_fill)
 $(call add_revision,eco,$(ECO_RESULTS),$(ECO_FINAL_STAGE))
+# Revision 2's own stages run in a make of their own with RESULTS set to its folder, which then
+# is the base's entry above
+ifneq ($(RESULTS),$(REV2_RESULTS))
 $(call add_revision,rev2,$(REV2_RESULTS),10_fill)
+endif
 
 # The read-back and latency checks must fail on bad inputs: a LEF pin of another name, a clock of
 # another period, a SPEF net of another name, constraints without clocks, and a corner's table
