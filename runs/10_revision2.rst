@@ -1,0 +1,104 @@
+Run 10: revision 2, from the RTL to GDS
+=======================================
+
+Revision 2 (level ``vamos_mud_rev2``) is the ECO revision's RTL with
+``rev2/rtl.patch`` and ``rev2/tb.patch`` on top, built from synthesis to
+GDS by the base's scripts in ``build/vamos_mud_rev2`` (``make rev2-gds``,
+8 threads). Three synthesis runs decided its shape, and the last one went
+through the whole flow and the sign-off command.
+
+Synthesis against the ceiling
+-----------------------------
+
+The first RTL kept two re-index sets of the taps in the estimator (480
+flip-flops that shift by the offsets) and a bank of the right half's sums
+and differences in the branch-metric array, with exact 24-bit energies.
+Synthesis gave 64,086 cells, over the ceiling of 62,000::
+
+    cells                          64086
+    u_est          17265   (ECO revision 10,565)
+    u_bmu           9307   (7,651)
+
+The sets cost about 3 cells a bit. We dropped them: the branch-metric
+array now copies the estimator's taps into one bank at count 0, a
+register stage with no logic ahead of it, and renames them through a
+multiplexer into its tap registers at count 1 (left half) and count 126
+(right half). The energies became coarse (each part's ones' complement
+magnitude less its low bits) and the per-half shift sums went through one
+adder in two cycles. Synthesis: 60,712 cells.
+
+The review of the specification then added two rules (design review
+DR-24, keep release 1.0's offset while its head is strong, and DR-25, an
+absent user leaves the minimum), which read the taps twice and compare
+against P. With 8-bit magnitudes and a threshold of 192 h > P the count
+rose to 62,151. Energies in units of 256 (7-bit magnitudes) and the
+threshold 1024 h > P, a shift with no adder, brought it to 61,134. The
+model's checks pass at both settings, so the cheaper one stands.
+
+===================== ======== ======== ========
+Figure                First    Second   Final
+===================== ======== ======== ========
+cells at synthesis    64,086   62,151   61,134
+flip-flops            6,219             5,682
+===================== ======== ======== ========
+
+Layout
+------
+
+The final RTL (commit cd1cf09 and the bench of 3373cc5) went through
+every stage with the frozen outline, pins, SRAM placement and grid.
+Figures from the flow's own reports and checks (``make rev2-gds``,
+``make rev2-check-floorplan``, ``make rev2-check-clock-tree``)::
+
+    PASS utilization            0.570 of a 2167 x 1361 um core (planned 0.52, repair may add 0.10)
+    PASS frozen_core            core 2166.72 x 1360.80 um (frozen 2166.72 x 1360.80)
+    PASS pin-sides              204 of 204 ports on their planned edge
+    PASS scan-chains            8 chains, 5682 flip-flops
+    PASS insertion delay 2.477 ns at u_est.sb_addr[7]$_DFFE_PP_/CLK (limit 2.70)
+    PASS skew 0.490 ns, from 1.987 ns at g_wram[0].u_wram.u_macro/A_CLK (limit 0.60)
+    global route: worst slack max 0.44, min 0.10
+    after the ECO stage: setup clk +0.15 ns (slow), hold clk +0.11 ns (fast); router DRC 0
+
+==================================== ============== ==============
+Figure (flow's reports)              ECO revision   Revision 2
+==================================== ============== ==============
+cells at synthesis                   55,193         61,134
+utilization after placement          0.537          0.570
+setup, slow, func (flow)             +0.19          +0.15
+hold, fast (flow)                    +0.11          +0.11
+insertion delay, slow                2.409          2.477
+skew, slow                           0.499          0.490
+==================================== ============== ==============
+
+The ECO revision's column is run 09's (its flow figures are the base's,
+since its layout is a patch on it). The final netlist is equivalent to
+revision 2's RTL (``make rev2-equivalence-final``), the four-state check
+passed (``make rev2-xcheck``), and both port traces are equal at
+OFFSET_MODE 0 (``make rev2-trace``: 21,975 lines with TREADY high against
+the first passing RTL, 22,704 lines under stalls against the ECO
+revision). Against the ECO revision's stall trace the base's RTL fails at
+line 12,590, where it moves TLAST, which shows that comparison failing on
+the revision that differs (design review DR-23). The hand-off views were
+built and read back (``make handoff-rev2``, 19 checks passed).
+
+An earlier full pass of the flow on the RTL with exact energies (60,712
+cells) read +0.31 ns of setup, +0.12 ns of hold, 2.495 ns of insertion and
+0.582 ns of skew; it was replaced before sign-off.
+
+Sign-off
+--------
+
+``signoff run signoff/vamos_mud_rev2.toml`` on this layout (4 jobs) had
+not ended when this record was written; its result stands in runs/README.rst
+once it does. A first attempt stopped at the design check because the
+description listed 19 bench runs against the command's twelve; the seven
+runs beyond twelve moved to an extra bench of the configuration, which
+``make rev2-bench`` runs too.
+
+What was not run
+----------------
+
+No clean-checkout ``make signoff`` of all three levels has run, so
+release 1.1 is not made. The scan shift simulation of the final netlist
+was started (``make rev2-scan``) and its result is in runs/README.rst
+when it ends.
