@@ -3,21 +3,26 @@ Integration notes
 
 These notes are for the chip team that places two instances of
 ``vamos_mud``, one per receive branch, next to the channel decoder. Both
-instances and the decoder share one clock root. The block comes in two
-revisions with the same ports and the same layout plan, and the chip takes
-the one that matches the decoder's stepping.
+instances and the decoder share one clock root. Release 1.0 has two
+revisions with the same ports and the same layout plan, and revision 2
+keeps them too. The chip takes the one that matches the decoder's stepping
+and the modem firmware.
 
 Revisions
 ---------
 
-========= ===================================== ==============================================
-Revision  Decoder stepping                      Soft stream when TREADY stays low in a burst
-========= ===================================== ==============================================
-base      holds TREADY low only between bursts  after 32 cycles or more the rest of the burst
+========= ===================================== ============================================== =======================================
+Revision  Decoder stepping                      Soft stream when TREADY stays low in a burst   Modem firmware
+========= ===================================== ============================================== =======================================
+base      holds TREADY low only between bursts  after 32 cycles or more the rest of the burst   release 1.0's (writes CTRL 7:0 only)
                                                 is dropped and OVERFLOW is set
-ECO       the next stepping, which may hold     the traceback and the trellis hold once 12
+ECO       the next stepping, which may hold     the traceback and the trellis hold once 12     release 1.0's
           TREADY low at any beat                beats are stored, and no beat is lost
-========= ===================================== ==============================================
+rev2      either stepping                       as the ECO revision                            writes CTRL.OFFSET_MODE = 1 (bit 8) to
+                                                                                               have the offsets chosen per burst; with
+                                                                                               bit 8 at 0 it behaves as the ECO
+                                                                                               revision
+========= ===================================== ============================================== =======================================
 
 The port list is identical in both revisions, pin for pin, and so is the
 register map. Only the soft stream's behaviour under a long stall within a
@@ -258,3 +263,42 @@ by a factor of 0.45 to 0.7 from each tap to the next, starting at tap 0,
 neither half made an error at 30 dB (model check ber_right). On random
 five-tap channels at 20 dB the right half made 4.1% and the left half 1.6%
 symbol errors (model check ber_typical).
+
+Revision 2
+----------
+
+Revision 2 chooses a sample offset for each half of the trellis per burst
+from both users' tap energies (detection algorithm document, Sample
+offsets). The firmware turns it on by writing 1 to CTRL bit 8
+(OFFSET_MODE) together with its SOFT_GAIN in bits 7:0, for example
+``0x110`` for a gain of 16. The reset value 0 keeps release 1.0's offsets,
+and the block then behaves as the ECO revision at every port, cycle for
+cycle. A write takes effect from the next burst whose estimation starts.
+LAST_OFFSETS (0x2024) gives the newest trellis's offsets and the
+reliability shift of each half, which firmware can log per burst.
+
+With OFFSET_MODE 1 the model's single-path check reads, at 25 dB, both
+users on one tap:
+
+====== =================== ==================== ==========================
+Tap    Left half           Right half           Offsets chosen (s, t)
+====== =================== ==================== ==========================
+0      0.00%               0.00%                1, 0
+1      0.00%               0.00%                2, 0
+2      0.00%               0.00%                3, 1
+3      0.00%               0.00%                4, 2
+4      0.00%               0.00%                4, 3
+====== =================== ==================== ==========================
+
+A single user with the other absent is served the same way (model check
+single_user). Users on neighbouring taps are served. Users whose energy
+lies two or more taps apart with strong taps on both sides are not: with
+user 0 on taps 0 and 1 and user 1 on tap 2, all at amplitude 400, the
+right half keeps t = 0 and loses user 1. On random five-tap channels at
+20 dB the right half still makes 4.05% symbol errors, because the rule
+keeps release 1.0's offsets on those channels.
+
+Revision 2 has the same ports, pins and pin order as release 1.0 (its
+floorplan takes every pin from the base's), the same outline, SRAM
+placement and grid, and a clock tree built by the same scripts. Its
+figures are in runs/10_revision2.rst and the README.

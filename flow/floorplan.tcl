@@ -181,8 +181,31 @@ set_io_pin_constraint -pin_names [port_names $test_pins] \
     -region [edge_span bottom [expr {$core_left + 40}] [expr {$core_left + $west_x - 5}]]
 set_io_pin_constraint -pin_names [port_names $ahb_pins] \
     -region [edge_span bottom [expr {$spine_left + 5}] [expr {$spine_right - 5}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+# A later revision keeps the base's pins: FROZEN_PINS names the base's floorplan DEF, and every
+# pin goes exactly where it stands there, so that places and order stay frozen
+if {[info exists ::env(FROZEN_PINS)]} {
+    set handle [open $::env(FROZEN_PINS)]
+    set frozen_def [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $frozen_def -> frozen_units]} {
+        error "floorplan: no units in $::env(FROZEN_PINS)"
+    }
+    set pin_pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set frozen_count 0
+    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $frozen_def] {
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x + ($x1 + $x2) / 2.0) / $frozen_units}] [expr {($y + ($y1 + $y2) / 2.0) / $frozen_units}]] \
+            -pin_size [list [expr {double($x2 - $x1) / $frozen_units}] [expr {double($y2 - $y1) / $frozen_units}]]
+        incr frozen_count
+    }
+    if {$frozen_count != [llength [$block getBTerms]]} {
+        error "floorplan: $frozen_count pins in $::env(FROZEN_PINS), [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: $frozen_count pins placed as in $::env(FROZEN_PINS)"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -min_distance $pin_spacing_tracks -min_distance_in_tracks
+}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
