@@ -46,44 +46,51 @@ Layout
 ------
 
 The final RTL (commit cd1cf09 and the bench of 3373cc5) went through
-every stage with the frozen outline, pins, SRAM placement and grid.
-Figures from the flow's own reports and checks (``make rev2-gds``,
-``make rev2-check-floorplan``, ``make rev2-check-clock-tree``)::
+every stage with the frozen outline, SRAM placement and grid. The first
+pass showed that the pins were not frozen: ``place_pins`` keeps each
+group in its region but orders the pins by the netlist, so revision 2's
+south edge ended at x = 1334.40 um against the base's 1386.24. The
+floorplan now takes every pin from the base's floorplan DEF when
+``FROZEN_PINS`` names it (commit 2f13d4b), and revision 2's pin table is
+then equal to the base's line for line. Figures from the flow's own
+reports and checks (``make rev2-gds``, ``make rev2-check-floorplan``,
+``make rev2-check-clock-tree``) on that layout::
 
+    floorplan: 204 pins placed as in build/vamos_mud/1_floorplan.def
     PASS utilization            0.570 of a 2167 x 1361 um core (planned 0.52, repair may add 0.10)
     PASS frozen_core            core 2166.72 x 1360.80 um (frozen 2166.72 x 1360.80)
     PASS pin-sides              204 of 204 ports on their planned edge
     PASS scan-chains            8 chains, 5682 flip-flops
-    PASS insertion delay 2.477 ns at u_est.sb_addr[7]$_DFFE_PP_/CLK (limit 2.70)
-    PASS skew 0.490 ns, from 1.987 ns at g_wram[0].u_wram.u_macro/A_CLK (limit 0.60)
-    global route: worst slack max 0.44, min 0.10
-    after the ECO stage: setup clk +0.15 ns (slow), hold clk +0.11 ns (fast); router DRC 0
+    PASS insertion delay 2.340 ns at u_soft.buffer_data[211]$_DFFE_PP_/CLK (limit 2.70)
+    PASS skew 0.502 ns, from 1.839 ns at u_sbuf0.u_macro/A_CLK (limit 0.60)
+    global route: worst slack max 0.39, min 0.10
+    after the ECO stage: setup clk +0.33 ns (slow), hold +0.10 ns (fast); router DRC 0
 
 ==================================== ============== ==============
 Figure (flow's reports)              ECO revision   Revision 2
 ==================================== ============== ==============
 cells at synthesis                   55,193         61,134
 utilization after placement          0.537          0.570
-setup, slow, func (flow)             +0.19          +0.15
-hold, fast (flow)                    +0.11          +0.11
-insertion delay, slow                2.409          2.477
-skew, slow                           0.499          0.490
+setup, slow, func (flow)             +0.19          +0.33
+hold, fast (flow)                    +0.11          +0.10
+insertion delay, slow                2.409          2.340
+skew, slow                           0.499          0.502
 ==================================== ============== ==============
 
-The ECO revision's column is run 09's (its flow figures are the base's,
-since its layout is a patch on it). The final netlist is equivalent to
-revision 2's RTL (``make rev2-equivalence-final``), the four-state check
-passed (``make rev2-xcheck``), and both port traces are equal at
-OFFSET_MODE 0 (``make rev2-trace``: 21,975 lines with TREADY high against
-the first passing RTL, 22,704 lines under stalls against the ECO
-revision). Against the ECO revision's stall trace the base's RTL fails at
-line 12,590, where it moves TLAST, which shows that comparison failing on
-the revision that differs (design review DR-23). The hand-off views were
-built and read back (``make handoff-rev2``, 19 checks passed).
+The ECO revision's column takes the base's flow reports, since its layout
+is a patch on the base. Revision 2's final netlist is equivalent to its
+RTL (``make rev2-equivalence-final``), the four-state check passed
+(``make rev2-xcheck``), and both port traces are equal at OFFSET_MODE 0
+(``make rev2-trace``: 21,975 lines with TREADY high against the first
+passing RTL, 22,704 lines under stalls against the ECO revision). Against
+the ECO revision's stall trace the base's RTL fails at line 12,590, where
+it moves TLAST, which shows that comparison failing on the revision that
+differs (design review DR-23).
 
-An earlier full pass of the flow on the RTL with exact energies (60,712
-cells) read +0.31 ns of setup, +0.12 ns of hold, 2.495 ns of insertion and
-0.582 ns of skew; it was replaced before sign-off.
+Two earlier passes of the flow, on the RTL with exact energies (60,712
+cells) and on the final RTL with place_pins' own pin order, read +0.31
+and +0.15 ns of setup and 0.582 and 0.490 ns of skew; both were replaced
+before sign-off.
 
 Sign-off
 --------

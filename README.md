@@ -57,8 +57,8 @@ folder (`make rev2-gds`, `make rev2-bench`, `make rev2-trace` and the
 others). The rule, the register (CTRL.OFFSET_MODE, reset value 0 for
 release 1.0's offsets) and the served channel spreads are in the
 specification, the interface document and the detection algorithm
-document. Figures from run 10 (commit cd1cf09 for the RTL), in the table
-below.
+document. Figures from run 10 (commit cd1cf09 for the RTL, 2f13d4b for
+the floorplan), in the table below.
 
 Release 1.1 is not made: no clean-checkout `make signoff` of all three
 levels has run yet, and revision 2's sign-off run of run 10 had not ended
@@ -80,14 +80,14 @@ Figures from run 09 (commit a29c492) unless the row says otherwise.
 | Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) |
 | Trellis step | exactly two cycles | two (RTL assertions, every run) | two | two (RTL assertions) |
 | Size | about 31,000 cells (estimate) | 55,190 at synthesis (open, see below) | 55,193 at synthesis | 61,134 at synthesis (ceiling 62,000) |
-| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.165 ns | +0.150 ns | +0.15 ns (flow's extraction) |
-| Hold, every corner and mode | slack >= 0 | +0.118 ns | +0.118 ns | +0.11 ns (flow's extraction) |
+| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.165 ns | +0.150 ns | +0.33 ns (flow's extraction) |
+| Hold, every corner and mode | slack >= 0 | +0.118 ns | +0.118 ns | +0.10 ns (flow's extraction) |
 | Hold at every SRAM input | at least 0.1 ns | +0.194 ns fast, +0.610 ns slow | +0.194 ns fast, +0.610 ns slow | not yet read by sign-off |
-| Scan shift, 25 MHz | slack >= 0 | setup +18.64 ns, hold +0.118 ns | setup +18.64 ns, hold +0.118 ns | setup +18.27 ns (flow); chain simulation not yet ended |
-| Insertion delay, slow | at most 2.7 ns | 2.406 ns | 2.409 ns (after run 09, same database) | 2.477 ns |
-| Skew over every clk sink, slow | at most 0.6 ns | 0.496 ns | 0.499 ns (after run 09, same database) | 0.490 ns |
+| Scan shift, 25 MHz | slack >= 0 | setup +18.64 ns, hold +0.118 ns | setup +18.64 ns, hold +0.118 ns | setup +18.09 ns (flow); chain simulation not yet ended |
+| Insertion delay, slow | at most 2.7 ns | 2.406 ns | 2.409 ns (after run 09, same database) | 2.340 ns |
+| Skew over every clk sink, slow | at most 0.6 ns | 0.496 ns | 0.499 ns (after run 09, same database) | 0.502 ns |
 | Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.038% | 0.045% and 0.038% | not yet read by sign-off |
-| Outline | die 2186.88 x 1383.48 um, frozen | as frozen | as frozen (frozen check) | as frozen (own check) |
+| Outline | die 2186.88 x 1383.48 um, frozen | as frozen | as frozen (frozen check) | as frozen, pins equal to the base's (own checks) |
 | Utilization at the floorplan | 52%, about 1.6:1 | 51.7%, 1.59:1 | same | 0.570 after placement |
 | Routing | Metal1 to Metal5, clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean | router DRC 0; sign-off DRC, LVS and antenna not yet |
 | Scan | full scan, every chain shifts | 8 chains, 4,920 flip-flops | 8 chains, 4,922 flip-flops | 8 chains, 5,682 flip-flops |
