@@ -142,9 +142,9 @@ writing of its RTL.
      - high
      - User 0 on tap 1 at 400 with user 1 on tap 0 ten dB weaker and on tap 2 at 400: t = 1 scores higher than t = 0 and is chosen, and both users go from 0.00% to about 4% symbol errors at 25 and 30 dB, a floor from the left-out tap. The left-half mirror does the same with s = 3.
      - A half keeps release 1.0's offset while the weaker user's head energy there is more than three times the noise power per sample (1024 h > P in units of 256), tested once P is final in slot cycle 254.
-     - Model check pairs (the two keep cases) and main_users.
+     - Model check pairs (the two keep cases) and main_users, and the bench run pairs.
    * - DR-25
      - medium
      - User 1 absent (a subchannel in discontinuous transmission): the weaker head energy is about zero at every offset, so the fixed offsets stay and a single path of user 0 on tap 0 still loses the left half (49% symbol errors) as in DR-15.
      - A user whose total tap energy is below 1/64 of the other's counts as absent and leaves the minimum. The estimator sums each user's energy in a first pass over the taps and scores in a second.
-     - Model check single_user (user 0 alone on every tap, both halves under 1%; it fails at release 1.0's offsets). No bench run has a single user yet.
+     - Model check single_user (user 0 alone on every tap, both halves under 1%; it fails at release 1.0's offsets) and the bench run offsets, which includes single users.
