@@ -279,3 +279,213 @@ trace comparisons (TREADY with stalls and TREADY high) passed.
   step-count assertion fails at once with this mutant, so its runs and
   traces above were made with Verilator's assertions turned off, as the
   mutant check reads the RTL without them.
+
+Revision 2
+----------
+
+``rev2/tb.patch`` turns the ECO revision's bench into revision 2's. The
+twelve runs of the ECO revision are kept unchanged and run at OFFSET_MODE
+0. Seven runs are added, which set OFFSET_MODE 1, compare every soft beat
+with the model's beats for that setting, bit for bit, and read LAST_OFFSETS
+against the model's offsets and shifts. The sign-off command takes at most
+twelve runs from the design description, so the description lists seven
+of the ECO runs and five new ones, and the other seven (gain, reset_both
+with seeds 1 and 5, stalls with seeds 2 and 3, choice_reset_core and
+choice_reset_fabric) stand in the sign-off configuration as an extra
+bench. ``make rev2-bench`` runs all nineteen.
+
+Each burst that the scoreboard waits for now carries the OFFSET_MODE that
+it must have been decoded with. By default this is the setting in CTRL
+when the burst's beat 86 went in, which is right whenever the burst finds
+the estimator free. Runs that write CTRL during traffic give the setting
+of each burst themselves. The scoreboard also counts, for each burst, the
+beats that agree with each setting, so a failing burst is reported as
+following the other setting or neither.
+
+One existing check had to change. CTRL has gained bit 8, so the ahb run
+now expects 0x1FF after a write of all ones and 0x15A after a write of
+0xA5A5A55A. It reads LAST_OFFSETS among the reset values (0x40, which is
+``s = 4`` and ``t = 0``), checks that a write leaves it unchanged and that a
+byte or an unaligned read gets ERROR. 0x2024 has left the unmapped
+addresses, and 0x2028 and 0x202C have joined them.
+
+New runs
+~~~~~~~~
+
+=========================== ==================================================================
+Run                         Checks
+=========================== ==================================================================
+workload +offsets=choice    The workload run with OFFSET_MODE 1, against the main bursts'
+                            beats for that setting. Prints ``FIGURE burst_pair_cycles``, fails
+                            above 600 and checks LAST_OFFSETS after the last burst.
+offsets                     The single-path and single-user bursts, one at a time. Right after
+                            TLAST in, LAST_OFFSETS still holds the previous trellis's value, and
+                            after the burst LAST_OFFSETS and LAST_BURST hold the model's. Every
+                            beat is compared bit for bit, and every soft value of a user present
+                            must be non-zero with the sign of the bit sent. Then the same
+                            bursts at full rate, and again at OFFSET_MODE 0.
+pairs                       The DR-22 and DR-24 bursts in the same way, at full rate with 20%
+                            TVALID gaps and 30% TREADY gaps, and again at OFFSET_MODE 0.
+random_channels             The random channels one at a time and at full rate, then output
+                            holds of 300 cycles at beats 1, 14, 29, 44 and 57 with three bursts
+                            queued behind each, then TREADY high in 30% of cycles with TVALID
+                            gaps. A hold stops a trellis at some step while the next burst's
+                            estimation runs, and the offsets change from burst to burst.
+mode_phase                  OFFSET_MODE written in each phase of a single-path burst, in both
+                            directions (table below). The setting used is read from the beats
+                            and from LAST_OFFSETS bit 24, for the burst in flight and the next.
+choice_reset_core           rst_n with OFFSET_MODE 1, once during a burst's output and once at
+                            input beat 50, with a beat offered and a CTRL read in the first
+                            cycle after the release (ERROR, or OKAY with 0x10). CTRL then reads
+                            0x10, LAST_OFFSETS 0x40 and LAST_BURST 0, the next bursts follow
+                            OFFSET_MODE 0, and after a new write of CTRL OFFSET_MODE 1.
+choice_reset_fabric         hresetn at its minimum and for 100 hclk cycles in traffic with
+                            OFFSET_MODE 1, each followed by a read in the first cycle after the
+                            release (CTRL reads 0x110, LAST_OFFSETS has bit 24 set). The stream
+                            goes on untouched at OFFSET_MODE 1.
+=========================== ==================================================================
+
+mode_phase follows the interface document's rule. A burst uses the setting
+in force when its estimation starts, a write that meets that cycle may go
+either way, and the whole burst must follow one setting.
+
+===================================== ====================== ===============
+CTRL written                          Burst in flight        Next burst
+===================================== ====================== ===============
+from input beat 30                    new setting            new setting
+from input beat 100                   old setting            new setting
+50 cycles after TLAST in              old setting            new setting
+300 cycles after TLAST in (trellis)   old setting            new setting
+in a 100-cycle output hold            old setting            new setting
+from beat 97 of the next burst, sent  old setting            new setting
+back to back
+from beats 72 to 100, in steps of 2   either, for all beats  new setting
+===================================== ====================== ===============
+
+In the back-to-back case the next burst's beat 86 comes in under the old
+setting, but its estimation waits until the first burst's trellis takes
+its taps, about 200 cycles after the first TLAST, and the write lands
+before that. The next burst must therefore use the new setting, which a
+bench that took the setting at beat 86 would get wrong. In the sweep the
+change comes between a write from beat 82 (new setting) and one from beat
+84 (old setting), since the core takes a write a few cycles before the
+AHB response.
+
+Case files
+~~~~~~~~~~
+
+``model/gen_rev2_cases.py`` writes the revision's case files from fixed
+seeds, with the test channel of the model's own generator. With
+``--check`` it compares the ``rev2_`` files in ``tests/cases`` with a fresh
+run and fails on any difference, and on any ``rev2_`` file that it does not
+write. Every change of the model's choice must be followed by a new run of
+the generator, or this check fails. All expected beats are for
+SOFT_GAIN 16.
+
+=============================== ===============================================================
+File                            Contents
+=============================== ===============================================================
+rev2_bursts.hex                 57 bursts of 157 lines, as main_bursts.hex
+rev2_expect_fixed_g16.hex       their 58 expected beats each at OFFSET_MODE 0
+rev2_expect_choice_g16.hex      the same at OFFSET_MODE 1
+rev2_registers.hex              three lines per burst: LAST_BURST, and LAST_OFFSETS at
+                                OFFSET_MODE 0 and at OFFSET_MODE 1
+rev2_sent_bits.hex              one line per beat: the bits sent, bit k for byte k, and in
+                                bits 7:4 the bytes whose sign the bench checks
+rev2_main_expect_choice_g16.hex the main bursts' beats at OFFSET_MODE 1
+rev2_main_registers.hex         three lines per main burst, as rev2_registers.hex
+=============================== ===============================================================
+
+============ ====== ==============================================================================
+Bursts       Count  Channel
+============ ====== ==============================================================================
+0 to 19      20     a single path of amplitude 400 for both users on tap 0, 1, 2, 3 or 4, three
+                    bursts at 25 dB and one without noise for each tap
+20 to 31     12     the four DR-22 cases at 25 dB, two bursts each and one with the users swapped
+32 to 42     11     random five-tap channels: six with taps of 50 to 400 at 20 dB, three with
+                    an early profile reversed at 20 dB, two with taps of 150 to 1000 at 25 dB
+43 to 48     6      the two DR-24 cases at 25 dB, two bursts each and one with the users swapped
+49 to 56     8      one user present at 25 dB (DR-25): user 0 alone on each tap, user 1 alone
+                    on tap 1 and on tap 3, and user 0 on tap 2 with user 1 20 dB weaker on tap 0
+============ ====== ==============================================================================
+
+Where two users share a tap they are at least 30 degrees apart. The
+generator stops if the model breaks what the runs rely on. Every
+single-path burst and every present user must be decided without error at
+OFFSET_MODE 1 with no soft value of 0, the path must lie in a head tap of
+both halves, and a single-path burst must give other beats at OFFSET_MODE
+0. Every DR-22 and DR-24 burst must get the offset of its case in its
+half. Without noise the estimate puts nothing on the other taps, so two
+offsets score exactly the same in at least one half and the rule for ties
+decides. Most random channels keep release 1.0's offsets, so the draw
+keeps a quota, and 8 of the 11 move an offset.
+
+Results
+~~~~~~~
+
+We ran all nineteen runs on the ECO revision's RTL and, with ``make
+rev2-bench``, on revision 2's RTL of commit cd1cf09, both with the case
+files of commit 3373cc5. The nineteen runs take about 18 s of wall time
+after the build.
+
+=================================== ================================ ==========================
+Runs                                ECO revision's RTL               Revision 2's RTL
+=================================== ================================ ==========================
+the eleven ECO runs other than ahb  pass                             pass
+ahb                                 fails: CTRL bit 8 reads 0 and    pass
+                                    0x2024 answers ERROR
+workload +offsets=choice            fails on the 5 bursts whose      pass
+                                    offsets move and on LAST_OFFSETS
+the six other new runs              fail                             pass
+=================================== ================================ ==========================
+
+Both workload runs print ``FIGURE burst_pair_cycles 309`` on revision 2,
+the same as release 1.0, since the offsets change values and never
+timing.
+
+We wrote nine faults by hand into copies of revision 2's RTL and ran the
+nineteen runs on each. Every fault fails at least one run.
+
+=============================================================== ==========================================
+Fault                                                           Runs that fail
+=============================================================== ==========================================
+ties in the right half go to the offset further from t = 0      offsets, pairs, mode_phase,
+                                                                choice_reset_fabric
+ties in the left half go to the offset further from s = 4       offsets, pairs, mode_phase,
+                                                                choice_reset_core, choice_reset_fabric
+OFFSET_MODE followed in every cycle instead of taken at the     mode_phase
+start of the estimation
+LAST_OFFSETS resets to 0                                        ahb, offsets, pairs, random_channels,
+                                                                choice_reset_core
+the right half renamed from the estimator's taps, not the bank  all nineteen
+the left-out energy counted 8 times instead of 12 in the shift  offsets, pairs, random_channels,
+                                                                choice_reset_core, choice_reset_fabric
+the choice made whatever OFFSET_MODE says                       13 runs, the ECO runs among them
+user 1 never counted as absent                                  offsets
+no keep test in the right half                                  workload +offsets=choice, pairs,
+                                                                random_channels
+=============================================================== ==========================================
+
+Weak points
+~~~~~~~~~~~
+
+* The expected values come from the model, so a fault that the model
+  shares with the RTL is not seen. Only the sign checks of single paths
+  and single users are independent of it.
+* The read of LAST_OFFSETS right after TLAST shows that the register holds
+  its value 10 to 25 cycles after TLAST, not that it changes exactly when
+  the trellis starts.
+* The phases of mode_phase are placed by the schedule of the interface
+  document. In the back-to-back case the write ends about 70 cycles before
+  the first burst's trellis takes its taps.
+* The output holds of random_channels are meant to stop a trellis while
+  the next estimation runs, but no fault has shown that they catch a right
+  half that takes the next burst's taps. The fault that reads the
+  estimator's taps in the right half fails every run, at OFFSET_MODE 0 as
+  well.
+* OFFSET_MODE 1 is not run with a SOFT_GAIN other than 16, with the
+  residual-power bursts, with another LANES, at gate level or in the port
+  trace (``make rev2-trace`` compares OFFSET_MODE 0 only).
+* The sign-off command does not count an extra bench at a release, so
+  there its bench check runs the twelve runs of the description only. The
+  other seven then run in ``make rev2-bench`` and CI alone.
