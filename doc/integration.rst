@@ -299,6 +299,28 @@ right half keeps t = 0 and loses user 1. On random five-tap channels at
 keeps release 1.0's offsets on those channels.
 
 Revision 2 has the same ports, pins and pin order as release 1.0 (its
-floorplan takes every pin from the base's), the same outline, SRAM
-placement and grid, and a clock tree built by the same scripts. Its
-figures are in runs/10_revision2.rst and the README.
+floorplan takes every pin from the base's, and its pin table equals the
+base's line for line), the same outline, SRAM placement and grid, and a
+clock tree built by the same scripts. Its clock insertion delay, measured
+as in the Clock section (run 10, commit 2f13d4b):
+
+======== ==================== ================================
+Corner   Clock pins           Min, mean and max (ns)
+======== ==================== ================================
+slow     5,582 clk registers  1.927, 2.125, 2.229
+slow     10 SRAM clock pins   1.751, 1.807, 1.903
+slow     100 hclk registers   0.292, 0.297, 0.300
+typical  5,582 clk registers  1.215, 1.336, 1.443
+typical  10 SRAM clock pins   1.105, 1.141, 1.215
+typical  100 hclk registers   0.186, 0.190, 0.192
+fast     5,582 clk registers  0.830, 0.899, 1.002
+fast     10 SRAM clock pins   0.751, 0.775, 0.829
+fast     100 hclk registers   0.127, 0.130, 0.132
+======== ==================== ================================
+
+The mean clk arrival at the slow corner is 71 ps earlier than release
+1.0's (2.125 against 2.196 ns), so a chip that balances both instances
+against the decoder must take the revision it uses. Revision 2's power
+has not been read by the sign-off command yet; its views were built and
+read back (``make handoff-rev2``, every check passed). Further figures
+are in runs/10_revision2.rst and the README.
