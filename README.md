@@ -142,7 +142,11 @@ tell a threshold of 14 from 12, nor a trellis that holds within its step
 from one that finishes it, because neither shows at the ports
 (doc/verification.rst). Revision 2's choice does not serve users whose
 energy lies two or more taps apart with strong taps on both sides
-(detection algorithm document, Sample offsets).
+(detection algorithm document, Sample offsets). Its bench pins neither
+the cycle in which LAST_OFFSETS changes nor a right half that would take
+the next burst's taps during a hold (no seeded fault showed one), and it
+runs OFFSET_MODE 1 only at SOFT_GAIN 16 and LANES 1; the port traces
+compare OFFSET_MODE 0 only (doc/verification.rst, Revision 2).
 
 ## Using the repository
 
