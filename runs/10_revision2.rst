@@ -95,17 +95,61 @@ before sign-off.
 Sign-off
 --------
 
-``signoff run signoff/vamos_mud_rev2.toml`` on this layout (4 jobs) had
-not ended when this record was written; its result stands in runs/README.rst
-once it does. A first attempt stopped at the design check because the
-description listed 19 bench runs against the command's twelve; the seven
-runs beyond twelve moved to an extra bench of the configuration, which
-``make rev2-bench`` runs too.
+``signoff run signoff/vamos_mud_rev2.toml --out build/signoff/rev2-run10
+-j 6`` on this layout (commit 2f13d4b). A first attempt stopped at the
+design check because the description listed 19 bench runs against the
+command's twelve; the seven beyond twelve moved to an extra bench of the
+configuration, which ``make rev2-bench`` runs too. The run had passed
+these checks when the session ended, which stopped it::
+
+    PASS  lock         1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  frozen       4 of 4 items passed
+
+The frozen check confirms the base's ports, pins, pin order and outline.
+Worst paths from its timing reports (ns)::
+
+    setup, func, slow_1p08V_125C:
+      +0.156  m_axis_tready -> u_soft.head[6]$_DFFE_PP_  (port)
+      +0.178  m_axis_tready -> u_soft.head[4]$_DFFE_PP_  (port)
+      +0.398  u_acs.partial_sum[14][0]$_DFF_P_ -> u_acs.metric[2][16]$_DFFE_PP_  (trellis loop)
+    hold, func, fast_1p32V_m40C:
+      +0.096  hresetn -> u_ahb.u_sync_ack.stage2_q$_DFF_PN1_  (port)
+      +0.098  hresetn -> u_ahb.u_sync_ack.stage1_q$_DFF_PN1_  (port)
+      +0.098  hresetn -> u_ahb.u_sync_busy.stage1_q$_DFF_PN1_  (port)
+    setup, shift, slow: +29.03; hold, shift, fast: +0.096
+
+=================================== ================ ================
+Sign-off figure                     ECO rev. (run 09) Revision 2 (run 10)
+=================================== ================ ================
+setup, func, slow                   +0.150           +0.156
+worst register-to-register setup    +0.165 (taps)    +0.398 (trellis)
+hold, every corner and mode         +0.118           +0.096
+=================================== ================ ================
+
+The tap transfer, release 1.0's worst path, no longer limits: the bank
+in the branch-metric array took the adders off it. The worst setup path
+is now the m_axis_tready input budget into the output buffer's head.
+
+Not reached before the stop: routing, macros, DRC and LVS from the
+decks, power and IR drop, clocks, the bench on RTL and netlists (gatesim),
+coverage, mutants, goals and record. Every SRAM input's hold was not read
+either. These are the next run's.
 
 What was not run
 ----------------
 
 No clean-checkout ``make signoff`` of all three levels has run, so
 release 1.1 is not made. The scan shift simulation of the final netlist
-was started (``make rev2-scan``) and its result is in runs/README.rst
-when it ends.
+passed (``make rev2-scan``: ``SCAN PASS: 8 chains, 1613 shift cycles``).

@@ -61,16 +61,16 @@ document. Figures from run 10 (commit cd1cf09 for the RTL, 2f13d4b for
 the floorplan), in the table below.
 
 Release 1.1 is not made: no clean-checkout `make signoff` of all three
-levels has run yet, and revision 2's sign-off run of run 10 had not ended
-when this README was written (runs/10_revision2.rst).
+levels has run yet, and revision 2's sign-off run of run 10 was stopped
+unfinished (runs/10_revision2.rst).
 
 ## Targets and results
 
 Figures from run 09 (commit a29c492) unless the row says otherwise.
 
-| Target | Specification | Base revision | ECO revision | Revision 2 (run 10, flow) |
+| Target | Specification | Base revision | ECO revision | Revision 2 (run 10, commit 2f13d4b) |
 |---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen check included) | not yet run to its end (run 10) |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen check included) | stopped unfinished: 14 checks passed, none failed, the rest not reached (run 10) |
 | Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass | 19 runs pass on RTL (12 in the description, 7 as an extra bench); netlists not yet |
 | Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | not yet measured |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | not yet measured |
@@ -80,19 +80,19 @@ Figures from run 09 (commit a29c492) unless the row says otherwise.
 | Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) |
 | Trellis step | exactly two cycles | two (RTL assertions, every run) | two | two (RTL assertions) |
 | Size | about 31,000 cells (estimate) | 55,190 at synthesis (open, see below) | 55,193 at synthesis | 61,134 at synthesis (ceiling 62,000) |
-| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.165 ns | +0.150 ns | +0.33 ns (flow's extraction) |
-| Hold, every corner and mode | slack >= 0 | +0.118 ns | +0.118 ns | +0.10 ns (flow's extraction) |
+| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.165 ns | +0.150 ns | +0.156 ns (sign-off) |
+| Hold, every corner and mode | slack >= 0 | +0.118 ns | +0.118 ns | +0.096 ns (sign-off) |
 | Hold at every SRAM input | at least 0.1 ns | +0.194 ns fast, +0.610 ns slow | +0.194 ns fast, +0.610 ns slow | not yet read by sign-off |
-| Scan shift, 25 MHz | slack >= 0 | setup +18.64 ns, hold +0.118 ns | setup +18.64 ns, hold +0.118 ns | setup +18.09 ns (flow); chain simulation not yet ended |
+| Scan shift, 25 MHz | slack >= 0 | setup +18.64 ns, hold +0.118 ns | setup +18.64 ns, hold +0.118 ns | setup +29.03 ns, hold +0.096 ns (sign-off); 8 chains shift |
 | Insertion delay, slow | at most 2.7 ns | 2.406 ns | 2.409 ns (after run 09, same database) | 2.340 ns |
 | Skew over every clk sink, slow | at most 0.6 ns | 0.496 ns | 0.499 ns (after run 09, same database) | 0.502 ns |
 | Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.038% | 0.045% and 0.038% | not yet read by sign-off |
-| Outline | die 2186.88 x 1383.48 um, frozen | as frozen | as frozen (frozen check) | as frozen, pins equal to the base's (own checks) |
+| Outline | die 2186.88 x 1383.48 um, frozen | as frozen | as frozen (frozen check) | as frozen, pins and their order the base's (frozen check) |
 | Utilization at the floorplan | 52%, about 1.6:1 | 51.7%, 1.59:1 | same | 0.570 after placement |
-| Routing | Metal1 to Metal5, clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean | router DRC 0; sign-off DRC, LVS and antenna not yet |
+| Routing | Metal1 to Metal5, clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean | router DRC 0, antenna check passes; deck DRC and LVS not yet |
 | Scan | full scan, every chain shifts | 8 chains, 4,920 flip-flops | 8 chains, 4,922 flip-flops | 8 chains, 5,682 flip-flops |
 | ECO size | at most 250 cells added or moved | | 87 added, 2 moved (89); 2 resized, 0 removed | n/a (full implementation) |
-| ECO equivalence with the patched RTL | proved | | sign-off equiv and rtl pass; the equivalence tool proves it (verdict in tools/README.rst) | final netlist equivalent to its RTL (equivalence tool) |
+| ECO equivalence with the patched RTL | proved | | sign-off equiv and rtl pass; the equivalence tool proves it (verdict in tools/README.rst) | final netlist equivalent to its RTL (sign-off equiv, equivalence tool) |
 | Power, typical, workload | (reported) | 33.4 mW | 33.5 mW | not yet read by sign-off |
 
 Timing and power rest on the kit's SRAM Liberty at each corner. IR drop is
@@ -118,10 +118,11 @@ tree within its limits and the hand-off views read back.
 
 Open, and listed in `signoff/pending` where a check fails:
 
-- Revision 2 is not signed off yet: its sign-off run had not ended when
-  this README was written, its scan shift simulation and its mutants and
-  coverage have not been read, and no clean-checkout `make signoff` of
-  all three levels has run, so release 1.1 is not made.
+- Revision 2 is not signed off yet: its sign-off run passed 14 checks and
+  failed none before the session's end stopped it, and its deck DRC and
+  LVS, power, IR drop, gate-level bench, coverage and mutants were not
+  reached. No clean-checkout `make signoff` of all three levels has run,
+  so release 1.1 is not made.
 - Size: 55,190 cells at synthesis against the estimate of 31,000 (61,134
   for revision 2). The trellis that the method needs holds about 30,000
   alone (specification, Size); nothing was cut.
