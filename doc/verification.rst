@@ -484,8 +484,35 @@ Weak points
   estimator's taps in the right half fails every run, at OFFSET_MODE 0 as
   well.
 * OFFSET_MODE 1 is not run with a SOFT_GAIN other than 16, with the
-  residual-power bursts, with another LANES, at gate level or in the port
-  trace (``make rev2-trace`` compares OFFSET_MODE 0 only).
+  residual-power bursts, with another LANES or in the port trace (``make
+  rev2-trace`` compares OFFSET_MODE 0 only). At gate level the sign-off
+  command's gatesim check ran the twelve runs of the description, the five
+  with OFFSET_MODE 1 among them, on the synthesised and the final netlist
+  from four starts each, and all passed (run 11).
 * The sign-off command does not count an extra bench at a release, so
   there its bench check runs the twelve runs of the description only. The
   other seven then run in ``make rev2-bench`` and CI alone.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Revision 2's whole sign-off run (run 11, commit 0cf5110) measured 98.7%
+of lines (889 of 901) and 98.0% of branches (435 of 444) with the twelve
+runs of the description. Its mutant check caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic, and 27 of 30 and 18 of 20 with the
+description's runs alone, which is what binds at a release (the gain run
+and burst_count, extra benches, caught the others). It listed three
+survivors. We wrote each into a copy of revision 2's RTL and ran the
+nineteen runs and both port trace comparisons on it; all passed with each:
+
+* The estimator's cancel stuck at 0 and trl_run stuck at 1 in the bank-1
+  copy of the sample banks' read enable: release 1.0's two survivors of
+  the same logic, with the reasons given under Mutants above. The same
+  trl_run fault in the bank-0 copy fails every run and both traces.
+* ``cycle == POWER_SUM + 1`` stuck at 1 in the load enable of
+  ``power_half`` (``vamos_est_offset.sv``): the register then loads in
+  every running cycle. It is read only when a shift is loaded, in the
+  cycle after cycle 256 (left half) and after cycle 257 (right half), and
+  then holds the value loaded in cycle 256 or 257 with or without the
+  mutant, so no test can tell them apart. This is reasoning from the RTL,
+  not a proof.
