@@ -71,6 +71,42 @@ on this run's SPEF of each corner): at least +0.210 ns at the fast corner
 both modes. The same script gives the trellis loop +0.398 ns of setup at
 the slow corner.
 
+Against the ECO revision
+------------------------
+
+Sign-off figures of the ECO revision (run 09, commit a29c492) and of
+revision 2 (this run):
+
+=================================== ================= =================
+Figure                              ECO revision      Revision 2
+=================================== ================= =================
+Setup, slow, func                   +0.150            +0.156
+Worst register-to-register setup    +0.150 (taps)     +0.398 (trellis)
+Trellis loop, setup, slow           +0.580            +0.398
+Hold, every corner and mode         +0.118            +0.096
+SRAM inputs, hold, fast             +0.194            +0.210
+SRAM inputs, hold, slow             +0.610            +0.574
+IR drop, VDD and VSS                0.045%, 0.038%    0.064%, 0.055%
+Power, typical, workload            33.5 mW           39.0 mW
+Clock network power                 10.4 mW           12.9 mW
+Cells, synthesised (sign-off count) 55,185            61,126
+Cells, placed                       63,174            69,652
+Cell area                           858,772 um2       961,812 um2
+Coverage, lines and branches        98.5%, 97.6%      98.7%, 98.0%
+Mutants, all and control            28 of 30, 20/20   28 of 30, 19/20
+Burst pair                          309 cycles        309 cycles
+=================================== ================= =================
+
+The tap transfer no longer limits setup, because the bank in the
+branch-metric array took the adders off it. The worst setup path is now
+the m_axis_tready input budget into the output buffer's head, and the
+trellis loop comes next with 0.18 ns less than in release 1.0. Its logic
+did not change, and the cause was not traced; revision 2 places 10% more
+cells in the same core. Power rises by
+5.5 mW, about as the cell count, with 760 more flip-flops (5,682) in the
+clock network. Both workloads run at OFFSET_MODE 0; the choice's own
+activity was not measured.
+
 Mutant survivors
 ----------------
 
