@@ -466,32 +466,158 @@ no keep test in the right half                                  workload +offset
                                                                 random_channels
 =============================================================== ==========================================
 
+Trellis start, held trellises and gains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three further runs check when LAST_OFFSETS changes, that a held trellis
+keeps its own taps and offsets while the next burst's estimation ends, and
+OFFSET_MODE 1 at gains other than 16. They are not in the design
+description's twelve, so they are extra runs like the seven above
+(``+test=offsets_timing``, ``+test=held_taps`` and ``+test=choice_gain``).
+All three work at OFFSET_MODE 1 and compare every soft beat bit for bit.
+
+=============== ======================================================================
+Run             Checks
+=============== ======================================================================
+offsets_timing  Ten bursts one at a time, four back to back, and three behind a
+                600-cycle TREADY hold from beat 1, with LAST_BURST and LAST_OFFSETS
+                read in turn throughout, about one read every 12 cycles. Every read
+                must show the values of one trellis and never an older trellis than
+                a read before it. Each change must lie inside its trellis's window
+                and not wholly inside the hold. In between, 64 bursts one at a time
+                each get a single read of one register, started from 196 to 211.5
+                cycles after TLAST in, in steps of half a cycle.
+held_taps       Five cases of three bursts each. TREADY falls for 500 cycles at beat
+                1, 10, 20, 30 or 40 of the first burst, which holds the second
+                burst's trellis in its left half while the third burst's estimation
+                starts and ends. The second and third bursts differ in channel,
+                pair and right-half offset. The registers are read as in
+                offsets_timing.
+choice_gain     The 57 revision 2 bursts at full rate with 10% TVALID gaps and 20%
+                TREADY gaps, at SOFT_GAIN 40 with the sign checks and then at
+                SOFT_GAIN 7, then twelve bursts with the gain written between them
+                (40, 7, 16, 7, 40, 16). LAST_OFFSETS is read after each pass.
+=============== ======================================================================
+
+The interface document says that LAST_BURST and LAST_OFFSETS change
+together when a trellis starts. The bench bounds that cycle by the stream
+ports. A trellis cannot start before its burst's estimation is done, at
+slot cycle 270 counted from the burst's beat 86 (specification, section
+Revision 2, Schedule), nor before the previous trellis has run its 254
+cycles (specification, section Throughput). Its traceback reads the
+survivor bank that the trellis fills, so the burst's first soft beat comes
+at least 254 cycles after the start. For a burst alone at full rate, whose
+first beat comes 474 cycles after TLAST in, this leaves cycles 201 to 220
+after TLAST in, and the bench allows one cycle more on each side for the
+way cycles are counted. A read may show a trellis's values only if it ends
+after that trellis's window opens, and it must show them if its address
+phase comes after the window closes. After 32 cycles of TREADY low early
+in a burst the buffer holds 12 beats, so no trellis starts until TREADY
+rises again.
+
+A read over the bridge takes about 12 clk cycles, so reading the two
+registers in turn catches a change of one without the other only if it
+lasts about that long. That is always so when LAST_OFFSETS follows the
+estimator instead of the trellis behind a hold, where the two events lie
+hundreds of cycles apart. The swept reads tie the registers closer. We
+assume that a burst alone at full rate starts its trellis a fixed number
+of cycles after TLAST in, and that the bridge samples both registers the
+same number of cycles after the address phase, as the RTL does. Then a
+single distance from TLAST in must part every read that sees the old value
+from every read that sees the new one, whichever register it reads. On
+revision 2's RTL both registers were old when addressed up to 203.13
+cycles after TLAST in and new from 203.59 cycles on. The run fails if the
+reads of either register do not reach both sides of the change.
+
+In held_taps the bench checks its own timing from the ports. The register
+reads must show the second burst's trellis to have started before TREADY
+rose. The third burst's estimation, which starts once its beat 86 is in
+and the second trellis has taken its taps, must then end before TREADY
+rises, with 5 cycles to spare, or the run fails as a stimulus error. On
+revision 2's RTL the margin was 150 to 232 cycles, and a look inside the
+RTL showed the second trellis held at counts 20, 38, 60, 80 and 100.
+
+choice_gain reads two case files that ``model/gen_rev2_cases.py`` writes
+beside the others, from the same decisions as the gain-16 beats. At gain
+16 many magnitudes already saturate at 31, so 639 of the 3,306 beats
+differ at gain 40 and 757 at gain 7. Gain 7 turns magnitudes of 1 and 2
+into 0, which has no sign, so the sign checks run at gain 40 only.
+
+=========================== ============================================================
+File                        Contents
+=========================== ============================================================
+rev2_expect_choice_g40.hex  the 58 expected beats of each revision 2 burst at OFFSET_MODE
+                            1 and SOFT_GAIN 40
+rev2_expect_choice_g7.hex   the same at SOFT_GAIN 7
+=========================== ============================================================
+
+The nineteen runs and the three new ones pass on revision 2's RTL, built
+by ``make rev2-source rev2-bench`` from the patch of commit 6321018.
+offsets_timing takes 1.5 s of wall time (670 us simulated), held_taps
+0.6 s (317 us) and choice_gain 1.3 s (553 us). We wrote eight faults by
+hand into copies of revision 2's RTL and ran all 22 runs on each.
+
+=============================================================== ===========================================
+Fault                                                           Runs that fail
+=============================================================== ===========================================
+LAST_OFFSETS loaded 3 cycles after LAST_BURST                   offsets_timing (swept reads)
+LAST_OFFSETS loaded 1 cycle after LAST_BURST                    offsets_timing (swept reads)
+LAST_OFFSETS loaded when the estimation ends                    offsets_timing (swept reads, read order
+                                                                behind the hold), held_taps (read order)
+LAST_BURST and LAST_OFFSETS both loaded when the estimation     offsets_timing, held_taps (a change
+ends                                                            inside the hold)
+the branch-metric bank follows the estimator's taps once the    held_taps, offsets_timing, random_channels,
+estimation is done                                              overflow, reset_fabric, stalls (three seeds)
+the right half's offset and shift taken from the estimator at   held_taps, offsets_timing, random_channels,
+count 126 instead of from the bank                              overflow, stalls (three seeds)
+the same for the right half's offset alone                      held_taps, offsets_timing, random_channels
+soft values scaled as at SOFT_GAIN 16 whenever OFFSET_MODE is 1 choice_gain
+=============================================================== ===========================================
+
+A change of both registers one cycle early passes the swept reads, since
+they move together, and the window of a burst alone allows it. Only the
+hold shows it, because the estimation then ends hundreds of cycles before
+the trellis starts. The three faults of the held right half fail all five
+cases of held_taps, in most of the second burst's 29 right-half beats.
+random_channels catches them as well, with its holds of 300 cycles, and
+at OFFSET_MODE 0 the stalls and overflow runs catch the two that also
+change the right half's taps or shift. With the gain fault choice_gain
+reports 1,414 failures.
+
 Weak points
 ~~~~~~~~~~~
 
 * The expected values come from the model, so a fault that the model
   shares with the RTL is not seen. Only the sign checks of single paths
   and single users are independent of it.
-* The read of LAST_OFFSETS right after TLAST shows that the register holds
-  its value 10 to 25 cycles after TLAST, not that it changes exactly when
-  the trellis starts.
+* LAST_OFFSETS is now tied to LAST_BURST and to the window of its
+  trellis, and a change inside an output hold fails. The swept reads
+  resolve half a cycle, but only for bursts alone at full rate, and they
+  rest on two assumptions of ours that the interface document does not
+  state: a fixed trellis start after TLAST in and equal read timing of
+  both registers. Elsewhere the read order resolves about one read, 12
+  cycles. The window of a burst alone is 20 cycles wide, so both
+  registers moving together by a few cycles is not seen there.
 * The phases of mode_phase are placed by the schedule of the interface
   document. In the back-to-back case the write ends about 70 cycles before
   the first burst's trellis takes its taps.
-* The output holds of random_channels are meant to stop a trellis while
-  the next estimation runs, but no fault has shown that they catch a right
-  half that takes the next burst's taps. The fault that reads the
-  estimator's taps in the right half fails every run, at OFFSET_MODE 0 as
-  well.
-* OFFSET_MODE 1 is not run with a SOFT_GAIN other than 16, with the
-  residual-power bursts, with another LANES or in the port trace (``make
-  rev2-trace`` compares OFFSET_MODE 0 only). At gate level the sign-off
-  command's gatesim check ran the twelve runs of the description, the five
-  with OFFSET_MODE 1 among them, on the synthesised and the final netlist
-  from four starts each, and all passed (run 11).
+* A held trellis that takes the next burst's taps, offset or shift for
+  its right half now fails held_taps, random_channels and offsets_timing.
+  An output hold can stop a trellis only while the traceback ahead of it
+  fills the buffer, and held_taps stops it at counts 20 to 100. We know
+  of no stimulus that stops a trellis in its right half.
+* OFFSET_MODE 1 runs at SOFT_GAIN 16, 40 and 7 with the revision 2
+  bursts, but not with the residual-power bursts, with another LANES or in
+  the port trace (``make rev2-trace`` compares OFFSET_MODE 0 only). At
+  gate level the sign-off command's gatesim check ran the twelve runs of
+  the description, the five with OFFSET_MODE 1 among them, on the
+  synthesised and the final netlist from four starts each, and all passed
+  (run 11). offsets_timing, held_taps and choice_gain have not run at
+  gate level.
 * The sign-off command does not count an extra bench at a release, so
   there its bench check runs the twelve runs of the description only. The
-  other seven then run in ``make rev2-bench`` and CI alone.
+  other seven run in ``make rev2-bench`` and CI alone, and so will the
+  three runs above once they are listed there.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
