@@ -32,7 +32,8 @@ $(REV2_JSON): $(call rev2_stamp,design.json $(RTL_FILES) tb/vamos_mud_tb.sv $(RE
 
 # The description's twelve runs, then the runs that the sign-off configuration adds as an extra bench
 REV2_EXTRA_RUNS := "+test=gain" "+test=reset_both +seed=1" "+test=reset_both +seed=5" "+test=stalls +seed=2" \
-	"+test=stalls +seed=3" "+test=choice_reset_core" "+test=choice_reset_fabric"
+	"+test=stalls +seed=3" "+test=choice_reset_core" "+test=choice_reset_fabric" \
+	"+test=offsets_timing" "+test=held_taps" "+test=choice_gain"
 rev2-bench: $(REV2_JSON)
 	DESIGN_JSON=$(REV2_JSON) BENCH_BUILD=$(REV2_RESULTS)/bench tb/run.sh
 	for run in $(REV2_EXTRA_RUNS); do \

@@ -51,12 +51,14 @@ files = ["build/vamos_mud_rev2/src/tb/vamos_mud_tb.sv"]
 plusargs = ["+test=burst_count"]
 
 # The bench's runs beyond the twelve of the description: the ECO revision's further stall and
-# reset runs and the resets with the per-burst choice on
+# reset runs, the resets with the per-burst choice on, the timing of LAST_OFFSETS, a trellis held
+# while the next estimation ends, and the choice at other gains
 [[extra_bench]]
 top = "vamos_mud_tb"
 files = ["build/vamos_mud_rev2/src/tb/vamos_mud_tb.sv"]
 plusargs = ["+test=gain", "+test=reset_both +seed=1", "+test=reset_both +seed=5", "+test=stalls +seed=2",
-            "+test=stalls +seed=3", "+test=choice_reset_core", "+test=choice_reset_fabric"]
+            "+test=stalls +seed=3", "+test=choice_reset_core", "+test=choice_reset_fabric",
+            "+test=offsets_timing", "+test=held_taps", "+test=choice_gain"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
