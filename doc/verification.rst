@@ -292,7 +292,8 @@ twelve runs from the design description, so the description lists seven
 of the ECO runs and five new ones, and the other seven (gain, reset_both
 with seeds 1 and 5, stalls with seeds 2 and 3, choice_reset_core and
 choice_reset_fabric) stand in the sign-off configuration as an extra
-bench. ``make rev2-bench`` runs all nineteen.
+bench. ``make rev2-bench`` runs all nineteen, and the three runs of
+"Trellis start, held trellises and gains" below.
 
 Each burst that the scoreboard waits for now carries the OFFSET_MODE that
 it must have been decoded with. By default this is the setting in CTRL
@@ -616,8 +617,8 @@ Weak points
   gate level.
 * The sign-off command does not count an extra bench at a release, so
   there its bench check runs the twelve runs of the description only. The
-  other seven run in ``make rev2-bench`` and CI alone, and so will the
-  three runs above once they are listed there.
+  other ten (the seven above and offsets_timing, held_taps and
+  choice_gain) run in ``make rev2-bench`` and CI alone.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
