@@ -630,7 +630,8 @@ modules and 19 of 20 in control logic, and 27 of 30 and 18 of 20 with the
 description's runs alone, which is what binds at a release (the gain run
 and burst_count, extra benches, caught the others). It listed three
 survivors. We wrote each into a copy of revision 2's RTL and ran the
-nineteen runs and both port trace comparisons on it; all passed with each:
+nineteen runs and both port trace comparisons on it, and later the three
+runs offsets_timing, held_taps and choice_gain; all passed with each:
 
 * The estimator's cancel stuck at 0 and trl_run stuck at 1 in the bank-1
   copy of the sample banks' read enable: release 1.0's two survivors of
