@@ -203,6 +203,7 @@ Revision   Power             Source
 ========== ================= ====================================================
 base       33.4 mW           the release run (run 09, commit a29c492)
 ECO        33.5 mW           the release run (run 09, commit a29c492)
+revision 2 39.3 mW           the release run of release 1.1 (run 12, commit 46691da)
 ========== ================= ====================================================
 
 The sign-off command measures power at the typical corner with the
@@ -210,6 +211,11 @@ activity of the testbench's workload, with TREADY high, so both revisions
 run the same traffic. Of the base's 33.4 mW, 26.1 mW are internal, 7.4 mW
 switching and 0.01 mW leakage, and 10.4 mW are in the clock network. The
 static drop was 0.045% on VDD and 0.038% on VSS in both revisions.
+Revision 2 runs the same workload at OFFSET_MODE 0. Its 39.3 mW hold
+31.0 mW internal, 8.2 mW switching and 0.01 mW leakage, 13.1 mW of it in
+the clock network with 760 more flip-flops, and its static drop was
+0.069% on VDD and 0.047% on VSS. The choice's own activity at
+OFFSET_MODE 1 was not measured.
 
 Resets and test
 ---------------
@@ -302,25 +308,25 @@ Revision 2 has the same ports, pins and pin order as release 1.0 (its
 floorplan takes every pin from the base's, and its pin table equals the
 base's line for line), the same outline, SRAM placement and grid, and a
 clock tree built by the same scripts. Its clock insertion delay, measured
-as in the Clock section (run 10, commit 2f13d4b):
+as in the Clock section (run 12, commit 46691da):
 
 ======== ==================== ================================
 Corner   Clock pins           Min, mean and max (ns)
 ======== ==================== ================================
-slow     5,582 clk registers  1.927, 2.125, 2.229
-slow     10 SRAM clock pins   1.751, 1.807, 1.903
-slow     100 hclk registers   0.292, 0.297, 0.300
-typical  5,582 clk registers  1.215, 1.336, 1.443
-typical  10 SRAM clock pins   1.105, 1.141, 1.215
-typical  100 hclk registers   0.186, 0.190, 0.192
-fast     5,582 clk registers  0.830, 0.899, 1.002
-fast     10 SRAM clock pins   0.751, 0.775, 0.829
-fast     100 hclk registers   0.127, 0.130, 0.132
+slow     5,582 clk registers  1.875, 1.994, 2.097
+slow     10 SRAM clock pins   1.628, 1.690, 1.773
+slow     100 hclk registers   0.301, 0.307, 0.311
+typical  5,582 clk registers  1.184, 1.257, 1.341
+typical  10 SRAM clock pins   1.024, 1.067, 1.117
+typical  100 hclk registers   0.193, 0.197, 0.202
+fast     5,582 clk registers  0.806, 0.848, 0.914
+fast     10 SRAM clock pins   0.698, 0.723, 0.756
+fast     100 hclk registers   0.132, 0.136, 0.140
 ======== ==================== ================================
 
-The mean clk arrival at the slow corner is 71 ps earlier than release
-1.0's (2.125 against 2.196 ns), so a chip that balances both instances
-against the decoder must take the revision it uses. Revision 2's power
-has not been read by the sign-off command yet; its views were built and
-read back (``make handoff-rev2``, every check passed). Further figures
-are in runs/10_revision2.rst and the README.
+The mean clk arrival at the slow corner is 202 ps earlier than release
+1.0's (1.994 against 2.196 ns), so a chip that balances both instances
+against the decoder must take the revision it uses. Its power is in the
+Power section. Its views were built and read back (``make handoff-rev2``,
+every check passed, run 12). Further figures are in runs/11_revision2_signoff.rst,
+runs/12_release_1_1.rst and the README.

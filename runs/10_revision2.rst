@@ -153,3 +153,8 @@ What was not run
 No clean-checkout ``make signoff`` of all three levels has run, so
 release 1.1 is not made. The scan shift simulation of the final netlist
 passed (``make rev2-scan``: ``SCAN PASS: 8 chains, 1613 shift cycles``).
+
+The base in the build folder that this layout took its pins from was not
+release 1.0's base (runs/11_revision2_signoff.rst, The base behind this
+layout). The release run (run 12) built revision 2 again on release 1.0's
+base.

@@ -134,6 +134,21 @@ and after cycle 257 (right half), and in both of those cycles it holds the
 value loaded in cycle 256 or 257, the same with and without the mutant.
 That is reasoning, not a proof; no test can see the mutant if it holds.
 
+The base behind this layout
+---------------------------
+
+The layout of runs 10 and 11 was built in the working build folder, whose
+base had been synthesised again earlier the same day. That base is
+not release 1.0's: its synthesis gave 55,623 cells against run 09's
+55,190, and 112 of its 206 pins lie elsewhere than the release base's (by up to 131 um). The cause was
+not traced; the build stamps record file contents only, not settings such
+as the thread count. Revision 2 took its pins from that base, and the
+frozen check compared it with that base, so both checks held only against
+it. The clean build of the release run (run 12) took them from a base that
+repeats run 09 figure for figure, with its picture equal byte for byte,
+and its revision 2 is a different layout (insertion delay 2.202 against
+2.340 ns). The release's figures are run 12's.
+
 What was not run
 ----------------
 

@@ -23,4 +23,7 @@ Run Record                   Stage        WNS (ns)   TNS (ns)  Hold    Overflow 
     (ECO revision)           sign-off     +0.150     0         +0.118  0          0     858,772, 63,174     a29c492
 10  10_revision2.rst         sign-off     +0.156     0         +0.096  0          0     61,134 at synth.    2f13d4b
 11  11_revision2_signoff.rst sign-off     +0.156     0         +0.096  0          0     961,812, 69,652     0cf5110
+12  12_release_1_1.rst      sign-off     +0.165     0         +0.118  0          0     857,400, 63,087     46691da
+    (ECO revision)           sign-off     +0.150     0         +0.118  0          0     858,772, 63,174     46691da
+    (revision 2)             sign-off     +0.284     0         +0.107  0          0     963,907, 69,503     46691da
 === ======================== ============ ========== ========= ======= ========== ===== =================== ===========

@@ -28,3 +28,17 @@ vamos_mud_eco,setup_slack_ns,0.150413
 vamos_mud_eco,synth_cells,55185
 vamos_mud_eco,timed_endpoints,26294
 vamos_mud_eco,wire_length_um,3.24665e+06
+vamos_mud_rev2,bench_burst_pair_cycles,309
+vamos_mud_rev2,cell_area_um2,963907
+vamos_mud_rev2,core_area_um2,2.94847e+06
+vamos_mud_rev2,die_area_um2,3.0255e+06
+vamos_mud_rev2,excepted_endpoints,12202
+vamos_mud_rev2,exceptions,9
+vamos_mud_rev2,hold_slack_ns,0.107008
+vamos_mud_rev2,max_delays_ns,46.993
+vamos_mud_rev2,period_ns,6.993
+vamos_mud_rev2,power_mw,39.2543
+vamos_mud_rev2,setup_slack_ns,0.283611
+vamos_mud_rev2,synth_cells,61126
+vamos_mud_rev2,timed_endpoints,30094
+vamos_mud_rev2,wire_length_um,3.62162e+06
