@@ -26,7 +26,7 @@ The picture is the routed base of run 09: the eight SRAMs named, the cells
 coloured by unit, the clock trunk (black) and its branches (blue) from the
 southwest corner. Signal wires are left out. `runs/layout_eco.png` shows
 the ECO revision with its new cells marked, and `runs/layout_rev2.png`
-revision 2 of run 10 (its two marked cells are the ECO's flip-flops, which
+revision 2 of run 12 (its two marked cells are the ECO's flip-flops, which
 its RTL holds).
 
 ## Release 1.0
@@ -57,43 +57,57 @@ folder (`make rev2-gds`, `make rev2-bench`, `make rev2-trace` and the
 others). The rule, the register (CTRL.OFFSET_MODE, reset value 0 for
 release 1.0's offsets) and the served channel spreads are in the
 specification, the interface document and the detection algorithm
-document. Figures from run 10 (commit cd1cf09 for the RTL, 2f13d4b for
-the floorplan), in the table below.
+document. Its figures are in the table below, from the release run of
+release 1.1 (run 12).
 
-Release 1.1 is not made: no clean-checkout `make signoff` of all three
-levels has run yet, and revision 2's sign-off run of run 10 was stopped
-unfinished (runs/10_revision2.rst).
+## Release 1.1
+
+Release 1.1 adds revision 2 to release 1.0's two revisions, and is the
+commit of main that carries this README. Its figures come from run 12,
+one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout
+of commit 46691da, which built all three levels from the RTL to GDS and
+gave SIGNOFF PASS on `vamos_mud` (29 checks passed), `vamos_mud_eco` (30)
+and `vamos_mud_rev2` (30). Every check of our own passed except the three
+model checks of detection on random channels and of release 1.0's single
+paths, which stand in `signoff/pending` (summary SIGNOFF SUMMARY OPEN,
+see runs/12_release_1_1.rst). The run wrote revision 2's row of
+`runs/signoff.csv`. The commits after 46691da change documents and run
+records, and add three runs to revision 2's bench (offsets_timing,
+held_taps and choice_gain, commit 6321018), which `make rev2-bench` and
+CI run; the design, the flow and the databases are those of 46691da.
 
 ## Targets and results
 
-Figures from run 09 (commit a29c492) unless the row says otherwise.
+Base and ECO figures from run 09 (commit a29c492), which run 12 repeated
+figure for figure, and revision 2's from run 12 (commit 46691da), unless
+the row says otherwise.
 
-| Target | Specification | Base revision | ECO revision | Revision 2 (run 10, commit 2f13d4b) |
+| Target | Specification | Base revision | ECO revision | Revision 2 (run 12, commit 46691da) |
 |---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen check included) | stopped unfinished: 14 checks passed, none failed, the rest not reached (run 10) |
-| Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass | 19 runs pass on RTL (12 in the description, 7 as an extra bench); netlists not yet |
-| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | not yet measured |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | not yet measured |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen check included) | SIGNOFF PASS, 30 passed (frozen check included) |
+| Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass | 12 runs of the description pass on RTL and both netlists; 10 more (extra bench) pass on RTL |
+| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.7% and 98.0% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 (27 and 18 by the description's runs alone) |
 | Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high | equal with TREADY high | equal with TREADY high; equal to the ECO revision's under stalls |
 | Throughput | at most 600 cycles a burst pair | 309 | 309 | 309, with the per-burst choice on and off |
 | Detection of a single path on every tap (model single_path, 25 dB) | under 1% symbol errors per half | fails, about 50% on the taps each half cannot see (pending) | same as base | passes, 0.00% on every tap and half, with the choice |
 | Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) |
 | Trellis step | exactly two cycles | two (RTL assertions, every run) | two | two (RTL assertions) |
 | Size | about 31,000 cells (estimate) | 55,190 at synthesis (open, see below) | 55,193 at synthesis | 61,134 at synthesis (ceiling 62,000) |
-| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.165 ns | +0.150 ns | +0.156 ns (sign-off) |
-| Hold, every corner and mode | slack >= 0 | +0.118 ns | +0.118 ns | +0.096 ns (sign-off) |
-| Hold at every SRAM input | at least 0.1 ns | +0.194 ns fast, +0.610 ns slow | +0.194 ns fast, +0.610 ns slow | not yet read by sign-off |
-| Scan shift, 25 MHz | slack >= 0 | setup +18.64 ns, hold +0.118 ns | setup +18.64 ns, hold +0.118 ns | setup +29.03 ns, hold +0.096 ns (sign-off); 8 chains shift |
-| Insertion delay, slow | at most 2.7 ns | 2.406 ns | 2.409 ns (after run 09, same database) | 2.340 ns |
-| Skew over every clk sink, slow | at most 0.6 ns | 0.496 ns | 0.499 ns (after run 09, same database) | 0.502 ns |
-| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.038% | 0.045% and 0.038% | not yet read by sign-off |
+| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.165 ns | +0.150 ns | +0.284 ns |
+| Hold, every corner and mode | slack >= 0 | +0.118 ns | +0.118 ns | +0.107 ns |
+| Hold at every SRAM input | at least 0.1 ns | +0.194 ns fast, +0.610 ns slow | +0.194 ns fast, +0.610 ns slow | +0.203 ns fast, +0.546 ns slow |
+| Scan shift, 25 MHz | slack >= 0 | setup +18.64 ns, hold +0.118 ns | setup +18.64 ns, hold +0.118 ns | setup +18.43 ns, hold +0.107 ns; 8 chains shift |
+| Insertion delay, slow | at most 2.7 ns | 2.406 ns | 2.409 ns (after run 09, same database) | 2.202 ns |
+| Skew over every clk sink, slow | at most 0.6 ns | 0.496 ns | 0.499 ns (after run 09, same database) | 0.493 ns |
+| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.038% | 0.045% and 0.038% | 0.069% and 0.047% |
 | Outline | die 2186.88 x 1383.48 um, frozen | as frozen | as frozen (frozen check) | as frozen, pins and their order the base's (frozen check) |
-| Utilization at the floorplan | 52%, about 1.6:1 | 51.7%, 1.59:1 | same | 0.570 after placement |
-| Routing | Metal1 to Metal5, clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean | router DRC 0, antenna check passes; deck DRC and LVS not yet |
+| Utilization at the floorplan | 52%, about 1.6:1 | 51.7%, 1.59:1 | same | 57.5% after placement |
+| Routing | Metal1 to Metal5, clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean |
 | Scan | full scan, every chain shifts | 8 chains, 4,920 flip-flops | 8 chains, 4,922 flip-flops | 8 chains, 5,682 flip-flops |
 | ECO size | at most 250 cells added or moved | | 87 added, 2 moved (89); 2 resized, 0 removed | n/a (full implementation) |
 | ECO equivalence with the patched RTL | proved | | sign-off equiv and rtl pass; the equivalence tool proves it (verdict in tools/README.rst) | final netlist equivalent to its RTL (sign-off equiv, equivalence tool) |
-| Power, typical, workload | (reported) | 33.4 mW | 33.5 mW | not yet read by sign-off |
+| Power, typical, workload | (reported) | 33.4 mW | 33.5 mW | 39.3 mW (OFFSET_MODE 0) |
 
 Timing and power rest on the kit's SRAM Liberty at each corner. IR drop is
 fed at assumed crossings of the chip's TopMetal2 straps (doc/integration.rst).
@@ -107,22 +121,20 @@ outline is frozen as figures, the flow's timing reads within 7 ps of
 sign-off's on the worst paths (run 07), and every SRAM input keeps at
 least 0.1 ns of hold.
 
-Done for revision 2 (run 10): the rule set in the reference model, whose
-checks single_path, pairs (the DR-22 cases, their mirrors and the DR-24
-keep cases), main_users, scale_halves and single_user pass with the
-choice; one review of the specification (DR-24 and DR-25 came from it and
-are fixed); the RTL as a patch; its bench of 19 runs, written from the
-specification apart from the RTL, passing; both port traces equal; the layout to GDS with the frozen outline and pins,
-its final netlist equivalent to its RTL, the four-state check, the clock
-tree within its limits and the hand-off views read back.
+Closed for revision 2 and release 1.1 (run 12): the rule set in the
+reference model, whose checks single_path, pairs (the DR-22 cases, their
+mirrors and the DR-24 keep cases), main_users, scale_halves and
+single_user pass with the choice; one review of the specification (DR-24
+and DR-25 came from it and are fixed); the RTL as a patch; its bench,
+written from the specification apart from the RTL, with 22 runs passing;
+both port traces equal; the layout to GDS with the frozen outline and the
+base's pins and pin order; SIGNOFF PASS on all three levels from one
+clean checkout, with every own check passing (equivalence of the final
+netlist, scan shift, four-state, clock tree, hand-off views read back)
+but the three pending model checks below.
 
 Open, and listed in `signoff/pending` where a check fails:
 
-- Revision 2 is not signed off yet: its sign-off run passed 14 checks and
-  failed none before the session's end stopped it, and its deck DRC and
-  LVS, power, IR drop, gate-level bench, coverage and mutants were not
-  reached. No clean-checkout `make signoff` of all three levels has run,
-  so release 1.1 is not made.
 - Size: 55,190 cells at synthesis against the estimate of 31,000 (61,134
   for revision 2). The trellis that the method needs holds about 30,000
   alone (specification, Size); nothing was cut.
@@ -143,11 +155,17 @@ tell a threshold of 14 from 12, nor a trellis that holds within its step
 from one that finishes it, because neither shows at the ports
 (doc/verification.rst). Revision 2's choice does not serve users whose
 energy lies two or more taps apart with strong taps on both sides
-(detection algorithm document, Sample offsets). Its bench pins neither
-the cycle in which LAST_OFFSETS changes nor a right half that would take
-the next burst's taps during a hold (no seeded fault showed one), and it
-runs OFFSET_MODE 1 only at SOFT_GAIN 16 and LANES 1; the port traces
-compare OFFSET_MODE 0 only (doc/verification.rst, Revision 2).
+(detection algorithm document, Sample offsets). Its bench ties the change
+of LAST_OFFSETS to LAST_BURST and to the window of the trellis start, but
+resolves a change of both by a few cycles only during an output hold; no
+stimulus is known that stops a trellis in its right half; OFFSET_MODE 1
+runs at SOFT_GAIN 16, 40 and 7 but not with the residual-power bursts,
+another LANES or in the port traces, which compare OFFSET_MODE 0 only. The
+three newest runs (offsets_timing, held_taps, choice_gain) came after
+run 12 and have not run at gate level. Three mutant survivors of revision
+2 are argued, not proved, to be invisible at the ports (doc/verification.rst,
+Revision 2). Runs 10 and 11 built revision 2 on a base that was not
+release 1.0's (runs/11_revision2_signoff.rst); run 12 replaced them.
 
 ## Using the repository
 
