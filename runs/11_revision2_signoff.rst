@@ -138,16 +138,18 @@ The base behind this layout
 ---------------------------
 
 The layout of runs 10 and 11 was built in the working build folder, whose
-base had been synthesised again earlier the same day. That base is
-not release 1.0's: its synthesis gave 55,623 cells against run 09's
-55,190, and 112 of its 206 pins lie elsewhere than the release base's (by up to 131 um). The cause was
-not traced; the build stamps record file contents only, not settings such
-as the thread count. Revision 2 took its pins from that base, and the
-frozen check compared it with that base, so both checks held only against
-it. The clean build of the release run (run 12) took them from a base that
-repeats run 09 figure for figure, with its picture equal byte for byte,
-and its revision 2 is a different layout (insertion delay 2.202 against
-2.340 ns). The release's figures are run 12's.
+base had been synthesised again earlier the same day. That base is not
+release 1.0's: its synthesis gave 55,623 cells against run 09's 55,190,
+and 112 of its 206 pins lie elsewhere than the release base's (by up to
+131 um). The cause was not traced. Synthesis of the same RTL at 4 threads
+also gives 55,190 cells, so the thread count is not it. The build stamps
+record file contents only, so a result built under other settings is not
+redone. Revision 2 took its pins from that base, and the frozen check
+compared it with that base, so both checks held only against it. The clean
+build of the release run (run 12) took them from a base that repeats run
+09 figure for figure, with its picture equal byte for byte, and its
+revision 2 is a different layout (insertion delay 2.202 against 2.340 ns).
+The release's figures are run 12's.
 
 What was not run
 ----------------
