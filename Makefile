@@ -18,6 +18,7 @@ RTL_FILES := $(call json,files)
 RTL_INCLUDES := $(call json,inc)
 RTL_PARAMETERS := $(if $(LANES),LANES=$(LANES))
 SDC := constraints/$(DESIGN).sdc
+PIN_TABLE := constraints/$(DESIGN)_pins.csv
 
 # Kit
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,6 +30,11 @@ STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER).lib
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(CORNER).lib)
+# Every view of the kit that the layout sessions read, at every corner
+LAYOUT_KIT_FILES = $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib) \
+	$(foreach macro,$(MACROS),$(wildcard $(KIT)/sg13g2_sram/lib/$(macro)_*.lib)) \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+	$(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)
 
 .PHONY: synth floorplan pdn place cts global-route route antenna eco fill gds handoff equivalence equivalence-final early \
 	check-floorplan check-clock-tree test-checks signoff picture picture-routed versions clean
@@ -52,16 +58,27 @@ $(STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Settings that live in make variables get a stamp of their own
-$(STAMPS)/settings/synth.txt: FORCE
+# Settings that a stage reads besides its own files (paths, thread count, tool version and the
+# kit's views by content) get a stamp of their own, so that a result made under other settings
+# is never reused
+define settings_stamp
 	@mkdir -p $(@D)
-	@echo "$(RTL_FILES) | $(RTL_INCLUDES) | $(RTL_PARAMETERS) | $(CORNER) | $(MACROS)" > $@.new
+	@{ echo "$(1)"; sha256sum $(2) | sed 's/  .*\//  /'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+SYNTH_SETTINGS := $(STAMPS)/settings/synth.txt
+LAYOUT_SETTINGS := $(STAMPS)/settings/layout.txt
+$(SYNTH_SETTINGS): FORCE
+	$(call settings_stamp,$(RTL_FILES) | $(RTL_INCLUDES) | $(RTL_PARAMETERS) | $(CORNER) | $(MACROS) | \
+	    $(STDCELL_LIB) $(MACRO_LIBS) | threads $(THREADS) | $(shell $(SYNTH_TOOL) --version 2>&1),$(STDCELL_LIB) $(MACRO_LIBS) \
+	    $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS))
+$(LAYOUT_SETTINGS): FORCE
+	$(call settings_stamp,threads $(THREADS) | $(shell $(LAYOUT_TOOL) --version 2>&1) | $(PDK_ROOT) | $(FLOW_HOME),$(LAYOUT_KIT_FILES))
 FORCE:
 
 # Synthesis
 $(RESULTS)/synth.v: $(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/cell_summary.awk) \
-		$(STAMPS)/settings/synth.txt
+		$(SYNTH_SETTINGS)
 	@mkdir -p $(LOGS)
 	rm -rf $(RESULTS)/stages
 	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/synth.log
@@ -69,9 +86,9 @@ $(RESULTS)/synth.v: $(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl
 
 # Layout stages: each reads the database of the one before and writes its own, as .odb for
 # the next stage and as DEF for other tools. A later stage slots in with one more line.
-LAYOUT_COMMON := flow/config.tcl flow/procs.tcl $(SDC) tools/tools.mk
+LAYOUT_COMMON := flow/config.tcl flow/procs.tcl $(SDC) tools/tools.mk $(PIN_TABLE)
 define layout_stage
-$(RESULTS)/$(1).odb: $(call stamp,$(RESULTS)/$(2) flow/$(3).tcl $(LAYOUT_COMMON))
+$(RESULTS)/$(1).odb: $(call stamp,$(RESULTS)/$(2) flow/$(3).tcl $(LAYOUT_COMMON)) $(LAYOUT_SETTINGS)
 	@mkdir -p $(LOGS)
 	$$(LAYOUT) flow/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
@@ -98,7 +115,7 @@ LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 PYTHON := $(or $(PYTHON_EXE),python3)
-$(RESULTS)/$(DESIGN).gds: $(call stamp,$(RESULTS)/10_fill.odb flow/gds.py)
+$(RESULTS)/$(DESIGN).gds: $(call stamp,$(RESULTS)/10_fill.odb flow/gds.py) $(LAYOUT_SETTINGS)
 	$(PYTHON) flow/gds.py $(RESULTS)/10_fill.def $@ $(LAYER_MAP) $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
 		-- $(CELL_GDS) $(MACRO_GDS) 2>&1 | tee $(LOGS)/gds.log
 

@@ -48,7 +48,7 @@ eco-synth: $(ECO_RESULTS)/synth.v
 
 $(ECO_RESULTS)/synth.v: private RESULTS := $(ECO_RESULTS)
 $(ECO_RESULTS)/synth.v: private RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_RESULTS)/synth.v: $(ECO_JSON) $(call eco_stamp,$(SDC) tools/synth.tcl tools/tools.mk flow/cell_summary.awk)
+$(ECO_RESULTS)/synth.v: $(ECO_JSON) $(call eco_stamp,$(SDC) tools/synth.tcl tools/tools.mk flow/cell_summary.awk) $(SYNTH_SETTINGS)
 	@mkdir -p $(ECO_LOGS)
 	rm -rf $(ECO_RESULTS)/stages
 	$(SYNTHESIZE) 2>&1 | tee $(ECO_LOGS)/synth.log
@@ -71,7 +71,7 @@ $(ECO_RESULTS)/eco_plan.tcl: $(ECO_RESULTS)/synth.v $(ECO_STAMPS)/base.sha $(cal
 ECO_LAYOUT_COMMON := $(LAYOUT_COMMON) flow/eco_config.tcl
 define eco_stage
 $(ECO_RESULTS)/$(1).odb: private RESULTS := $(ECO_RESULTS)
-$(ECO_RESULTS)/$(1).odb: $(2) $(call eco_stamp,flow/$(3).tcl $(ECO_LAYOUT_COMMON))
+$(ECO_RESULTS)/$(1).odb: $(2) $(call eco_stamp,flow/$(3).tcl $(ECO_LAYOUT_COMMON)) $(LAYOUT_SETTINGS)
 	@mkdir -p $(ECO_LOGS)
 	ECO_BASE=$(ECO_BASE) $$(LAYOUT) flow/$(3).tcl 2>&1 | tee $(ECO_LOGS)/$(1).log
 endef
@@ -81,7 +81,7 @@ $(eval $(call eco_stage,e3_fill,$(call eco_stamp,$(ECO_RESULTS)/e2_route.odb),ec
 $(ECO_RESULTS)/e3_fill.def $(ECO_RESULTS)/final.v: $(ECO_RESULTS)/e3_fill.odb
 
 eco-layout: $(ECO_RESULTS)/$(DESIGN).gds
-$(ECO_RESULTS)/$(DESIGN).gds: $(call eco_stamp,$(ECO_RESULTS)/e3_fill.odb flow/gds.py)
+$(ECO_RESULTS)/$(DESIGN).gds: $(call eco_stamp,$(ECO_RESULTS)/e3_fill.odb flow/gds.py) $(LAYOUT_SETTINGS)
 	$(PYTHON) flow/gds.py $(ECO_RESULTS)/e3_fill.def $@ $(LAYER_MAP) $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
 		-- $(CELL_GDS) $(MACRO_GDS) 2>&1 | tee $(ECO_LOGS)/gds.log
 

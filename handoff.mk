@@ -42,7 +42,7 @@ $$($(1)_OUT)/$(DESIGN).gds: $(2)/$(DESIGN).gds
 	cp $$< $$@
 
 $$(addprefix $$($(1)_OUT)/$(DESIGN),.lef .v _slow.spef _fast.spef) &: \
-		$$($(1)_FINAL) $(call stamp,flow/handoff_views.tcl $(LAYOUT_COMMON))
+		$$($(1)_FINAL) $(call stamp,flow/handoff_views.tcl $(LAYOUT_COMMON)) $(LAYOUT_SETTINGS)
 	@mkdir -p $$($(1)_OUT) $$($(1)_WORK)
 	$$($(1)_ENV) $$(LAYOUT) flow/handoff_views.tcl 2>&1 | tee $$($(1)_WORK)/handoff_views.log
 
@@ -76,18 +76,18 @@ endef
 # Constraints of one mode, written from the routed block with its parasitics
 define revision_sdc
 $$($(1)_OUT)/$(DESIGN)_$(2).sdc: $$(addprefix $$($(1)_OUT)/$(DESIGN),_slow.spef _fast.spef) $$($(1)_FINAL) \
-		$(call stamp,flow/handoff_views.tcl $(LAYOUT_COMMON))
+		$(call stamp,flow/handoff_views.tcl $(LAYOUT_COMMON)) $(LAYOUT_SETTINGS)
 	HANDOFF_MODE=$(2) $$($(1)_ENV) $$(LAYOUT) flow/handoff_views.tcl 2>&1 | tee $$($(1)_WORK)/handoff_sdc_$(2).log
 endef
 
 # One corner: the timing view, and the clock latency's section
 define revision_corner
 $$($(1)_OUT)/$(DESIGN)_$(3).lib: $$($(1)_WORK)/timing_model.sdc $$($(1)_FINAL) \
-		$(call stamp,flow/timing_model.tcl $(LAYOUT_COMMON))
+		$(call stamp,flow/timing_model.tcl $(LAYOUT_COMMON)) $(LAYOUT_SETTINGS)
 	@mkdir -p $$(@D)
 	HANDOFF_CORNER=$(2) $$($(1)_ENV) $$(LAYOUT) flow/timing_model.tcl 2>&1 | tee $$($(1)_WORK)/timing_model_$(2).log
 
-$$($(1)_WORK)/clock_latency_$(2).txt: $$($(1)_FINAL) $(call stamp,flow/clock_latency.tcl $(LAYOUT_COMMON))
+$$($(1)_WORK)/clock_latency_$(2).txt: $$($(1)_FINAL) $(call stamp,flow/clock_latency.tcl $(LAYOUT_COMMON)) $(LAYOUT_SETTINGS)
 	@mkdir -p $$(@D)
 	CLOCK_LATENCY_CORNER=$(2) $$($(1)_ENV) $$(LAYOUT) flow/clock_latency.tcl 2>&1 | tee $$($(1)_WORK)/clock_latency_$(2).log
 endef

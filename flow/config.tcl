@@ -48,6 +48,9 @@ set macro_rows {
 }
 set macro_halo 10.0
 
+# Pins: every level places its pins from release 1.0's, written once into this table
+set pin_table constraints/vamos_mud_pins.csv
+
 # Pins: the west edge takes the sample stream beside channel N, the east edge the soft
 # stream beside channel N, the south edge the clock corner, the test ports and the AHB spine
 set pin_layer_vertical Metal2
