@@ -58,9 +58,9 @@ eco-trace-record: $(ECO_JSON)
 
 # Layout: the base's stages and checks on revision 2's RTL, in its own results folder. Each
 # target below runs the base's target of the same name there, for example make rev2-gds. The
-# floorplan takes its pins from the base's floorplan, so build the base first (make gds).
+# floorplan places its pins from the pin table, as the base's does.
 rev2_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV2_JSON))
-REV2_MAKE = FROZEN_PINS=$(RESULTS)/1_floorplan.def $(MAKE) RESULTS=$(REV2_RESULTS) RTL_FILES="$(rev2_files)"
+REV2_MAKE = $(MAKE) RESULTS=$(REV2_RESULTS) RTL_FILES="$(rev2_files)"
 REV2_TARGETS := synth place gds check-floorplan check-clock-tree equivalence equivalence-final early picture
 .PHONY: $(addprefix rev2-,$(REV2_TARGETS))
 $(addprefix rev2-,$(REV2_TARGETS)): rev2-%: $(REV2_JSON)

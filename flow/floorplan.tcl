@@ -157,55 +157,58 @@ if {[array size macro_by_name]} {
 # Keep-out around every macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins
-proc port_names {patterns} {
-    lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+# Pins: every level takes release 1.0's pins from the pin table
+set handle [open $pin_table]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+
+set die_box [$block getDieArea]
+set die [list [um [$die_box xMin]] [um [$die_box yMin]] [um [$die_box xMax]] [um [$die_box yMax]]]
+if {![regexp {^# die (.+)$} [lindex $lines 1] -> table_die] || [llength $table_die] != 4} {
+    error "floorplan: $pin_table has no die line"
 }
-proc edge_span {edge from to} {
-    format "%s:%.2f-%.2f" $edge $from $to
+foreach ours $die theirs $table_die {
+    if {![string is double -strict $theirs] || abs($ours - $theirs) > 0.0005} {
+        error "floorplan: die of $pin_table is $table_die um, the floorplan's is $die um"
+    }
+}
+if {[lindex $lines 2] ne "port,layer,x,y,width,height,edge,order"} {
+    error "floorplan: $pin_table has no header row"
 }
 
-set core_left $margin_x
-set core_bottom $margin_y
-set west_macro_right [expr {$core_left + $west_x + $macro_width}]
-set spine_left $west_macro_right
-set spine_right [expr {$core_left + $east_x}]
-
-set_io_pin_constraint -pin_names [port_names $west_pins] \
-    -region [edge_span left [expr {$core_bottom + $n2_top + 10}] [expr {$core_bottom + $n1_bottom - 10}]]
-set_io_pin_constraint -pin_names [port_names $east_pins] \
-    -region [edge_span right [expr {$core_bottom + $n2_top + 10}] [expr {$core_bottom + $n1_bottom - 10}]]
-set_io_pin_constraint -pin_names [port_names $clock_corner_pins] \
-    -region [edge_span bottom [expr {$core_left + 5}] [expr {$core_left + 30}]]
-set_io_pin_constraint -pin_names [port_names $test_pins] \
-    -region [edge_span bottom [expr {$core_left + 40}] [expr {$core_left + $west_x - 5}]]
-set_io_pin_constraint -pin_names [port_names $ahb_pins] \
-    -region [edge_span bottom [expr {$spine_left + 5}] [expr {$spine_right - 5}]]
-# A later revision keeps the base's pins: FROZEN_PINS names the base's floorplan DEF, and every
-# pin goes exactly where it stands there, so that places and order stay frozen
-if {[info exists ::env(FROZEN_PINS)]} {
-    set handle [open $::env(FROZEN_PINS)]
-    set frozen_def [read $handle]
-    close $handle
-    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $frozen_def -> frozen_units]} {
-        error "floorplan: no units in $::env(FROZEN_PINS)"
+set rows {}
+foreach line [lrange $lines 3 end] {
+    set fields [split $line ,]
+    lassign $fields name layer x y width height edge order
+    if {[llength $fields] != 8 || $name eq "" || $layer eq "" || $edge ni {west south east north}
+        || ![string is integer -strict $order] || $order < 1} {
+        error "floorplan: malformed row in $pin_table: $line"
     }
-    set pin_pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
-    set frozen_count 0
-    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $frozen_def] {
-        place_pin -pin_name $name -layer $layer \
-            -location [list [expr {($x + ($x1 + $x2) / 2.0) / $frozen_units}] [expr {($y + ($y1 + $y2) / 2.0) / $frozen_units}]] \
-            -pin_size [list [expr {double($x2 - $x1) / $frozen_units}] [expr {double($y2 - $y1) / $frozen_units}]]
-        incr frozen_count
+    foreach number [list $x $y $width $height] {
+        if {![string is double -strict $number]} {
+            error "floorplan: malformed row in $pin_table: $line"
+        }
     }
-    if {$frozen_count != [llength [$block getBTerms]]} {
-        error "floorplan: $frozen_count pins in $::env(FROZEN_PINS), [llength [$block getBTerms]] ports"
+    if {[dict exists $rows $name]} {
+        error "floorplan: port $name has two rows in $pin_table"
     }
-    puts "floorplan: $frozen_count pins placed as in $::env(FROZEN_PINS)"
-} else {
-    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-        -min_distance $pin_spacing_tracks -min_distance_in_tracks
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: $pin_table names $name, which is no port"
+    }
+    dict set rows $name [list $layer $x $y $width $height]
 }
+
+foreach bterm [$block getBTerms] {
+    if {![dict exists $rows [$bterm getName]]} {
+        error "floorplan: port [$bterm getName] has no row in $pin_table"
+    }
+}
+
+dict for {name row} $rows {
+    lassign $row layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+puts "floorplan: [dict size $rows] pins placed from $pin_table"
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
