@@ -3,6 +3,9 @@ RESULTS := build/$(DESIGN)
 LOGS := $(RESULTS)/logs
 STAMPS := $(RESULTS)/stamps
 THREADS := 4
+# Spare sets of the level's layout (known change, general reserve)
+SPARE_SETS := known reserve
+export SPARE_SETS
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -73,7 +76,8 @@ $(SYNTH_SETTINGS): FORCE
 	    $(STDCELL_LIB) $(MACRO_LIBS) | threads $(THREADS) | $(shell $(SYNTH_TOOL) --version 2>&1),$(STDCELL_LIB) $(MACRO_LIBS) \
 	    $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS))
 $(LAYOUT_SETTINGS): FORCE
-	$(call settings_stamp,threads $(THREADS) | $(shell $(LAYOUT_TOOL) --version 2>&1) | $(PDK_ROOT) | $(FLOW_HOME),$(LAYOUT_KIT_FILES))
+	$(call settings_stamp,threads $(THREADS) | $(shell $(LAYOUT_TOOL) --version 2>&1) | $(PDK_ROOT) | $(FLOW_HOME) | \
+	    spares $(SPARE_SETS),$(LAYOUT_KIT_FILES))
 FORCE:
 
 # Synthesis
@@ -95,7 +99,8 @@ endef
 $(eval $(call layout_stage,1_floorplan,synth.v,floorplan))
 $(eval $(call layout_stage,2_scan_swap,1_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,3_pdn,2_scan_swap.odb,pdn))
-$(eval $(call layout_stage,4_1_global_place,3_pdn.odb,global_place))
+$(eval $(call layout_stage,3_1_spares,3_pdn.odb,spares))
+$(eval $(call layout_stage,4_1_global_place,3_1_spares.odb,global_place))
 $(eval $(call layout_stage,4_2_scan_stitch,4_1_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,placed,4_2_scan_stitch.odb,place))
 $(eval $(call layout_stage,5_1_clock_tree,placed.odb,clock_tree))
@@ -167,6 +172,7 @@ clean:
 	rm -rf $(RESULTS)
 
 include eco.mk
+include pins.mk
 include rev2.mk
 include handoff.mk
 include ci.mk

@@ -60,7 +60,7 @@ eco-trace-record: $(ECO_JSON)
 # target below runs the base's target of the same name there, for example make rev2-gds. The
 # floorplan places its pins from the pin table, as the base's does.
 rev2_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV2_JSON))
-REV2_MAKE = $(MAKE) RESULTS=$(REV2_RESULTS) RTL_FILES="$(rev2_files)"
+REV2_MAKE = $(MAKE) SPARE_SETS=reserve RESULTS=$(REV2_RESULTS) RTL_FILES="$(rev2_files)"
 REV2_TARGETS := synth place gds check-floorplan check-clock-tree equivalence equivalence-final early picture
 .PHONY: $(addprefix rev2-,$(REV2_TARGETS))
 $(addprefix rev2-,$(REV2_TARGETS)): rev2-%: $(REV2_JSON)

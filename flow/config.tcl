@@ -90,6 +90,53 @@ set pin_strap_pitch 75.0
 set macro_strap_width 2.2
 set macro_strap_pitch 25.2
 
+# Spare cells: groups at fixed sites, placed after the grid and before global placement, so that
+# a later change can be made in metal alone. Inputs are tied low within the group and outputs are
+# open. Spare flip-flops have their reset tied high, sit in the scan chains and hang on ungated
+# clock leaves: below u_cg_trellis one would stop the trellis for good at its first hold.
+set spare_tie_fanout 8
+set spare_row_width 30.0
+set spare_mixes {
+    bank    {sg13g2_mux2_1 9 sg13g2_nor2b_1 1 sg13g2_buf_2 2 sg13g2_buf_4 1 sg13g2_inv_1 1 sg13g2_dlygate4sd3_1 1}
+    control {sg13g2_or2_1 3 sg13g2_and2_1 1 sg13g2_nor2b_1 3 sg13g2_nor2_1 2 sg13g2_nand2_1 2 sg13g2_a21oi_1 1
+             sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
+             sg13g2_sdfrbpq_1 1}
+    reserve {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_nor2b_1 1 sg13g2_a21oi_1 1
+             sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+             sg13g2_sdfrbpq_1 1}
+}
+
+# Groups for the decoder stepping's known change (the 12-beat hold): four along the read-pin
+# edge of each sample bank, so that every read bit has a free multiplexer within 100 um, and
+# groups at the trellis enable logic, the traceback enable and the output buffer. Points are
+# die coordinates in microns. Names starting ctl_ and out_ put their flip-flops on the control
+# and output branches of the clock tree.
+set spare_known_groups {
+    bank0_1        bank    200 1212
+    bank0_2        bank    320 1212
+    bank0_3        bank    470 1212
+    bank0_4        bank    600 1212
+    bank1_1        bank    200  731
+    bank1_2        bank    320  731
+    bank1_3        bank    470  731
+    bank1_4        bank    600  731
+    ctl_enable_1   control 1225  500
+    ctl_enable_2   control 1240  385
+    ctl_sequencer  control 1330  460
+    ctl_traceback  control 1035  625
+    out_buffer     control 1495  520
+}
+set spare_read_distance 100.0
+
+# General reserve on a regular grid over the logic channels; inside the trellis loop's region,
+# where the add-compare-select timing is closest, only every other point
+set spare_reserve_pitch {160.0 160.0}
+set spare_reserve_offset {80.0 80.0}
+set spare_trellis_region {880 715 1460 1235}
+
+# Which sets a level gets: revision 2 holds the 12-beat hold in its RTL, so it takes the reserve alone
+set spare_sets [expr {[info exists ::env(SPARE_SETS)] ? $::env(SPARE_SETS) : {known reserve}}]
+
 # Placement
 set place_density 0.60
 set thread_count 4
@@ -133,8 +180,8 @@ set clock_branches {
     channel_ne   1700 1000 band_3  8 0.0  {}
     channel_se   1750  250 band_3  8 0.0  {}
     band_east    1950  620 band_4  8 0.0  {}
-    control      1160  350 spine   6 0.0  {u_seq.*}
-    output       1860  620 band_3  6 0.0  {u_soft.*}
+    control      1160  350 spine   6 0.0  {u_seq.* spare_ctl_*}
+    output       1860  620 band_3  6 0.0  {u_soft.* spare_out_*}
     sram_nw       520 1000 band_1  8 0.25 {u_sbuf*.u_macro}
     sram_ne      1780 1000 band_3  8 0.25 {u_vram*.u_macro}
     sram_sw       550  250 column  8 0.25 {g_wram?0?.u_wram.u_macro g_wram?1?.u_wram.u_macro}

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/procs.tcl
 set_thread_count $thread_count
 
-load_stage 3_pdn
+load_stage 3_1_spares
 set block [ord::get_db_block]
 
 # The flip-flops that take the sample inputs straight from their pins stay in the west logic
