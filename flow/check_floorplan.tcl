@@ -325,6 +325,341 @@ dict for {layer kind} $signal_pin_layers {
 }
 verdict routing-layers $ok "signals $lowest to $highest, grid on [lsort [dict keys $grid_layers]], pins on [lsort [dict keys $signal_pin_layers]]"
 
+# Cell ceiling of the specification (section Size). Test runs may tighten the limits.
+set cell_ceiling 62000
+foreach name {spare_read_distance spare_tie_fanout cell_ceiling} {
+    if {[info exists ::env([string toupper $name])]} {
+        set $name $::env([string toupper $name])
+    }
+}
+
+# Spare cells by group: spare_<group>_<cell>_<index> and the group's ties spare_<group>_tie{lo,hi}<index>
+set spare_groups [dict create]
+set spare_points [dict create]
+set spare_problems {}
+set spare_cells 0
+set tie_cells 0
+set spare_area 0.0
+foreach inst $cells {
+    set name [plain_name $inst]
+    if {![string match spare_* $name]} continue
+    set group ""
+    if {[regexp {^spare_(reserve_(\d+)_(\d+))_} $name -> group column row]} {
+        set x [expr {[lindex $spare_reserve_offset 0] + $column * [lindex $spare_reserve_pitch 0]}]
+        set y [expr {[lindex $spare_reserve_offset 1] + $row * [lindex $spare_reserve_pitch 1]}]
+        dict set spare_points $group [list reserve $x $y]
+    } else {
+        foreach {known mix x y} $spare_known_groups {
+            if {[string match spare_${known}_* $name] && [string length $known] > [string length $group]} {
+                set group $known
+                dict set spare_points $group [list $mix $x $y]
+            }
+        }
+    }
+    if {$group eq ""} {
+        lappend spare_problems "$name in no planned group"
+        continue
+    }
+    dict lappend spare_groups $group $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {^sg13g2_tie(lo|hi)$} [$master getName]]} {
+        incr tie_cells
+    } else {
+        incr spare_cells
+    }
+}
+
+# Rows by their bottom edge
+set row_segments [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
+}
+
+# A group's cells stand within reach of its point: spares.tcl centres each line of at most
+# spare_row_width on the point, snapped to a site, in the nearest free row whose centre lies
+# within 40 um of the point in y, and never moves a line sideways
+set reach_x [expr {$spare_row_width / 2 + $site_width}]
+set reach_y 40.0
+set known_found 0
+set reserve_found 0
+lassign $spare_trellis_region trellis_left trellis_bottom trellis_right trellis_top
+dict for {group members} $spare_groups {
+    lassign [dict get $spare_points $group] mix point_x point_y
+    set set_name [expr {$mix eq "reserve" ? "reserve" : "known"}]
+    if {$set_name ni $spare_sets} {
+        lappend spare_problems "$group of the $set_name set, which this level does not take"
+    }
+    if {$set_name eq "known"} {
+        incr known_found
+    } else {
+        incr reserve_found
+        regexp {_(\d+)_(\d+)$} $group -> column row
+        if {$point_x > $trellis_left && $point_x < $trellis_right && $point_y > $trellis_bottom && $point_y < $trellis_top
+            && ($column + $row) % 2} {
+            lappend spare_problems "$group at a point that the trellis region leaves out"
+        }
+    }
+
+    # Mix
+    set kinds [dict create]
+    foreach inst $members {
+        set name [plain_name $inst]
+        set master [[$inst getMaster] getName]
+        if {[regexp "^spare_${group}_tie(lo|hi)\\d+\$" $name -> level]} {
+            if {$master ne "sg13g2_tie$level"} {
+                lappend spare_problems "$name is a $master"
+            }
+            continue
+        }
+        if {![regexp "^spare_${group}_(.+)_\\d+\$" $name -> kind] || "sg13g2_$kind" ne $master} {
+            lappend spare_problems "$name is a $master"
+        }
+        dict incr kinds $master
+    }
+    set planned [dict create {*}[dict get $spare_mixes $mix]]
+    if {[lsort -stride 2 [dict get $kinds]] ne [lsort -stride 2 [dict get $planned]]} {
+        lappend spare_problems "$group holds [dict get $kinds], planned $mix"
+    }
+
+    # Status, row, site and reach
+    foreach inst $members {
+        set name [plain_name $inst]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend spare_problems "$name is [$inst getPlacementStatus]"
+        }
+        set on_row 0
+        if {[dict exists $row_segments [$box yMin]]} {
+            foreach segment [dict get $row_segments [$box yMin]] {
+                lassign $segment left right pitch orient
+                if {[$box xMin] >= $left && [$box xMax] <= $right && ([$box xMin] - $left) % $pitch == 0
+                    && [$inst getOrient] eq $orient} {
+                    set on_row 1
+                }
+            }
+        }
+        if {!$on_row} {
+            lappend spare_problems "$name off the rows and sites at ([um [$box xMin]], [um [$box yMin]]) [$inst getOrient]"
+        }
+        set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+        if {[um [$box xMin]] < $point_x - $reach_x || [um [$box xMax]] > $point_x + $reach_x
+            || abs($centre_y - $point_y) > $reach_y + 1e-6} {
+            lappend spare_problems [format "%s at (%.2f, %.2f), away from its point (%.0f, %.0f)" \
+                $name [um [$box xMin]] [um [$box yMin]] $point_x $point_y]
+        }
+    }
+}
+if {"known" in $spare_sets} {
+    foreach {group mix x y} $spare_known_groups {
+        if {![dict exists $spare_groups $group]} {
+            lappend spare_problems "$group missing"
+        }
+    }
+}
+if {"reserve" in $spare_sets && !$reserve_found} {
+    lappend spare_problems "no reserve group"
+}
+set found {}
+if {"known" in $spare_sets} {
+    lappend found "$known_found known groups as planned"
+}
+if {"reserve" in $spare_sets} {
+    lappend found "$reserve_found reserve groups with the reserve mix"
+}
+verdict spare-groups [expr {![llength $spare_problems]}] [expr {[llength $spare_problems]
+    ? "[join [lrange $spare_problems 0 3] {; }] ([llength $spare_problems] in all)"
+    : "[join $found {, }], all [expr {$spare_cells + $tie_cells}] cells FIRM on rows and sites, within $reach_x um in x and $reach_y um in y of their points"}]
+
+# Ties: inputs on tie nets of their own group, outputs open but a flip-flop's Q, which the chain takes
+set tie_problems {}
+set tied_inputs 0
+set open_outputs 0
+set tie_nets [dict create]
+dict for {group members} $spare_groups {
+    foreach inst $members {
+        set name [plain_name $inst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_tie(lo|hi)$} $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$master in $scan_cells && $pin eq "Q"} continue
+                if {$net ne "NULL"} {
+                    lappend tie_problems "$name/$pin drives [$net getName]"
+                } else {
+                    incr open_outputs
+                }
+                continue
+            }
+            if {$net eq "NULL"} {
+                lappend tie_problems "$name/$pin open"
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [plain_name [$other getInst]]
+                }
+            }
+
+            # A flip-flop's clock, scan enable and scan input come from the clock, the enable tree and the chain
+            if {$master in $scan_cells && $pin in {CLK SCE SCD}} {
+                if {[string match spare_*_tie* $driver]} {
+                    lappend tie_problems "$name/$pin tied"
+                } elseif {$pin ne "SCD" && [clock_port $iterm] ne [dict get {CLK clk SCE scan_en} $pin]} {
+                    lappend tie_problems "$name/$pin not on [dict get {CLK clk SCE scan_en} $pin]"
+                }
+                continue
+            }
+            set level [expr {$pin eq "RESET_B" ? "hi" : "lo"}]
+            if {![regexp "^spare_${group}_tie$level\\d+\$" $driver]} {
+                lappend tie_problems "$name/$pin on [$net getName], not a tie$level of $group"
+                continue
+            }
+            incr tied_inputs
+            dict set tie_nets [$net getName] 1
+        }
+    }
+}
+set widest_tie 0
+dict for {group members} $spare_groups {
+    foreach inst $members {
+        if {![regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} continue
+        set net [[$inst getFirstOutput] getNet]
+        if {$net eq "NULL"} {
+            lappend tie_problems "[plain_name $inst] drives nothing"
+            continue
+        }
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr fanout
+            if {![string match spare_${group}_* [plain_name [$iterm getInst]]]} {
+                lappend tie_problems "[$net getName] reaches [plain_name [$iterm getInst]] outside $group"
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend tie_problems "[$net getName] reaches a port"
+        }
+        set widest_tie [expr {max($widest_tie, $fanout)}]
+        if {$fanout > $spare_tie_fanout} {
+            lappend tie_problems "[$net getName] holds $fanout loads"
+        }
+    }
+}
+verdict spare-ties [expr {![llength $tie_problems] && ($tied_inputs > 0 || ![llength $spare_sets])}] [expr {[llength $tie_problems]
+    ? "[join [lrange $tie_problems 0 3] {; }] ([llength $tie_problems] in all)"
+    : "$tied_inputs inputs on [dict size $tie_nets] tie nets of their own groups, widest $widest_tie loads (limit $spare_tie_fanout), $open_outputs outputs open"}]
+
+# Read bits to free spare multiplexers, by Manhattan distance from the pin to the cell's centre (DR-27)
+if {"known" in $spare_sets} {
+    set read_problems {}
+    set read_bits 0
+    set worst 0.0
+    set worst_pin ""
+    set edge_groups {}
+    foreach {bank macro} {bank0 u_sbuf0.u_macro bank1 u_sbuf1.u_macro} {
+        set muxes {}
+        set centres [dict create]
+        dict for {group members} $spare_groups {
+            if {![string match ${bank}_* $group]} continue
+            foreach inst $members {
+                set box [$inst getBBox]
+                set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+                set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+                dict lappend centres $group [list $x $y]
+                if {[[$inst getMaster] getName] eq "sg13g2_mux2_1" && [[$inst findITerm X] getNet] eq "NULL"} {
+                    lappend muxes [list $x $y]
+                }
+            }
+        }
+        set inst [macro_named $macro]
+        set pins_y {}
+        set far_bits {}
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^B_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} continue
+            incr read_bits
+            set box [$iterm getBBox]
+            set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+            set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+            lappend pins_y $y
+            set nearest Inf
+            foreach mux $muxes {
+                lassign $mux mux_x mux_y
+                set nearest [expr {min($nearest, abs($mux_x - $x) + abs($mux_y - $y))}]
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_pin "$macro/B_DOUT\[$bit\]"
+            }
+            if {$nearest > $spare_read_distance} {
+                lappend far_bits $bit
+            }
+        }
+        if {![llength $pins_y]} {
+            lappend read_problems "$macro has no read bit in use"
+            continue
+        }
+
+        # Bits too far, as ranges
+        set ranges {}
+        foreach bit [lsort -integer $far_bits] {
+            if {[llength $ranges] && $bit == [lindex $ranges end 1] + 1} {
+                lset ranges end 1 $bit
+            } else {
+                lappend ranges [list $bit $bit]
+            }
+        }
+        if {[llength $ranges]} {
+            lappend read_problems "$macro bits [join [lmap range $ranges { join [lsort -unique -integer $range] - }] { }] over [format %.0f $spare_read_distance] um"
+        }
+
+        # Groups along the read-pin edge: centre within the read distance of the pins' row, between the macro's ends
+        set edge [expr {([tcl::mathfunc::min {*}$pins_y] + [tcl::mathfunc::max {*}$pins_y]) / 2}]
+        set macro_box [$inst getBBox]
+        set along 0
+        dict for {group points} $centres {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+            if {abs($y - $edge) <= $spare_read_distance && $x >= [um [$macro_box xMin]] && $x <= [um [$macro_box xMax]]} {
+                incr along
+            }
+        }
+        if {$along < 4} {
+            lappend read_problems "$bank has $along groups along the edge of $macro"
+        }
+        lappend edge_groups "$bank $along"
+    }
+    verdict spare-read-distance [expr {![llength $read_problems]}] [format "%d read bits, worst %.1f um at %s (limit %.0f), groups along the edge %s%s" \
+        $read_bits $worst $worst_pin $spare_read_distance [join $edge_groups ", "] \
+        [expr {[llength $read_problems] ? "; [join $read_problems {; }]" : ""}]]
+} else {
+    puts [format "%-4s %-22s %s" SKIP spare-read-distance "no known change in the sets of this level ($spare_sets)"]
+}
+
+# Share of the synthesized size, against the specification's ceiling
+set synthesized ""
+set synthesized_area ""
+if {[file exists $results/synth_summary.txt]} {
+    set in [open $results/synth_summary.txt]
+    set summary [read $in]
+    close $in
+    regexp {^cells\s+(\d+)\n} $summary -> synthesized
+    regexp -line {^standard cell area um2\s+([0-9.]+)$} $summary -> synthesized_area
+}
+if {$synthesized eq "" || $synthesized_area eq ""} {
+    verdict spare-count 0 "no cell count or area in $results/synth_summary.txt"
+} else {
+    verdict spare-count [expr {$synthesized <= $cell_ceiling}] [format \
+        "%d synthesized cells (ceiling %d); spares %d cells and %d ties, %.1f%% of the count, %.0f um2, %.1f%% of %.0f um2; %d with spares" \
+        $synthesized $cell_ceiling $spare_cells $tie_cells [expr {100.0 * ($spare_cells + $tie_cells) / $synthesized}] \
+        $spare_area [expr {100.0 * $spare_area / $synthesized_area}] $synthesized_area [expr {$synthesized + $spare_cells + $tie_cells}]]
+}
+
 if {$failures} {
     error "check_floorplan: $failures checks failed"
 }
