@@ -8,8 +8,87 @@ if {[info exists ::env(FINAL_STAGE)]} {
 }
 set clock_tree_built 1
 load_stage $final_stage
-read_extracted_parasitics clock_check slow
 set block [ord::get_db_block]
+
+set out [open $results/clock_tree_check.rpt w]
+proc verdict {ok text} {
+    set line "[expr {$ok ? {PASS} : {FAIL}}] $text"
+    puts $line
+    puts $::out $line
+    if {!$ok} {
+        incr ::failures
+    }
+}
+set failures 0
+
+# Spare flip-flops: those of the known change must hang on ungated branches, since a spare below
+# u_cg_trellis would hold the trellis still from its first hold on. The reserve may hang anywhere.
+# The walk reads connections alone and runs ahead of extraction, which stops on any net whose
+# metal no longer matches its pins.
+set known_flops {}
+set gated_flops {}
+set reserve_flops 0
+set reserve_gated 0
+set reserve_branches [dict create]
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![string match spare_* $name] || [[$inst getMaster] getName] ni $scan_cells} continue
+    set iterm [$inst findITerm CLK]
+    set gates {}
+    set branch ""
+    set reached 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        if {[llength [lmap bterm [$net getBTerms] { if {[$bterm getName] ne "clk"} continue; set bterm }]]} {
+            set reached 1
+            break
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[$driver findITerm GATE] ne "NULL" || [regexp {^sg13g2_s?lgcp_} [[$driver getMaster] getName]]} {
+            lappend gates [plain_name $driver]
+        }
+        if {$branch eq "" && [regexp {^clock_branch_(.+)$} [plain_name $driver] -> found]} {
+            set branch $found
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver getFirstInput]
+        }
+    }
+    if {[string match spare_ctl_* $name] || [string match spare_out_* $name]} {
+        lappend known_flops "$name [expr {$branch eq "" ? "on no branch" : "on $branch"}]"
+        if {!$reached} {
+            lappend gated_flops "$name not on clk"
+        } elseif {[llength $gates]} {
+            lappend gated_flops "$name below [join $gates { and }]"
+        }
+    } else {
+        incr reserve_flops
+        if {[llength $gates]} {
+            incr reserve_gated
+        }
+        dict incr reserve_branches [expr {$branch eq "" ? "none" : $branch}]
+    }
+}
+if {[llength $gated_flops]} {
+    verdict 0 "spare-clock [llength $gated_flops] of [llength $known_flops] flip-flops of the known change below a clock gate or off clk: [join $gated_flops {; }]"
+} elseif {![llength $known_flops]} {
+    verdict [expr {"known" ni $spare_sets}] "spare-clock no flip-flop of the known change (spare_ctl_*, spare_out_*), sets $spare_sets"
+} else {
+    verdict 1 "spare-clock [llength $known_flops] flip-flops of the known change, none below a clock gate: [join $known_flops {, }]"
+}
+set line "spare reserve: $reserve_flops flip-flops, $reserve_gated below a clock gate, by branch [lsort -stride 2 $reserve_branches]"
+puts $line
+puts $out $line
+
+read_extracted_parasitics clock_check slow
 
 # Test runs may tighten the limits
 foreach name {clock_insertion_limit clock_skew_limit macro_clock_early_limit} {
@@ -88,17 +167,6 @@ foreach line [lrange [split $annotation \n] 1 end] {
         lappend unannotated $name
     }
 }
-
-set out [open $results/clock_tree_check.rpt w]
-proc verdict {ok text} {
-    set line "[expr {$ok ? {PASS} : {FAIL}}] $text"
-    puts $line
-    puts $::out $line
-    if {!$ok} {
-        incr ::failures
-    }
-}
-set failures 0
 
 verdict [expr {![llength $unannotated]}] "drivers of wires without parasitics: [llength $unannotated] [lrange $unannotated 0 4]"
 verdict [expr {![llength $unclocked]}] "sinks without a clock arrival: [llength $unclocked] [lrange $unclocked 0 4]"
