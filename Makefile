@@ -125,8 +125,9 @@ $(RESULTS)/$(DESIGN).gds: $(call stamp,$(RESULTS)/10_fill.odb flow/gds.py) $(LAY
 		-- $(CELL_GDS) $(MACRO_GDS) 2>&1 | tee $(LOGS)/gds.log
 
 # Checks on the placed design
-check-floorplan: $(call stamp,$(RESULTS)/placed.odb flow/check_floorplan.tcl $(LAYOUT_COMMON))
+check-floorplan: $(call stamp,$(RESULTS)/placed.odb flow/check_floorplan.tcl $(LAYOUT_COMMON)) $(RESULTS)/placed.def
 	$(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	python3 flow/check_pins.py $(PIN_TABLE) $(RESULTS)/placed.def 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
 equivalence: $(RESULTS)/placed.v $(RESULTS)/synth.v
 	$(call EQUIVALENCE,$(RESULTS)/placed.v)
@@ -173,6 +174,7 @@ clean:
 
 include eco.mk
 include pins.mk
+include spares.mk
 include rev2.mk
 include handoff.mk
 include ci.mk

@@ -112,14 +112,14 @@ set spare_mixes {
 # die coordinates in microns. Names starting ctl_ and out_ put their flip-flops on the control
 # and output branches of the clock tree.
 set spare_known_groups {
-    bank0_1        bank    200 1212
-    bank0_2        bank    320 1212
-    bank0_3        bank    470 1212
-    bank0_4        bank    600 1212
-    bank1_1        bank    200  731
-    bank1_2        bank    320  731
-    bank1_3        bank    470  731
-    bank1_4        bank    600  731
+    bank0_1        bank    230 1212
+    bank0_2        bank    360 1212
+    bank0_3        bank    665 1212
+    bank0_4        bank    795 1212
+    bank1_1        bank    230  731
+    bank1_2        bank    360  731
+    bank1_3        bank    665  731
+    bank1_4        bank    795  731
     ctl_enable_1   control 1225  500
     ctl_enable_2   control 1240  385
     ctl_sequencer  control 1330  460

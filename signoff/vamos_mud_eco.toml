@@ -7,19 +7,19 @@ synth = "build/vamos_mud_eco/synth.v"
 def = "build/vamos_mud_eco/e3_fill.def"
 gds = "build/vamos_mud_eco/vamos_mud.gds"
 
-# Against the base's final layout. The two new flip-flops join existing leaves of the clock tree,
-# so the tree gains two sinks and nothing else.
+# Against the base's final layout: a change of metal and via layers alone. The patch takes spare
+# cells that the base already holds, its two flip-flops among them, so no cell is added, moved,
+# resized or removed, the fill stays, and the clock tree keeps its cells and sinks.
 [frozen]
 start = "build/vamos_mud/10_fill.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_soft.trellis_hold*", "u_soft.buffer_high*"]
-reason = "the ECO's two new flip-flops (the trellis hold and the buffer flag of the 12-beat hold) join a leaf of the trellis control's branch and one of the output buffer's branch, which the base left at 6 sinks for them"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# The requirements allow at most 250 cells added or moved
+# The requirements allow at most 250 cells added or moved. A metal-only change adds and moves
+# none; the spares that it puts to use are counted against the 250 by the project's ECO check.
 [[goal]]
 figure = "eco_cells_disturbed"
 value = "cells_added + cells_moved"
-max = 250
+max = 0
 
 # Supply: the chip feeds the block's TopMetal1 straps (north-south, VSS at x = 28.83 + 75 k um,
 # VDD at x = 66.33 + 75 k um) from its own TopMetal2 straps, which we take to run east-west at a
