@@ -10,9 +10,10 @@ case could show. The plan was then fixed. The table keeps every such
 case, with the fix now in the specification and the test or run that
 covers it. Cases DR-1 to DR-14 come from the first pass and DR-15 to DR-19
 from the second. DR-20 was found when the ECO revision was built. DR-21 to
-DR-23 come from the review of revision 2's plan, and the later cases from
-the review of its specification and reference model, which ran beside the
-writing of its RTL.
+DR-23 come from the review of revision 2's plan, and DR-24 and DR-25
+from the review of its specification and reference model, which ran
+beside the writing of its RTL. DR-26 to DR-29 were found while the spare
+cells of release 1.2 were planned.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +149,23 @@ writing of its RTL.
      - User 1 absent (a subchannel in discontinuous transmission): the weaker head energy is about zero at every offset, so the fixed offsets stay and a single path of user 0 on tap 0 still loses the left half (49% symbol errors) as in DR-15.
      - A user whose total tap energy is below 1/64 of the other's counts as absent and leaves the minimum. The estimator sums each user's energy in a first pass over the taps and scores in a second.
      - Model check single_user (user 0 alone on every tap, both halves under 1%; it fails at release 1.0's offsets) and the bench run offsets, which includes single users.
+   * - DR-26
+     - medium
+     - A metal-only ECO that counts every spare put to use and every rerouted net against the 250 cells. Without AND and OR spares the 14 enable gates become NAND or NOR gates with an inverter each, about 99 spares for release 1.0's patch, and with run 09's 230 rerouted nets that makes about 329.
+     - The control and reserve mixes hold AND and OR gates. Every spare put to use counts as a cell added against the 250, and the rerouted nets are reported beside that count, since the limit is on cells.
+     - make check-eco (spares put to use against 250, nets rerouted), and the ECO revision's sign-off goal of 0 cells added or moved.
+   * - DR-27
+     - medium
+     - One spare group in the middle of each sample bank's read-pin edge leaves the end bits about 315 um from a free multiplexer. Run 08's worst setup path, +0.424 ns, was such a read through a hold multiplexer, and the longer wire would leave 0.03 ns of it, with B_DOUT near its capacitance limit.
+     - Four bank groups along each read-pin edge (x 230, 360, 665 and 795 um), so every read bit has a free multiplexer within 100 um.
+     - Floorplan check spare-read-distance (76.3 um at worst in run 13), and make test-check-spares, where it fails once a group's multiplexers are in use.
+   * - DR-28
+     - high
+     - A spare flip-flop below u_cg_trellis that carries trellis_hold closes the gate at 12 beats and is never clocked again, so the trellis stays held for good.
+     - The known change's spare flip-flops (spare_ctl_*, spare_out_*) are named in the unit patterns of the ungated branches control and output, and the ECO takes the trellis hold's flip-flop only from those.
+     - Clock tree check spare-clock, and make test-check-spares, where it fails on a spare flip-flop moved below u_cg_trellis.u_cell. make check-eco checks the branch of every spare flip-flop put to use.
+   * - DR-29
+     - low
+     - Counted with the synthesized cells, revision 2's 1,260 spares and 450 tie cells take its 61,134 cells to 62,844, above the ceiling of 62,000.
+     - Spares are placed at layout and the ceiling applies to the synthesized netlist. The spare count and area are reported beside it.
+     - Floorplan check spare-count, and make test-check-spares, where it fails on a ceiling below the synthesized count.

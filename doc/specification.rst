@@ -224,6 +224,14 @@ nothing but Metal5 crosses an SRAM, and holds the AHB front end, the
 bridge and the register file next to the south edge. The west logic
 column holds the s_axis input registers and the clock entry.
 
+Every level places its 204 signal pins from one committed pin table,
+which holds release 1.0's pins as the base's final layout of run 09 gave
+them (run 12 repeated that layout): layer, centre, size, edge and order
+along the edge. The floorplan stops on a port without a row, a row
+without a port or a malformed row, so no level can choose pins of its
+own. ``make check-pins`` compares the final layout and the hand-off
+abstract of every level with the table.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -261,8 +269,7 @@ the trellis is about 2.5 mm, which estimates at 2.3 to 2.7 ns of
 insertion at the slow corner, so the trunk is planned and placed by
 script to keep insertion within 2.7 ns and skew within 0.6 ns. Leaf
 clusters hold at most 8 sinks (the kit's fanout limit), and at most 6
-around the trellis control and the output buffer, so that a late flop
-can join an existing leaf.
+around the trellis control and the output buffer.
 
 Size
 ----
@@ -297,6 +304,13 @@ total                                                                     55,400
 The estimate of 31,000 stays listed in signoff/pending with this figure.
 Nothing was cut to approach it, and nothing was added to reach a size.
 
+Spare cells come in at layout and are not part of these counts, so the
+ceiling holds the synthesized netlist alone (DR-29). The floorplan check
+reports the spares beside it. In run 13 the base synthesized to 55,190
+cells against the ceiling of 62,000, and its 1,490 spares and 520 tie
+cells (24,240 um2, 3.4% of the 712,796 um2 of cells at synthesis) make
+57,200 in the placed design. Revision 2's figures are in its section.
+
 ECO designed in
 ---------------
 
@@ -309,23 +323,54 @@ and the step counter's enable), with at most 4 beats in flight between
 the traceback enable and the buffer write. Every read path already
 freezes under those enables in the RTL.
 
-The ECO revision is built as the requirements ask. ``eco/rtl.patch``
-adds two flip-flops next to the occupancy register (``buffer_high``, the
-occupancy at 12 or more, and ``trellis_hold``, set at a step boundary) and
-changes the three enables, and ``eco/tb.patch`` the bench; make applies
-both to a copy. The layout is a patch on the base's final routed
-database. A script compares the base's final netlist with the patched
-RTL's synthesis by simulation and finds the pins that the new flip-flops
-must gate, each with an AND or an OR. Where no such gate mends an
-endpoint it adds a hold multiplexer, and it never gates a cell on a scan
-path. The base netlist had no hold path on the sample banks' pin
-flip-flops, because their capture enable is constant there (design
-review DR-20), so the patch restores it with 48 multiplexers. The two
-flip-flops join a leaf of the branches ``control`` and ``output`` and
-the nearest scan chain. The patch is routed incrementally, its own cells
-and nets are repaired on extracted parasitics, and the fill is redone.
-Its size is checked against the 250 cells by ``make check-eco`` and by
-the goal of the ECO revision's sign-off configuration.
+The ECO revision is built as the requirements ask. Its RTL patch adds
+two flip-flops next to the occupancy register (``buffer_high``, the
+occupancy at 12 or more, and ``trellis_hold``, set at a step boundary)
+and changes the three enables, and a second patch changes the bench;
+make applies both to a copy. A script compares the base's final netlist
+with the patched RTL's synthesis by simulation and finds the pins that
+the new flip-flops must gate, each with an AND or an OR. Where no such
+gate mends an endpoint it adds a hold multiplexer, and it never gates a
+cell on a scan path. The base netlist had no hold path on the sample
+banks' pin flip-flops, because their capture enable is constant there
+(design review DR-20), so the patch restores it with 48 multiplexers.
+
+From release 1.2 the layout of the ECO revision changes only the metal
+and via layers of the base's final routed database, so the approved
+stepping costs metal masks alone. The patch is mapped onto the spare
+cells that the base already holds (section Spare cells):
+
+- Every gate of the patch becomes the nearest free spare of the same
+  kind to the centre of what it connects to. The drive strength may
+  differ, so a NOR of drive 2 in the patch is served by a spare NOR of
+  drive 1.
+- ``trellis_hold`` becomes a spare flip-flop of a control group (branch
+  ``control``) and ``buffer_high`` the spare flip-flop of the group
+  out_buffer (branch ``output``). Each keeps its place in the scan chain,
+  and only its D input leaves the tie.
+- The spares' inputs leave their ties for the patch's nets, and the
+  patch's nets are routed again.
+- Repair then runs on extracted parasitics with every cell held, so it
+  can only insert buffers. Each buffer or delay cell that it inserts
+  gives way to the nearest free spare of its kind, and the nets are routed
+  again. Where release 1.0's patch moved or resized a base buffer, a spare
+  buffer now does that work.
+- Antenna violations on the rerouted nets are repaired with jumpers to a
+  higher metal layer, because a diode is a cell.
+
+No cell is added, moved, resized or removed, and the fill stays as it
+is. Every layer below Metal1, the supply grid and TopMetal1 stay those
+of the base, and only the signal wiring on Metal1 to Metal5 and Via1 to
+Via4 changes. The ECO
+revision's sign-off configuration keeps base_layers, ports, pins,
+pin_order, outline and clock_tree against the base's final layout, and
+its goal holds cells added plus cells moved at 0. ``make check-eco``
+counts every spare put to use as a cell added against the requirements'
+250 cells and reports the rerouted nets beside that count (DR-26). It
+also checks that each spare flip-flop put to use hangs on its planned
+branch and sits in a chain. ``make check-base-layers`` compares the ECO
+revision's GDS with the base's on every layer below Metal1 and fails on
+any difference.
 
 Revision 2
 ----------
@@ -335,10 +380,12 @@ the head taps of each half (design review DR-15). Revision 2 removes that
 limit with a sample offset per half, chosen per burst from both users'
 tap energies, and a reliability shift per half. The detection algorithm
 document gives the rule and its arithmetic, and which channel spreads are
-served. Revision 2 includes the ECO revision's 12-beat hold, so it serves
-both decoder steppings. It is a full implementation of its own (level
-``vamos_mud_rev2``) with the frozen outline, pins, SRAM placement, grid
-and clock structure, not a patch on a layout.
+served. Revision 2 includes the ECO revision's 12-beat hold in its RTL,
+so it serves both decoder steppings and takes only the general reserve
+of spare cells. It is a full implementation of its own (level
+``vamos_mud_rev2``) with the frozen outline, the pins of the pin table,
+and release 1.0's SRAM placement, grid and clock structure, not a patch
+on a layout.
 
 CTRL.OFFSET_MODE (bit 8) selects release 1.0's offsets (0, the reset
 value) or the per-burst choice (1). The estimator takes it at the start
@@ -393,6 +440,138 @@ revision and under the ceiling of 62,000. The coarse energies (units of
 256) and the power-of-two thresholds keep it there: with 8-bit magnitudes
 and a threshold of 192 the same RTL gave 62,151.
 
+Its 90 reserve groups (1,260 spares and 450 tie cells, 20,575 um2) come
+in at layout, beside the synthesized count. With them the placed design
+holds 62,844 cells, which is why the ceiling applies to the synthesized
+netlist alone (DR-29).
+
+Spare cells
+-----------
+
+Every level holds spare cells, so that a later change of its logic can
+be made in the metal and via layers alone. A script places them in groups
+at fixed sites after the macros, the power grid and the pins, and before
+global placement. They stay fixed from then on, and placement fills in
+around them. A group is a few lines of cells, none longer than 30 um, in
+the free rows nearest its point. Every input is tied low through tie
+cells of the same group, a flip-flop's reset is tied high, and every
+output is left open. A tie cell drives at most 8 inputs, the kit's fanout
+limit. All spares but the flip-flops are marked dont_touch, so the rest
+of the flow never sizes or removes them. The flip-flops stay free of it
+because the clock tree and the scan chains must connect them.
+
+There are three group types. Bank and control groups serve the known
+change, the ECO revision's 12-beat hold, and stand where release 1.0's
+patch needed its cells. Reserve groups are for any later change. The
+base, and with it the ECO revision, takes both sets. Revision 2 takes the
+reserve alone, since its RTL already holds the 12-beat hold.
+
+========================= ====================== ====== ======== ========
+Kind                      Cell                   Bank   Control  Reserve
+========================= ====================== ====== ======== ========
+Multiplexer               sg13g2_mux2_1          9      1        1
+AND                       sg13g2_and2_1          0      1        1
+OR                        sg13g2_or2_1           0      3        1
+NAND                      sg13g2_nand2_1         0      2        1
+NOR                       sg13g2_nor2_1          0      2        1
+NOR, one input inverted   sg13g2_nor2b_1         1      3        1
+AND-OR-invert             sg13g2_a21oi_1         0      1        1
+OR-AND-invert             sg13g2_o21ai_1         0      1        1
+Inverter                  sg13g2_inv_1           1      2        2
+Buffer                    sg13g2_buf_2           2      2        1
+Buffer                    sg13g2_buf_4           1      1        1
+Delay cell, for hold      sg13g2_dlygate4sd3_1   1      2        1
+Scan flip-flop            sg13g2_sdfrbpq_1       0      1        1
+Spares in all                                    15     22       14
+Tie cells                 sg13g2_tielo, tiehi    5      6        5
+Area (um2), ties included                        263    312      229
+========================= ====================== ====== ======== ========
+
+A cell is named after its group, its cell and an index, for example
+``spare_bank0_2_mux2_1_4``, and a tie cell ``spare_bank0_2_tielo0``.
+
+================== ======== ============================== ==============================
+Group              Type     Point (um, die coordinates)    Serves
+================== ======== ============================== ==============================
+bank0_1 to bank0_4 bank     x 230, 360, 665, 795; y 1212   read pins of u_sbuf0
+bank1_1 to bank1_4 bank     x 230, 360, 665, 795; y 731    read pins of u_sbuf1
+ctl_enable_1       control  1225, 500                      trellis enable logic
+ctl_enable_2       control  1240, 385                      trellis enable logic
+ctl_sequencer      control  1330, 460                      sequencer
+ctl_traceback      control  1035, 625                      traceback enable
+out_buffer         control  1495, 520                      output buffer
+reserve_i_j        reserve  80 + 160 i, 80 + 160 j         any later change
+================== ======== ============================== ==============================
+
+Four bank groups stand along the read-pin edge of each sample bank, so
+that every read bit has a free multiplexer within 100 um (DR-27). In run
+13 the farthest bit was 76.3 um away (u_sbuf0, B_DOUT[15]). The reserve
+points form a 160 um grid over the core. Inside the trellis loop's region
+(x 880 to 1460 um, y 715 to 1235 um), where the add-compare-select paths
+leave the least slack, only every other point is kept (i + j even).
+Points that fall on an SRAM or find no free rows are dropped, which
+leaves 90 reserve groups over the logic channels.
+
+========== ============================== ====== ===== ========== ==============
+Level      Groups                         Spares Ties  Area (um2) Share of core
+========== ============================== ====== ===== ========== ==============
+base, ECO  8 bank, 5 control, 90 reserve  1,490  520   24,240     0.82%
+rev2       90 reserve                     1,260  450   20,575     0.70%
+========== ============================== ====== ===== ========== ==============
+
+The shares are of the 2,948,472 um2 core. In run 13, the first layout
+with spares, the base reached a utilization of 0.545 after placement
+against the planned 0.52, and 0.82 points of that are the spares. The
+floorplan check allows repair 0.10 above the plan.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The flip-flops of the known change hang on ungated leaves of clk. Their
+names (``spare_ctl_*``, ``spare_out_*``) are among the unit patterns of
+the branches ``control`` and ``output``, so the four control groups'
+flip-flops join ``control`` and out_buffer's joins ``output``. Below
+u_cg_trellis a spare flip-flop that carries ``trellis_hold`` would close
+the gate at 12 beats and would then never be clocked again, which holds
+the trellis for good (DR-28). Each reserve flip-flop joins the nearest
+ungated branch. In run 13 none of the 95 spare flip-flops was below a
+clock gate, and the tree reached 2.462 ns of insertion and 0.544 ns of
+skew at the slow corner, within 2.7 ns and 0.6 ns.
+
+Every spare flip-flop is in a scan chain, with D tied low and its reset
+tied high, so the shift test covers it like any other register. Because
+the spares are clocked, they cost clock power. The base's 95 spare
+flip-flops come to about 1.9% of the block's 4,920 registers, and the
+clock network's power grows roughly with its sinks. The measured power
+will come with the record of the release run.
+
+Known change
+~~~~~~~~~~~~
+
+The known groups are sized from release 1.0's patch in run 09, which
+added 87 cells and moved 2. Those were the 2 flip-flops, 2 tie cells for
+their resets, 70 gates and 13 repair buffers, and the moved and resized
+cells were base repair buffers. With spares, the flip-flops' resets use
+the groups' own tie cells. The table sets each part of that patch against
+the spares of the 13 known groups. The reserve adds one of each gate kind
+per group on top.
+
+========================================== ====== ==================================================
+Part of the patch (run 09)                 Cells  Spares in the known groups
+========================================== ====== ==================================================
+Hold multiplexers (DR-20)                  48     77 multiplexers, 72 of them along the read pins
+Gates on the enables, 14 hold and 2 select 16     20 AND and OR, 23 NOR with one input inverted
+Next-state gates of the two flip-flops     6      10 NAND, 10 NOR, 5 AOI, 5 OAI, 18 inverters
+Flip-flops                                 2      4 on branch control, 1 on branch output
+Repair buffers                             13     39 buffers, 18 delay cells
+Base buffers moved (2) and resized (2)     4      served by the same spare buffers
+========================================== ====== ==================================================
+
+The control mix holds AND and OR gates, which NAND and NOR spares with
+an inverter each could replace, but only at one more spare and net per
+gate (DR-26). The output branch has exactly one spare flip-flop, which
+is ``buffer_high``'s.
+
 Sign-off
 --------
 
@@ -400,8 +579,17 @@ The block is one flat level, ``vamos_mud``, signed off with the sign-off
 command against the specification's limits (signoff/vamos_mud.limits.toml).
 The project's own scripts measure what that command does not: the scan
 shift through every chain, the four-state check that no control output is
-unknown after reset, utilization and pin sides, insertion delay and skew,
-the two-cycle step and the ECO's disturbed cells.
+unknown after reset, utilization and pin sides, the pins against the pin
+table, the spare map, insertion delay and skew, the two-cycle step, the
+ECO's spares put to use and its layers below Metal1.
+
+Each stage of the flow is rebuilt when any setting that it reads
+changes. The thread count, the tool version, the Liberty and LEF paths
+and their content, SPARE_SETS and the pin table are all inputs of the
+stages that read them. Runs 10 and 11 had used a base synthesized with
+the kit's own cell Liberty, from before the flow moved to the platform's
+copy, because the Liberty path was then no input of synthesis and the
+netlist was never made again.
 
 Reference model and test channel
 --------------------------------
