@@ -5,8 +5,10 @@ These notes are for the chip team that places two instances of
 ``vamos_mud``, one per receive branch, next to the channel decoder. Both
 instances and the decoder share one clock root. Release 1.0 has two
 revisions with the same ports and the same layout plan, and revision 2
-keeps them too. The chip takes the one that matches the decoder's stepping
-and the modem firmware.
+keeps them too. Release 1.2 puts spare cells into every level and makes
+the ECO revision a change of the metal and via layers alone. The chip
+takes the revision that matches the decoder's stepping and the modem
+firmware.
 
 Revisions
 ---------
@@ -32,10 +34,47 @@ revisions behaves the same, cycle for cycle. A base instance behind a
 decoder of the next stepping would cut bursts short, so both instances must
 be of the revision that suits the decoder.
 
-The ECO revision is a patch on the base's routed layout, which adds two
-flip-flops and changes three enables next to the output buffer's occupancy
-register. Its outline, pins and supply grid therefore stay those of the
-base.
+The ECO revision adds two flip-flops and changes three enables next to
+the output buffer's occupancy register. From release 1.2 it does so by
+wiring spare cells that the base already holds, so it adds, moves and
+removes no cell. Its outline, pins, cells, clock tree and supply grid
+therefore stay those of the base, and only its metal and via masks
+differ.
+
+Tape-out and the decoder stepping
+---------------------------------
+
+The chip tapes out the base revision of release 1.2 now, for the
+decoder's present stepping. When the next stepping is approved, the ECO
+revision's metal and via masks replace the base's, and every other mask
+is used again as it stands. The ECO's masks fit only a base that holds
+the same spare cells in the same places, so the base must come from the
+same release as the ECO revision. On release 1.0's base, which has no
+spares, the stepping would need new base layers as well.
+
+Revision 2 is a separate design with a full mask set of its own, since
+its cells differ from the base's from the lowest layer up. It serves
+both steppings without a change.
+
+Masks of the ECO revision
+-------------------------
+
+The ECO revision changes the signal wiring and nothing else. Against the
+base of the same release its layers stand as follows:
+
+================================== ==========================================================
+Layers                             ECO revision against the base
+================================== ==========================================================
+Every layer below Metal1           unchanged, contacts included
+Metal1 to Metal5, Via1 to Via4     changed (new wires, vias and antenna jumpers)
+TopVia1, TopMetal1                 unchanged (the supply straps and pins)
+TopVia2, TopMetal2                 the chip's, with nothing of the block
+================================== ==========================================================
+
+The ECO revision's sign-off configuration keeps the base's layers below
+Metal1, its ports, pins, pin order, outline and clock tree, with no cell
+added or moved. ``make check-base-layers`` compares the two GDS on every
+layer below Metal1 and fails on any difference.
 
 Views
 -----
@@ -139,6 +178,14 @@ those of the release run (run 09, commit a29c492), whose die is the frozen
 2186.88 x 1383.48 um. The ECO revision keeps the base's pins, which its
 sign-off configuration's frozen check and ``make check-eco`` confirm.
 
+From release 1.2 the pins and their order are those of release 1.0 in
+every level. Each level's floorplan places its 204 signal pins from one
+committed pin table, written once from release 1.0's base (run 09, which
+run 12 repeated), and stops on a port that the table lacks.
+``make check-pins`` compares the final layout and the abstract of every
+level with the table (layer, shape, place, names and order along each
+edge), so the tables above hold for every level of release 1.2.
+
 Clock
 -----
 
@@ -187,6 +234,11 @@ moves the mean by at most 1 ps, so the chip balances both revisions alike.
 The SRAM clock pins are A_CLK of the six single-port SRAMs and A_CLK and
 B_CLK of the two two-port ones.
 
+From release 1.2 the spare flip-flops are clk registers too, 95 in the
+base and 90 in revision 2. The ECO revision puts two of them to use and
+keeps the base's clock tree and sinks. Release 1.2's clock figures will
+come from its release run.
+
 Power
 -----
 
@@ -217,6 +269,10 @@ the clock network with 760 more flip-flops, and its static drop was
 0.069% on VDD and 0.047% on VSS. The choice's own activity at
 OFFSET_MODE 1 was not measured.
 
+The spare flip-flops of release 1.2 are clocked like every other
+register, about 2% more clock sinks, and release 1.2's power figures
+will come from its release run.
+
 Resets and test
 ---------------
 
@@ -225,7 +281,47 @@ Both resets are asynchronous inputs and must stay low for at least 100 ns
 both edges, and hresetn is released synchronously. In scan shift mode
 test_mode is 1, scan_en shifts, both clocks run at 25 MHz and the reset
 synchronizers pass the reset ports through. Chains 0 to 6 hold clk
-flip-flops and chain 7 the hclk ones.
+flip-flops and chain 7 the hclk ones. From release 1.2 the spare
+flip-flops are in chains 0 to 6 as well.
+
+Spare cells
+-----------
+
+Every level of release 1.2 holds spare cells for a later change in the
+metal and via layers. They stand in groups at fixed sites, placed ahead
+of the logic cells and fixed from then on. The specification's section
+"Spare cells" gives every group's point and the full mix.
+
+========= ===== ===== ============================================ =============================================
+Group     Base  Rev2  Where                                        Spares in each group
+========= ===== ===== ============================================ =============================================
+bank      8     0     four along the read-pin edge of each sample  9 multiplexers, 1 NOR with one input
+                      bank, every read bit within 100 um of a      inverted, 1 inverter, 3 buffers, 1 delay cell
+                      free multiplexer
+control   5     0     the trellis enable logic (2), the sequencer, 1 multiplexer, 1 AND, 3 OR, 2 NAND, 2 NOR,
+                      the traceback enable, the output buffer      3 NOR with one input inverted, 1 AOI, 1 OAI,
+                                                                   2 inverters, 3 buffers, 2 delay cells,
+                                                                   1 scan flip-flop
+reserve   90    90    a 160 um grid over the logic channels,       1 multiplexer, 1 AND, 1 OR, 1 NAND, 1 NOR,
+                      every other point in the trellis loop's      1 NOR with one input inverted, 1 AOI, 1 OAI,
+                      region                                       2 inverters, 2 buffers, 1 delay cell,
+                                                                   1 scan flip-flop
+========= ===== ===== ============================================ =============================================
+
+The base holds 1,490 spares and 520 tie cells, revision 2 1,260 and
+450. Each cell is named after its group, for example
+``spare_bank0_2_mux2_1_4`` or ``spare_reserve_3_5_sdfrbpq_1_0``. Every
+input is tied low through a tie cell of its own group, a flip-flop's
+reset high, and every output is open, so a change connects a spare by
+moving its inputs from the tie to the nets it needs and wiring its
+output. The spare flip-flops are in the scan chains with D tied low and
+hang on ungated leaves of clk: those of the control groups on the
+branch ``control``, out_buffer's on ``output``, and the reserve's on the
+nearest branch. None of them is below a clock gate.
+
+The ECO revision uses some of the base's spares for the known change.
+What it leaves free is what a further change can use, and
+``make check-eco`` lists the spares put to use by name.
 
 Detection limit
 ---------------
@@ -305,10 +401,10 @@ right half keeps t = 0 and loses user 1. On random five-tap channels at
 keeps release 1.0's offsets on those channels.
 
 Revision 2 has the same ports, pins and pin order as release 1.0 (its
-floorplan takes every pin from the base's, and its pin table equals the
-base's line for line), the same outline, SRAM placement and grid, and a
-clock tree built by the same scripts. Its clock insertion delay, measured
-as in the Clock section (run 12, commit 46691da):
+floorplan places them from the pin table of the Pins section), the same
+outline, SRAM placement and grid, and a clock tree built by the same
+scripts. Its clock insertion delay, measured as in the Clock section
+(run 12, commit 46691da):
 
 ======== ==================== ================================
 Corner   Clock pins           Min, mean and max (ns)
