@@ -175,6 +175,7 @@ clean:
 include eco.mk
 include pins.mk
 include spares.mk
+include gdscheck.mk
 include rev2.mk
 include handoff.mk
 include ci.mk

@@ -25,7 +25,7 @@ proc verdict {passed name text} {
 
 # Outline, rows, pins and cells as a DEF gives them; DEF escapes brackets in names
 proc read_def {file} {
-    set layout [dict create outline {} rows {} pins {} cells {}]
+    set layout [dict create outline {} rows {} pins {} cells {} nets {}]
     set in [open $file]
     set section ""
     set entry ""
@@ -39,7 +39,8 @@ proc read_def {file} {
             } elseif {[regexp {^(COMPONENTS|PINS) } $line -> section]} {
                 set entry ""
             } elseif {[string match "NETS *" $line]} {
-                break
+                set section NETS
+                set entry ""
             }
             continue
         }
@@ -50,7 +51,9 @@ proc read_def {file} {
         append entry " " $line
         if {![string match "*;" $line]} continue
         set name [string map {\\ {}} [lindex $entry 1]]
-        if {$section eq "COMPONENTS"} {
+        if {$section eq "NETS"} {
+            dict set layout nets $name [zlib crc32 $entry]
+        } elseif {$section eq "COMPONENTS"} {
             if {![regexp {\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orient]} {
                 error "check_eco: no place for component $name in $file"
             }
@@ -61,8 +64,9 @@ proc read_def {file} {
         set entry ""
     }
     close $in
-    if {![dict size [dict get $layout cells]] || ![dict size [dict get $layout pins]] || [dict get $layout outline] eq ""} {
-        error "check_eco: $file has no outline, components or pins"
+    if {![dict size [dict get $layout cells]] || ![dict size [dict get $layout pins]] || ![dict size [dict get $layout nets]]
+        || [dict get $layout outline] eq ""} {
+        error "check_eco: $file has no outline, components, pins or nets"
     }
     return $layout
 }
@@ -111,11 +115,61 @@ dict for {name place} $base_cells {
 foreach kind {added removed resized moved fill_added fill_removed} {
     puts $report "$kind [llength [dict get $counts $kind]]: [lsort [dict get $counts $kind]]"
 }
+# Spares put to use: a logic spare whose output drives a net, a flip-flop whose D left its tie.
+# Each counts as a cell added against the limit, since the change could not be made without it.
+proc tie_kind {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string map {sg13g2_tielo lo sg13g2_tiehi hi} [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return ""
+}
+set used {}
+set used_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} continue
+    if {$master in $scan_cells} {
+        if {[tie_kind [[$inst findITerm D] getNet]] ne "lo"} {
+            lappend used [$inst getName]
+            lappend used_flops $inst
+        }
+    } elseif {[[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend used [$inst getName]
+    }
+}
+puts $report "spares_used [llength $used]: [lsort $used]"
 set disturbed [expr {[llength [dict get $counts added]] + [llength [dict get $counts moved]]}]
-verdict [expr {$disturbed <= $eco_cell_limit}] cells [format "%d added, %d moved (%d, limit %d); %d resized, %d removed; fill %d added, %d removed" \
-    [llength [dict get $counts added]] [llength [dict get $counts moved]] $disturbed $eco_cell_limit \
+set unchanged [expr {!$disturbed && ![llength [dict get $counts resized]] && ![llength [dict get $counts removed]]
+    && ![llength [dict get $counts fill_added]] && ![llength [dict get $counts fill_removed]]}]
+verdict $unchanged base_cells [format "%d added, %d moved, %d resized, %d removed; fill %d added, %d removed" \
+    [llength [dict get $counts added]] [llength [dict get $counts moved]] \
     [llength [dict get $counts resized]] [llength [dict get $counts removed]] \
     [llength [dict get $counts fill_added]] [llength [dict get $counts fill_removed]]]
+set counted [expr {$disturbed + [llength $used]}]
+verdict [expr {$counted <= $eco_cell_limit}] cells [format "%d spares put to use, counted as added, and %d other cells added or moved (%d, limit %d)" \
+    [llength $used] $disturbed $counted $eco_cell_limit]
+
+# Nets whose wiring or pins differ from the base's
+set rerouted {}
+dict for {name text} [dict get $eco nets] {
+    if {![dict exists $base nets $name] || [dict get $base nets $name] ne $text} {
+        lappend rerouted $name
+    }
+}
+set gone 0
+dict for {name text} [dict get $base nets] {
+    if {![dict exists $eco nets $name]} {
+        incr gone
+    }
+}
+puts $report "nets_rerouted [llength $rerouted]: [lsort $rerouted]"
+verdict 1 nets [format "%d nets rerouted or new, %d gone, of %d" [llength $rerouted] $gone [dict size [dict get $eco nets]]]
 
 # SRAMs: same place and orientation
 set moved_macros {}
@@ -127,14 +181,8 @@ foreach inst [macros] {
 }
 verdict [expr {[llength [macros]] && ![llength $moved_macros]}] macros "[llength [macros]] SRAMs, [llength $moved_macros] moved [lrange $moved_macros 0 7]"
 
-# New flip-flops: each on a leaf of the named branches within the fanout limit, and in a chain
-set new_flops {}
-foreach name [dict get $counts added] {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] in $scan_cells} {
-        lappend new_flops $inst
-    }
-}
+# Spare flip-flops put to use: each on a leaf of its planned branch, which is ungated, and in a chain
+set new_flops $used_flops
 verdict [expr {[llength $new_flops] > 0}] new_flip_flops "[llength $new_flops]: [lmap inst $new_flops { plain_name $inst }]"
 
 proc branch_of {net} {
@@ -162,13 +210,13 @@ foreach flop $new_flops {
     set sinks [llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
     set branch [branch_of $net]
     set expected ""
-    foreach {pattern name} $eco_clock_branches {
+    foreach {name pattern} $eco_spare_branches {
         if {[string match $pattern [plain_name $flop]]} {
             set expected $name
         }
     }
-    verdict [expr {$branch ne "" && $branch eq $expected && $sinks <= $eco_leaf_limit}] clock_leaf \
-        "[plain_name $flop] on [$net getName] of branch '$branch' (its unit's is '$expected'), $sinks sinks, limit $eco_leaf_limit"
+    verdict [expr {$branch ne "" && $branch eq $expected && $sinks <= 8}] clock_leaf \
+        "[plain_name $flop] on [$net getName] of branch '$branch' (its group's is '$expected'), $sinks sinks, limit 8"
 }
 
 # Chains: from each scan output back to its scan input, through the flip-flops' scan data pins

@@ -12,293 +12,307 @@ set results $eco_results
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The base's timing in this flow's settings, the reference for the patch's
 read_extracted_parasitics eco_base
 report_scene_slacks $results/eco_base_slacks.rpt
 
-# Fill comes out here and goes back in the fill stage wherever the new cells left it room; the
-# fill stage also reads where every other cell stood
-set fill [open $results/eco_base_fill.txt w]
-set cells [open $results/eco_base_cells.txt w]
+# Every cell of the base, fill included, as it stands: the patch keeps all of them
+set out [open $results/eco_base_cells.txt w]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    set entry [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-    puts [expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $fill : $cells}] $entry
+    puts $out [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
-close $fill
-close $cells
-remove_fillers
+close $out
 
-global_route -start_incremental
-
-# Logic patch
-set new_cells {}
-set new_flops {}
-set beside [dict create]
-set touched [dict create]
-set ties 0
-
-proc plan_net {name} {
-    if {$name in {1'b0 1'b1}} {
-        set master [expr {$name eq "1'b1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-        set tie [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_[incr ::ties]]
-        lappend ::new_cells $tie
-        set net [odb::dbNet_create $::block eco_tie_net_$::ties]
-        [$tie getFirstOutput] connect $net
-        return $net
-    }
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-    }
-    return $net
-}
-
-proc hook {inst pin name} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "eco_patch: [$inst getName] has no pin $pin"
-    }
-    set net [plan_net $name]
-    $iterm connect $net
-    dict set ::touched [$net getName] $net
-}
-
+# Plan: read whole, then applied once every new cell has its spare
+set plan_cells {}
+set plan_moves {}
 proc eco_flop {name master pins} {
-    if {![dict exists $::scan_twins $master]} {
-        error "eco_patch: new flip-flop $name is a $master, which has no scan twin"
-    }
-    set inst [odb::dbInst_create $::block [$::db findMaster [dict get $::scan_twins $master]] $name]
-    dict for {pin net} $pins {
-        hook $inst $pin $net
-    }
-    lappend ::new_flops $inst
-    lappend ::new_cells $inst
+    lappend ::plan_cells [list $name [dict get $::scan_twins $master] $pins]
 }
-
 proc eco_cell {name master pins near} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    dict for {pin net} $pins {
-        hook $inst $pin $net
-    }
-    lappend ::new_cells $inst
-    if {$near ne ""} {
-        set neighbour [$::block findInst $near]
-        if {$neighbour eq "NULL"} {
-            error "eco_patch: the plan places $name beside $near, which the base lacks"
-        }
-        dict set ::beside $inst $neighbour
-    }
+    lappend ::plan_cells [list $name $master $pins]
 }
-
 proc eco_move {name pin net} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco_patch: the plan names $name, which the base lacks"
-    }
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set ::touched [$old getName] $old
-    }
-    $iterm disconnect
-    hook $inst $pin $net
+    lappend ::plan_moves [list $name $pin $net]
 }
-
 source $eco_plan
 
-# Every new net has one driver
-dict for {name net} $touched {
-    set drivers [llength [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]]
-    incr drivers [llength [lmap bterm [$net getBTerms] { if {[$bterm getIoType] ne "INPUT"} continue; set bterm }]]
-    if {$drivers != 1 && [llength [$net getITerms]]} {
-        error "eco_patch: net $name has $drivers drivers after the patch"
-    }
-}
-
-# Places: a cell that the plan puts beside a base cell goes there, every other new cell to the
-# centre of the cells that it connects to, new ones included once they have a place. Wide nets
-# (resets, scan enable) would pull everything to the die's middle.
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc place_new_cells {} {
-    set placed [dict create]
-    for {set round 0} {$round < $::eco_placement_rounds} {incr round} {
-        foreach inst $::new_cells {
-            if {[dict exists $::beside $inst]} {
-                $inst setLocation {*}[center [dict get $::beside $inst]]
-                $inst setPlacementStatus PLACED
-                dict set placed $inst 1
-                continue
+# A cell's kind without its drive strength: nor2_2 and nor2_1 are both nor2
+proc family {master} {
+    regsub {_\d+$} [string range $master 7 end] {} kind
+    return $kind
+}
+
+# Where each new cell wants to be: the centre of the base cells on its nets, and of the new cells
+# there once they have a place. Wide nets (resets, scan enable) would pull it to the die's middle.
+set users [dict create]
+foreach entry $plan_cells {
+    lassign $entry name master pins
+    dict for {pin net} $pins {
+        dict lappend users $net $name
+    }
+}
+set moved_onto [dict create]
+foreach move $plan_moves {
+    lassign $move name pin net
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_patch: the plan names $name, which the base lacks"
+    }
+    dict lappend moved_onto $net $inst
+}
+set wanted [dict create]
+
+# The hold multiplexers stand at the read pins that their data come from, through the base's
+# buffers, so that the groups along each bank's edge serve them and the read pins see short wires
+proc read_pin {net} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
             }
-            set sum_x 0
-            set sum_y 0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $::eco_wide_net} continue
-                foreach other [$net getITerms] {
-                    set neighbour [$other getInst]
-                    if {$neighbour eq $inst || ($round == 0 && $neighbour in $::new_cells)} continue
-                    lassign [center $neighbour] x y
-                    incr sum_x $x
-                    incr sum_y $y
-                    incr count
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$driver getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst getFirstInput] getNet]
+    }
+    return ""
+}
+foreach entry $plan_cells {
+    lassign $entry name master pins
+    if {![string match $eco_read_mux_pattern $name]} continue
+    set pin [read_pin [$block findNet [dict get $pins A0]]]
+    if {$pin eq ""} {
+        error "eco_patch: $name takes no read data from an SRAM"
+    }
+    dict set wanted $name $pin
+}
+
+for {set round 0} {$round < $eco_placement_rounds} {incr round} {
+    foreach entry $plan_cells {
+        lassign $entry name master pins
+        if {[string match $eco_read_mux_pattern $name]} continue
+        set points {}
+        dict for {pin net_name} $pins {
+            if {$net_name in {1'b0 1'b1}} continue
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && [llength [$net getITerms]] <= $eco_wide_net} {
+                foreach iterm [$net getITerms] {
+                    lappend points [center [$iterm getInst]]
                 }
             }
-            if {!$count} continue
-            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-            $inst setPlacementStatus PLACED
-            dict set placed $inst 1
+            if {[dict exists $moved_onto $net_name]} {
+                foreach inst [dict get $moved_onto $net_name] {
+                    lappend points [center $inst]
+                }
+            }
+            foreach other [dict get $users $net_name] {
+                if {$other ne $name && [dict exists $wanted $other]} {
+                    lappend points [dict get $wanted $other]
+                }
+            }
         }
-    }
-    foreach inst $::new_cells {
-        if {![dict exists $placed $inst]} {
-            error "eco_patch: [$inst getName] connects to nothing with a place"
+        if {![llength $points]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
         }
+        dict set wanted $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
     }
 }
-place_new_cells
 
-# Clock: each new flip-flop joins the nearest leaf of its branch that has room, one new
-# flip-flop a leaf; the cells move again with the leaf's sinks in view
-proc leaves_below {net} {
-    set leaves {}
-    set sinks 0
+# Free spares by kind: a logic spare whose output is open, a flip-flop whose D is still tied
+proc tie_kind {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-            lappend leaves {*}[leaves_below [[$inst getFirstOutput] getNet]]
-        } else {
-            incr sinks
+        if {[$iterm isOutputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            return [string map {sg13g2_tielo lo sg13g2_tiehi hi} [$master getName]]
         }
     }
-    if {$sinks} {
-        lappend leaves [list $net $sinks]
+    return ""
+}
+set pool [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} continue
+    if {$master in $scan_cells} {
+        if {[tie_kind [[$inst findITerm D] getNet]] ne "lo"} continue
+    } elseif {[[$inst getFirstOutput] getNet] ne "NULL"} {
+        continue
     }
-    return $leaves
+    dict lappend pool [family $master] $inst
 }
 
-set taken {}
-foreach flop $new_flops {
-    set branch ""
-    foreach {pattern name} $eco_clock_branches {
-        if {[string match $pattern [plain_name $flop]]} {
-            set branch $name
+# Nearest free spare of the kind; flip-flops only from the groups on their planned clock branch
+proc take_spare {name master} {
+    set kind [family $master]
+    set pattern spare_*
+    if {$master in $::scan_cells} {
+        foreach {plan_pattern branch} $::eco_clock_branches {
+            if {[string match $plan_pattern $name]} {
+                set pattern [dict get $::eco_spare_branches $branch]
+            }
         }
     }
-    set buffer [$block findInst clock_branch_$branch]
-    if {$buffer eq "NULL"} {
-        error "eco_patch: no clock branch for [plain_name $flop]"
+    if {![dict exists $::wanted $name]} {
+        error "eco_patch: $name connects to nothing with a place"
     }
-    lassign [center $flop] x y
+    lassign [dict get $::wanted $name] x y
     set best ""
     set nearest Inf
-    foreach leaf [leaves_below [[$buffer getFirstOutput] getNet]] {
-        lassign $leaf net sinks
-        if {$sinks + 1 > $eco_leaf_limit || $net in $taken} continue
-        lassign [center [[$net getFirstOutput] getInst]] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach inst [expr {[dict exists $::pool $kind] ? [dict get $::pool $kind] : {}}] {
+        if {![string match $pattern [$inst getName]]} continue
+        lassign [center $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
         if {$distance < $nearest} {
             set nearest $distance
-            set best $net
+            set best $inst
         }
     }
     if {$best eq ""} {
-        error "eco_patch: no leaf of branch $branch has room for [plain_name $flop]"
+        error "eco_patch: no free spare $kind ($pattern) for $name"
     }
-    lappend taken $best
-    [$flop findITerm CLK] connect $best
-    dict set touched [$best getName] $best
-    puts [format "eco_patch: %s on leaf %s of branch %s, %d sinks before" [plain_name $flop] [$best getName] $branch \
-        [expr {[llength [$best getITerms]] - 2}]]
-}
-place_new_cells
-
-# Scan: each new flip-flop goes into the nearest link of a chain on its clock, ahead of that
-# link's flip-flop, and takes that flip-flop's scan enable where it has room
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_cells && $inst ni $new_flops} {
-        lappend scan_flops $inst
-    }
-}
-foreach flop $new_flops {
-    set clock [clock_port [$flop findITerm CLK]]
-    lassign [center $flop] x y
-    set ranked {}
-    foreach inst $scan_flops {
-        lassign [center $inst] other_x other_y
-        lappend ranked [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $inst]
-    }
-    set next ""
-    foreach entry [lsort -integer -index 0 $ranked] {
-        set inst [lindex $entry 1]
-        set enable [[$inst findITerm SCE] getNet]
-        if {$enable eq "NULL" || [llength [$enable getITerms]] > $eco_scan_fanout_limit} continue
-        if {[clock_port [$inst findITerm CLK]] ne $clock} continue
-        set next $inst
-        break
-    }
-    if {$next eq ""} {
-        error "eco_patch: no scan flip-flop on $clock for [$flop getName]"
-    }
-    set link [$next findITerm SCD]
-    set previous [$link getNet]
-    [$flop findITerm SCD] connect $previous
-    [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
-    $link disconnect
-    $link connect [[$flop findITerm Q] getNet]
-    foreach net [list $previous [[$flop findITerm Q] getNet] [[$next findITerm SCE] getNet]] {
-        dict set touched [$net getName] $net
-    }
-    lappend scan_flops $flop
-    puts "eco_patch: [$flop getName] in the chain on $clock after [$previous getName], ahead of [$next getName]"
+    dict set ::pool $kind [lsearch -all -inline -not -exact [dict get $::pool $kind] $best]
+    return [list $best $nearest]
 }
 
-# Legal places: base cells stay locked, so only the new ones move
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    if {$inst in $new_cells} continue
-    dict set statuses $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# Spares: flip-flops first, since few stand on the right branch, then multiplexers, then the rest
+set order {}
+foreach pass {flop mux other} {
+    foreach entry $plan_cells {
+        set master [lindex $entry 1]
+        set is_flop [expr {$master in $scan_cells}]
+        set is_mux [string match *mux* $master]
+        if {($pass eq "flop" && $is_flop) || ($pass eq "mux" && $is_mux) || ($pass eq "other" && !$is_flop && !$is_mux)} {
+            lappend order $entry
+        }
     }
 }
-set wanted [dict create]
-foreach inst $new_cells {
-    dict set wanted $inst [center $inst]
-}
-detailed_placement -max_displacement $eco_max_displacement
-dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
-}
+set spare_of [dict create]
 set out [open $results/eco_patch_cells.rpt w]
-foreach inst $new_cells {
-    lassign [dict get $wanted $inst] x y
-    lassign [center $inst] placed_x placed_y
-    puts $out [format "%-44s %-18s %9.2f %9.2f  moved %6.2f um" [$inst getName] [[$inst getMaster] getName] \
-        [um $placed_x] [um $placed_y] [um [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]]
+foreach entry $order {
+    lassign $entry name master pins
+    lassign [take_spare $name $master] spare distance
+    dict set spare_of $name $spare
+    lassign [center $spare] x y
+    puts $out [format "%-36s %-18s %-40s %-20s %9.2f %9.2f  %7.2f um from its point" $name $master [$spare getName] \
+        [[$spare getMaster] getName] [um $x] [um $y] [um $distance]]
 }
 close $out
-puts "eco_patch: [llength $new_cells] cells added, [llength $new_flops] of them flip-flops"
+
+global_route -start_incremental
+
+# Connections: a spare's pins leave their ties for the plan's nets. The flip-flop's Q net stays
+# the scan chain's link and takes the plan's name.
+set touched [dict create]
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] $net
+    }
+}
+proc hook {inst pin name} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco_patch: [$inst getName] has no pin $pin"
+    }
+    set old [$iterm getNet]
+    if {$name in {1'b0 1'b1}} {
+        if {[tie_kind $old] eq [expr {$name eq "1'b0" ? "lo" : "hi"}]} return
+        error "eco_patch: [$inst getName]/$pin wants $name, which its group does not tie it to"
+    }
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        touch $old
+        $iterm disconnect
+    }
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    $iterm connect $net
+    touch $net
+}
+
+foreach entry $order {
+    lassign $entry name master pins
+    set spare [dict get $spare_of $name]
+    $spare setDoNotTouch 0
+    if {$master in $scan_cells} {
+        set link [[$spare findITerm Q] getNet]
+        set q_name [dict get $pins Q]
+        if {[$block findNet $q_name] ne "NULL"} {
+            error "eco_patch: net $q_name exists ahead of its flip-flop"
+        }
+        $link rename $q_name
+        touch $link
+        dict unset pins Q
+    }
+    dict for {pin net} $pins {
+        hook $spare $pin $net
+    }
+}
+foreach move $plan_moves {
+    lassign $move name pin net
+    hook [$block findInst $name] $pin $net
+}
+
+# Ties left without loads lose their nets; their cells stay where they are
+dict for {name net} $touched {
+    if {[tie_kind $net] eq ""} continue
+    if {[llength [$net getITerms]] == 1} {
+        dict unset touched $name
+        set driver [lindex [$net getITerms] 0]
+        [$driver getInst] setDoNotTouch 0
+        $driver disconnect
+        odb::dbNet_destroy $net
+    }
+}
+
+# Every net of the patch has one driver
+dict for {name net} $touched {
+    set drivers [llength [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]]
+    incr drivers [llength [lmap bterm [$net getBTerms] { if {[$bterm getIoType] ne "INPUT"} continue; set bterm }]]
+    if {$drivers != 1} {
+        error "eco_patch: net $name has $drivers drivers after the patch"
+    }
+}
 
 # Routes: the touched nets lose their wires and are routed again
+set out [open $results/eco_patch_nets.txt w]
 dict for {name net} $touched {
+    puts $out $name
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+close $out
 global_route -end_incremental
 detailed_route -output_drc $results/eco_patch_drc.rpt -verbose 1
 check_routed $results/eco_patch_drc.rpt
 
-connect_supplies
 check_supplies
 check_placement -verbose
+puts "eco_patch: [dict size $spare_of] spares put to use, [llength $plan_moves] base pins moved, [dict size $touched] nets rerouted"
 save_stage e1_patch
