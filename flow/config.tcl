@@ -101,6 +101,9 @@ set spare_mixes {
     control {sg13g2_or2_1 3 sg13g2_and2_1 1 sg13g2_nor2b_1 3 sg13g2_nor2_1 2 sg13g2_nand2_1 2 sg13g2_a21oi_1 1
              sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
              sg13g2_sdfrbpq_1 1}
+    output  {sg13g2_or2_1 3 sg13g2_and2_1 1 sg13g2_nor2b_1 3 sg13g2_nor2_1 2 sg13g2_nand2_1 2 sg13g2_a21oi_1 1
+             sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
+             sg13g2_sdfrbpq_1 2}
     reserve {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_nor2b_1 1 sg13g2_a21oi_1 1
              sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
              sg13g2_sdfrbpq_1 1}
@@ -124,7 +127,7 @@ set spare_known_groups {
     ctl_enable_2   control 1240  385
     ctl_sequencer  control 1330  460
     ctl_traceback  control 1035  625
-    out_buffer     control 1495  520
+    out_buffer     output  1495  520
 }
 set spare_read_distance 100.0
 
@@ -136,6 +139,12 @@ set spare_trellis_region {880 715 1460 1235}
 
 # Which sets a level gets: revision 2 holds the 12-beat hold in its RTL, so it takes the reserve alone
 set spare_sets [expr {[info exists ::env(SPARE_SETS)] ? $::env(SPARE_SETS) : {known reserve}}]
+
+# The registers that take each sample bank's read data stand in a band along its read-pin edge,
+# beside the spare multiplexers that the stepping's hold puts between them and the pins; a band's
+# depth is given from the edge outwards, beyond the keep-out
+set read_register_banks {u_sbuf0.u_macro u_sbuf1.u_macro}
+set read_register_band 40.0
 
 # Placement
 set place_density 0.60
@@ -168,7 +177,8 @@ set clock_trunk_layers {Metal4 Metal5}
 
 # Branches: a buffer at the centre of its sinks, fed from a trunk buffer. A sink joins the branch
 # that names its unit, else the nearest branch point. Leaves of the trellis control and of the
-# output buffer hold 6 sinks, so that a late flip-flop can join one; all others hold 8. The
+# output buffer hold 6 sinks, so that a later metal change can hang a spare flip-flop from
+# another group on one; all others hold 8. The
 # SRAMs' clock pins are scheduled early by the amount given, which their read paths and the
 # hold of their inputs (up to 1.1 ns at the slow corner) both want.
 set clock_branches {

@@ -27,6 +27,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "global_place: $fenced sample input flip-flops in the west logic column"
 
+# Read registers of the sample banks in a band along each bank's read-pin edge
+foreach name $read_register_banks {
+    set macro [macro_named $name]
+    set box [$macro getBBox]
+    set registers {}
+    set pin_y 0
+    foreach iterm [$macro getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin_y [[$iterm getBBox] yMin]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $scan_cells} {
+                lappend registers [$load getInst]
+            }
+        }
+    }
+    if {![llength $registers]} {
+        error "global_place: no read registers at $name"
+    }
+    if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+        set top [expr {[$box yMin] - $halo}]
+        set bottom [expr {$top - [dbu $read_register_band]}]
+    } else {
+        set bottom [expr {[$box yMax] + $halo}]
+        set top [expr {$bottom + [dbu $read_register_band]}]
+    }
+    set region [odb::dbRegion_create $block read_registers_[string map {. _} $name]]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
+    foreach inst $registers {
+        $region addInst $inst
+    }
+    puts "global_place: [llength $registers] read registers of $name in a band of $read_register_band um along its pins"
+}
+
 # A first placement by wire length alone gives the flip-flops the places that the chains follow
 global_placement -density $place_density -skip_io
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of every level: release 1.0's base and ECO revisions and revision 2, each layout to
+# Sign-off of every level: the base and ECO revisions and revision 2, each layout to
 # GDS, the sign-off command on each configuration, then every check of our own. Each step runs whatever the others gave; the summary lists each
 # failure and whether signoff/pending lists it.
 # Usage: flow/signoff_all.sh [SIGNOFF_FLAGS ...]   (--record renews runs/signoff.csv)
@@ -56,6 +56,7 @@ signoff_runs=$!
 step check-floorplan make $make_flags check-floorplan
 step check-clock-tree make $make_flags check-clock-tree
 step test-checks make $make_flags test-checks
+step test-check-spares make $make_flags test-check-spares
 step clock-latency make $make_flags clock-latency-base
 step equivalence make $make_flags equivalence-final
 step scan script tests/scan/run.sh build/vamos_mud/final.v build/scan/base
@@ -64,6 +65,8 @@ step xcheck script tools/xcheck.sh
 # Checks of our own on the ECO revision
 step check-eco make $make_flags check-eco
 step test-check-eco make $make_flags test-check-eco
+step check-base-layers make $make_flags check-base-layers
+step test-check-base-layers make $make_flags test-check-base-layers
 step eco-check-clock-tree make $make_flags check-clock-tree-eco
 step eco-equivalence make $make_flags eco-equivalence
 step eco-scan make $make_flags eco-scan
@@ -83,6 +86,10 @@ step rev2-clock-latency make $make_flags clock-latency-rev2
 # Hand-off views of every level, each read back
 step handoff make $make_flags handoff
 step test-handoff-checks make $make_flags test-handoff-checks
+
+# Pins of every level's final layout and hand-off view against the pin table
+step check-pins make $make_flags check-pins
+step test-check-pins make $make_flags test-check-pins
 
 # Port traces of the base against the first passing RTL
 step trace script tests/trace/run.sh compare 1
