@@ -277,19 +277,8 @@ foreach move $plan_moves {
     hook [$block findInst $name] $pin $net
 }
 
-# Ties left without loads lose their nets; their cells stay where they are
-dict for {name net} $touched {
-    if {[tie_kind $net] eq ""} continue
-    if {[llength [$net getITerms]] == 1} {
-        dict unset touched $name
-        set driver [lindex [$net getITerms] 0]
-        [$driver getInst] setDoNotTouch 0
-        $driver disconnect
-        odb::dbNet_destroy $net
-    }
-}
-
-# Every net of the patch has one driver
+# Every net of the patch has one driver. A tie left without loads keeps its net, so that every
+# cell keeps a connection and no netlist view reads it as removed.
 dict for {name net} $touched {
     set drivers [llength [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]]
     incr drivers [llength [lmap bterm [$net getBTerms] { if {[$bterm getIoType] ne "INPUT"} continue; set bterm }]]

@@ -112,14 +112,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
                 if {$tie ne "NULL"} {
                     $tie setDoNotTouch 0
                     $target disconnect
-                    if {[llength [$tie getITerms]] == 1} {
-                        set driver [lindex [$tie getITerms] 0]
-                        [$driver getInst] setDoNotTouch 0
-                        $driver disconnect
-                        odb::dbNet_destroy $tie
-                    } else {
-                        dict set touched [$tie getName] $tie
-                    }
+                    dict set touched [$tie getName] $tie
                 }
             }
             $target connect $net

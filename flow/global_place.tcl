@@ -27,8 +27,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "global_place: $fenced sample input flip-flops in the west logic column"
 
-# Read registers of the sample banks in a band along each bank's read-pin edge
-foreach name $read_register_banks {
+# Read registers of the sample banks in a band along each bank's read-pin edge, where the known
+# change's spare multiplexers stand
+foreach name [expr {"known" in $spare_sets ? $read_register_banks : {}}] {
     set macro [macro_named $name]
     set box [$macro getBBox]
     set registers {}

@@ -24,6 +24,7 @@ TRUNK_COLOUR = 0x000000
 BRANCH_COLOUR = 0x1010ff
 ECO_COLOUR = 0x00e000
 ECO_RING_COLOUR = 0xff00ff
+SPARE_COLOUR = 0x202020
 PIN_COLOUR = 0xff0000
 
 # Drawn widths in microns, so that wires and markers stay visible at about 2 um a pixel
@@ -32,6 +33,7 @@ BRANCH_WIDTH = 5.0
 PIN_MARK = 8.0
 ECO_CELL = 20.0
 ECO_RING = 70.0
+SPARE_MARK = 6.0
 TEXT_SIZE = 36.0
 # KLayout's third font, which scales with the text and has lower case
 TEXT_FONT = 2
@@ -115,6 +117,7 @@ def main():
     macros = []
     wires = {"trunk": [], "branch": []}
     eco_cells = []
+    spares = []
     pins = []
     die = None
     with open(arguments.shapes) as shapes:
@@ -137,6 +140,8 @@ def main():
                 colours.add(colour)
             elif kind == "eco":
                 eco_cells.append(box)
+            elif kind == "spare":
+                spares.append(box)
             elif kind == "strap" and group == "TopMetal1":
                 picture.box("topmetal1", box)
             elif kind == "strap":
@@ -157,6 +162,11 @@ def main():
         picture.box("branch", wire_box(box, BRANCH_WIDTH))
     for box in wires["trunk"]:
         picture.box("trunk", wire_box(box, TRUNK_WIDTH))
+    if spares:
+        picture.layer("spare", SPARE_COLOUR, SPARE_COLOUR)
+        for box in spares:
+            centre = box.center()
+            picture.box("spare", db.DBox(centre, centre).enlarged(SPARE_MARK / 2, SPARE_MARK / 2))
     if eco_cells:
         picture.layer("eco_ring", 0xffffff, ECO_RING_COLOUR, 1, 3)
         picture.layer("eco", ECO_COLOUR, 0x000000, 0, 2)
@@ -188,6 +198,8 @@ def main():
         entries.append(("trunk", "clock trunk"))
     if wires["branch"]:
         entries.append(("branch", "clock branch"))
+    if spares:
+        entries.append(("spare", f"free spares ({len(spares)})"))
     if eco_cells:
         entries.append(("eco", f"ECO cells ({len(eco_cells)})"))
     if pins:

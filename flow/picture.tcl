@@ -19,10 +19,33 @@ proc box_line {kind group box} {
     format "%s %s %.2f %.2f %.2f %.2f" $kind $group [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
-# Cells of the ECO revision, named eco_*, and its two hold flip-flops beside the output buffer
-# with whatever register suffix synthesis gave them
+# Cells of release 1.0's ECO revision, named eco_*, and its two hold flip-flops with whatever
+# register suffix synthesis gave them
 proc eco_cell {name} {
     expr {[string match eco_* $name] || [string match u_soft.buffer_high* $name] || [string match u_soft.trellis_hold* $name]}
+}
+
+# Spare cells: put to use where a logic spare drives a net or a flip-flop's D has left its tie
+proc spare_state {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return ""
+    }
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+        return spare
+    }
+    if {$master in $::scan_cells} {
+        set net [[$inst findITerm D] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                    return spare
+                }
+            }
+        }
+        return used
+    }
+    expr {[[$inst getFirstOutput] getNet] eq "NULL" ? "spare" : "used"}
 }
 
 puts $out [box_line die - [$block getDieArea]]
@@ -49,9 +72,14 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master getName] in $filler_cells} continue
-    if {[eco_cell $name]} {
+    set spare [spare_state $inst]
+    if {[eco_cell $name] || $spare eq "used"} {
         puts $out [box_line eco $name [$inst getBBox]]
         incr eco_cells
+        continue
+    }
+    if {$spare eq "spare"} {
+        puts $out [box_line spare $name [$inst getBBox]]
         continue
     }
     lappend cells $inst
