@@ -33,7 +33,7 @@ BRANCH_WIDTH = 5.0
 PIN_MARK = 8.0
 ECO_CELL = 20.0
 ECO_RING = 70.0
-SPARE_MARK = 6.0
+SPARE_MARK = 12.0
 TEXT_SIZE = 36.0
 # KLayout's third font, which scales with the text and has lower case
 TEXT_FONT = 2
@@ -199,7 +199,7 @@ def main():
     if wires["branch"]:
         entries.append(("branch", "clock branch"))
     if spares:
-        entries.append(("spare", f"free spares ({len(spares)})"))
+        entries.append(("spare", f"spares ({len(spares)})"))
     if eco_cells:
         entries.append(("eco", f"ECO cells ({len(eco_cells)})"))
     if pins:
