@@ -72,6 +72,7 @@ step eco-equivalence make $make_flags eco-equivalence
 step eco-scan make $make_flags eco-scan
 step eco-xcheck script tools/xcheck.sh build/vamos_mud_eco/src/rtl/vamos_soft.sv
 step eco-trace make $make_flags eco-trace
+step eco-trace-netlist make $make_flags eco-trace-netlist
 step eco-clock-latency make $make_flags clock-latency-eco
 
 # Checks of our own on revision 2
@@ -94,6 +95,8 @@ step test-check-pins make $make_flags test-check-pins
 # Port traces of the base against the first passing RTL
 step trace script tests/trace/run.sh compare 1
 step trace-tready-high env TREADY=high bash tests/trace/run.sh compare 1
+step trace-netlist make $make_flags trace-netlist
+step test-trace-netlist make $make_flags test-trace-netlist
 
 # The reference model against its cases and its own claims, one check a step
 for check in cases weights maxlog scale ber_right single_path ber_typical; do
