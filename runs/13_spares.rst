@@ -5,7 +5,7 @@ Working builds in the project's build folder at THREADS=8, from commit
 1816bc2 to dc48d12, while the flow for release 1.2 was written. Each build
 ran every stage from synthesis, since the new settings stamps made every
 earlier result stale. Sign-off ran with ``--only`` on single groups, never
-as a whole run; the release run (run 14) gives the signed-off figures.
+as a whole run; the release run (run 15) gives the signed-off figures.
 
 Why the working base differed in runs 10 and 11
 ------------------------------------------------
