@@ -644,3 +644,58 @@ runs offsets_timing, held_taps and choice_gain; all passed with each:
   then holds the value loaded in cycle 256 or 257 with or without the
   mutant, so no test can tell them apart. This is reasoning from the RTL,
   not a proof.
+
+Release 1.2: spares, pins and the metal-only ECO
+------------------------------------------------
+
+Release 1.2 changes no RTL, so the benches, traces and model checks of
+the revisions stand as they are. What is new is layout, and every new
+check of our own is seen to fail on a bad input made by its own make
+target:
+
+============================ ================================== ==========================================
+Check                        What it compares                   Failure test
+============================ ================================== ==========================================
+``check-pins``               every level's final DEF and        ``test-check-pins``: one pin moved by three
+                             hand-off LEF against the pin table tracks, one pair of neighbours swapped
+spare checks in              groups, kinds, fixed status, ties, ``test-check-spares``: a spare moved and one
+``check-floorplan``          read-bit distance, cell ceiling    left PLACED, an input on a read bit, a
+                                                                bank group used up, a ceiling of 50,000
+``spare-clock`` in           no clock gate above a spare        ``test-check-spares``: a known-change spare
+``check-clock-tree``         flip-flop of the known change      flip-flop moved below the trellis gate
+``check-eco``                base cells unchanged, spares put   ``test-check-eco``: a limit of 5
+                             to use counted against 250, nets
+                             rerouted, used flip-flops on their
+                             branch and in a chain
+``check-base-layers``        the ECO's GDS against the base's   ``test-check-base-layers``: one cell moved
+                             on every layer below Metal1        by one site
+``trace-netlist``,           the port trace of each final       ``test-trace-netlist``: the base's netlist
+``eco-trace-netlist``        netlist against its RTL's, under   against the ECO's trace, a hold
+                             stalls and with TREADY high        multiplexer held, the hold flip-flop
+                                                                clocked below the trellis gate
+============================ ================================== ==========================================
+
+The netlist traces run the kit's cells in Verilator, two-state from
+reset. The kit's flip-flop and latch tables raced across clock leaves
+there, so the harness replaces them with plain edge-triggered modules,
+and it leaves out the scan outputs (tied low in the RTL) and the first
+line of each clock (sampled before the first edge).
+
+The stall runs matter for the ECO: a spare flip-flop clocked below the
+trellis clock gate would close that gate at the first hold for good
+(design review DR-28), which only a stalled run on the netlist shows. The
+failure test builds exactly that netlist, and the run ends at the bench's
+5 ms watchdog.
+
+Weak points of release 1.2:
+
+* Tying a hold multiplexer's select to the pass state is not seen at the
+  ports with this stimulus, even for all of bank 0 at once, so the
+  netlist trace checks the hold path and not the pass path of each
+  multiplexer. Equivalence with the patched RTL covers both.
+* The spare logic itself is never exercised: its inputs are tied and its
+  outputs open until a change uses it, and the spare flip-flops only
+  shift in the scan test.
+* The flow's scan shift test still uses the kit's flip-flop tables, which
+  raced in the trace harness. It passes on every level, but it was not
+  rerun with the plain models.
