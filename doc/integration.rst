@@ -234,7 +234,7 @@ moves the mean by at most 1 ps, so the chip balances both revisions alike.
 The SRAM clock pins are A_CLK of the six single-port SRAMs and A_CLK and
 B_CLK of the two two-port ones.
 
-From release 1.2 the spare flip-flops are clk registers too, 95 in the
+From release 1.2 the spare flip-flops are clk registers too, 96 in the
 base and 90 in revision 2. The ECO revision puts two of them to use and
 keeps the base's clock tree and sinks. Release 1.2's clock figures will
 come from its release run.
@@ -301,14 +301,14 @@ bank      8     0     four along the read-pin edge of each sample  9 multiplexer
 control   5     0     the trellis enable logic (2), the sequencer, 1 multiplexer, 1 AND, 3 OR, 2 NAND, 2 NOR,
                       the traceback enable, the output buffer      3 NOR with one input inverted, 1 AOI, 1 OAI,
                                                                    2 inverters, 3 buffers, 2 delay cells,
-                                                                   1 scan flip-flop
+                                                                   1 scan flip-flop (2 at the output buffer)
 reserve   90    90    a 160 um grid over the logic channels,       1 multiplexer, 1 AND, 1 OR, 1 NAND, 1 NOR,
                       every other point in the trellis loop's      1 NOR with one input inverted, 1 AOI, 1 OAI,
                       region                                       2 inverters, 2 buffers, 1 delay cell,
                                                                    1 scan flip-flop
 ========= ===== ===== ============================================ =============================================
 
-The base holds 1,490 spares and 520 tie cells, revision 2 1,260 and
+The base holds 1,491 spares and 520 tie cells, revision 2 1,260 and
 450. Each cell is named after its group, for example
 ``spare_bank0_2_mux2_1_4`` or ``spare_reserve_3_5_sdfrbpq_1_0``. Every
 input is tied low through a tie cell of its own group, a flip-flop's

@@ -307,8 +307,8 @@ Nothing was cut to approach it, and nothing was added to reach a size.
 Spare cells come in at layout and are not part of these counts, so the
 ceiling holds the synthesized netlist alone (DR-29). The floorplan check
 reports the spares beside it. In run 13 the base synthesized to 55,190
-cells against the ceiling of 62,000, and its 1,490 spares and 520 tie
-cells (24,240 um2, 3.4% of the 712,796 um2 of cells at synthesis) make
+cells against the ceiling of 62,000, and its 1,491 spares and 520 tie
+cells (24,304 um2, 3.4% of the 712,796 um2 of cells at synthesis) make
 57,200 in the placed design. Revision 2's figures are in its section.
 
 ECO designed in
@@ -487,7 +487,9 @@ Tie cells                 sg13g2_tielo, tiehi    5      6        5
 Area (um2), ties included                        263    312      229
 ========================= ====================== ====== ======== ========
 
-A cell is named after its group, its cell and an index, for example
+The output buffer's group (out_buffer) holds the control mix with a
+second flip-flop, 23 spares, so that the output branch keeps one in
+reserve. A cell is named after its group, its cell and an index, for example
 ``spare_bank0_2_mux2_1_4``, and a tie cell ``spare_bank0_2_tielo0``.
 
 ================== ======== ============================== ==============================
@@ -499,7 +501,7 @@ ctl_enable_1       control  1225, 500                      trellis enable logic
 ctl_enable_2       control  1240, 385                      trellis enable logic
 ctl_sequencer      control  1330, 460                      sequencer
 ctl_traceback      control  1035, 625                      traceback enable
-out_buffer         control  1495, 520                      output buffer
+out_buffer         output   1495, 520                      output buffer
 reserve_i_j        reserve  80 + 160 i, 80 + 160 j         any later change
 ================== ======== ============================== ==============================
 
@@ -515,7 +517,7 @@ leaves 90 reserve groups over the logic channels.
 ========== ============================== ====== ===== ========== ==============
 Level      Groups                         Spares Ties  Area (um2) Share of core
 ========== ============================== ====== ===== ========== ==============
-base, ECO  8 bank, 5 control, 90 reserve  1,490  520   24,240     0.82%
+base, ECO  8 bank, 5 control, 90 reserve  1,491  520   24,304     0.82%
 rev2       90 reserve                     1,260  450   20,575     0.70%
 ========== ============================== ====== ===== ========== ==============
 
@@ -534,13 +536,13 @@ flip-flops join ``control`` and out_buffer's joins ``output``. Below
 u_cg_trellis a spare flip-flop that carries ``trellis_hold`` would close
 the gate at 12 beats and would then never be clocked again, which holds
 the trellis for good (DR-28). Each reserve flip-flop joins the nearest
-ungated branch. In run 13 none of the 95 spare flip-flops was below a
-clock gate, and the tree reached 2.462 ns of insertion and 0.544 ns of
+ungated branch. In run 13 none of the 96 spare flip-flops was below a
+clock gate, and the tree reached 2.472 ns of insertion and 0.561 ns of
 skew at the slow corner, within 2.7 ns and 0.6 ns.
 
 Every spare flip-flop is in a scan chain, with D tied low and its reset
 tied high, so the shift test covers it like any other register. Because
-the spares are clocked, they cost clock power. The base's 95 spare
+the spares are clocked, they cost clock power. The base's 96 spare
 flip-flops come to about 1.9% of the block's 4,920 registers, and the
 clock network's power grows roughly with its sinks. The measured power
 will come with the record of the release run.
@@ -562,15 +564,15 @@ Part of the patch (run 09)                 Cells  Spares in the known groups
 Hold multiplexers (DR-20)                  48     77 multiplexers, 72 of them along the read pins
 Gates on the enables, 14 hold and 2 select 16     20 AND and OR, 23 NOR with one input inverted
 Next-state gates of the two flip-flops     6      10 NAND, 10 NOR, 5 AOI, 5 OAI, 18 inverters
-Flip-flops                                 2      4 on branch control, 1 on branch output
+Flip-flops                                 2      4 on branch control, 2 on branch output
 Repair buffers                             13     39 buffers, 18 delay cells
 Base buffers moved (2) and resized (2)     4      served by the same spare buffers
 ========================================== ====== ==================================================
 
 The control mix holds AND and OR gates, which NAND and NOR spares with
 an inverter each could replace, but only at one more spare and net per
-gate (DR-26). The output branch has exactly one spare flip-flop, which
-is ``buffer_high``'s.
+gate (DR-26). The output branch has two spare flip-flops, one for
+``buffer_high`` and one in reserve.
 
 Sign-off
 --------
