@@ -208,36 +208,33 @@ lacks a section.
 ========= ======== ==================== ================================
 Revision  Corner   Clock pins           Min, mean and max (ns)
 ========= ======== ==================== ================================
-base      slow     4,820 clk registers  2.003, 2.196, 2.291
-base      slow     10 SRAM clock pins   1.819, 1.880, 1.975
-base      slow     100 hclk registers   0.298, 0.300, 0.302
-base      typical  4,820 clk registers  1.257, 1.383, 1.439
-base      typical  10 SRAM clock pins   1.150, 1.186, 1.236
-base      typical  100 hclk registers   0.187, 0.191, 0.194
-base      fast     4,820 clk registers  0.853, 0.929, 0.959
-base      fast     10 SRAM clock pins   0.788, 0.805, 0.829
-base      fast     100 hclk registers   0.125, 0.130, 0.133
-ECO       slow     4,822 clk registers  2.003, 2.197, 2.294
-ECO       slow     10 SRAM clock pins   1.819, 1.880, 1.975
-ECO       slow     100 hclk registers   0.298, 0.300, 0.302
-ECO       typical  4,822 clk registers  1.257, 1.383, 1.441
-ECO       typical  10 SRAM clock pins   1.150, 1.186, 1.236
-ECO       typical  100 hclk registers   0.187, 0.191, 0.194
-ECO       fast     4,822 clk registers  0.854, 0.930, 0.959
-ECO       fast     10 SRAM clock pins   0.788, 0.805, 0.829
-ECO       fast     100 hclk registers   0.125, 0.130, 0.133
+base      slow     4,916 clk registers  2.052, 2.242, 2.354
+base      slow     10 SRAM clock pins   1.820, 1.916, 1.982
+base      slow     100 hclk registers   0.292, 0.296, 0.300
+base      typical  4,916 clk registers  1.287, 1.423, 1.507
+base      typical  10 SRAM clock pins   1.149, 1.221, 1.258
+base      typical  100 hclk registers   0.187, 0.189, 0.191
+base      fast     4,916 clk registers  0.871, 0.963, 1.023
+base      fast     10 SRAM clock pins   0.785, 0.837, 0.861
+base      fast     100 hclk registers   0.129, 0.130, 0.132
+ECO       slow     4,916 clk registers  2.052, 2.243, 2.356
+ECO       slow     10 SRAM clock pins   1.820, 1.917, 1.984
+ECO       slow     100 hclk registers   0.292, 0.296, 0.300
+ECO       typical  4,916 clk registers  1.287, 1.423, 1.508
+ECO       typical  10 SRAM clock pins   1.149, 1.222, 1.259
+ECO       typical  100 hclk registers   0.187, 0.189, 0.191
+ECO       fast     4,916 clk registers  0.871, 0.964, 1.024
+ECO       fast     10 SRAM clock pins   0.785, 0.838, 0.862
+ECO       fast     100 hclk registers   0.129, 0.130, 0.132
 ========= ======== ==================== ================================
 
-Both revisions' figures come from the release run (run 09, commit
-a29c492). The ECO revision adds two registers to existing leaves, which
-moves the mean by at most 1 ps, so the chip balances both revisions alike.
+Both revisions' figures come from release 1.2's run (run 15, commit
+53a531e). The spare flip-flops are clk registers like the others, 96 of
+them in the base. The ECO revision wires two of them into its logic and
+keeps the base's clock tree and sinks, so its arrivals are the base's.
 The SRAM clock pins are A_CLK of the six single-port SRAMs and A_CLK and
-B_CLK of the two two-port ones.
-
-From release 1.2 the spare flip-flops are clk registers too, 96 in the
-base and 90 in revision 2. The ECO revision puts two of them to use and
-keeps the base's clock tree and sinks. Release 1.2's clock figures will
-come from its release run.
+B_CLK of the two two-port ones. Release 1.1's base had a mean of 2.196 ns
+at the slow corner.
 
 Power
 -----
@@ -253,25 +250,23 @@ between the levels.
 ========== ================= ====================================================
 Revision   Power             Source
 ========== ================= ====================================================
-base       33.4 mW           the release run (run 09, commit a29c492)
-ECO        33.5 mW           the release run (run 09, commit a29c492)
-revision 2 39.3 mW           the release run of release 1.1 (run 12, commit 46691da)
+base       35.5 mW           release 1.2's run (run 15), spares included
+ECO        35.5 mW           release 1.2's run (run 15), spares included
+revision 2 40.6 mW               release 1.2's run (run 15), reserve included
 ========== ================= ====================================================
 
 The sign-off command measures power at the typical corner with the
-activity of the testbench's workload, with TREADY high, so both revisions
-run the same traffic. Of the base's 33.4 mW, 26.1 mW are internal, 7.4 mW
-switching and 0.01 mW leakage, and 10.4 mW are in the clock network. The
-static drop was 0.045% on VDD and 0.038% on VSS in both revisions.
-Revision 2 runs the same workload at OFFSET_MODE 0. Its 39.3 mW hold
-31.0 mW internal, 8.2 mW switching and 0.01 mW leakage, 13.1 mW of it in
-the clock network with 760 more flip-flops, and its static drop was
-0.069% on VDD and 0.047% on VSS. The choice's own activity at
-OFFSET_MODE 1 was not measured.
-
-The spare flip-flops of release 1.2 are clocked like every other
-register, about 2% more clock sinks, and release 1.2's power figures
-will come from its release run.
+activity of the testbench's workload, with TREADY high, so every level
+runs the same traffic. That workload sends 24 of its 30 bursts at full
+rate, about twice the system's burst rate, so its activity is about
+twice that of service; a chip can scale the figures to its own traffic. Of the base's 35.5 mW, 27.7 mW are internal, 7.8 mW
+switching and 0.01 mW leakage, and 11.9 mW are in the clock network.
+Release 1.1's base drew 33.4 mW (clock 10.4 mW): the difference is
+mostly the 96 clocked spare flip-flops and the clock tree that reaches
+them. The static drop was 0.045% on VDD and 0.051% on VSS in the base and
+the ECO revision. Revision 2 runs the same workload at OFFSET_MODE 0;
+its 40.6 mW hold 32.0 mW internal and 8.5 mW switching, 13.9 mW of it in the clock network, and its static drop was 0.056% on VDD and 0.045% on VSS. The choice's own activity at OFFSET_MODE 1 was not
+measured.
 
 Resets and test
 ---------------
@@ -404,25 +399,24 @@ Revision 2 has the same ports, pins and pin order as release 1.0 (its
 floorplan places them from the pin table of the Pins section), the same
 outline, SRAM placement and grid, and a clock tree built by the same
 scripts. Its clock insertion delay, measured as in the Clock section
-(run 12, commit 46691da):
+(run 15, commit 53a531e):
 
 ======== ==================== ================================
 Corner   Clock pins           Min, mean and max (ns)
 ======== ==================== ================================
-slow     5,582 clk registers  1.875, 1.994, 2.097
-slow     10 SRAM clock pins   1.628, 1.690, 1.773
-slow     100 hclk registers   0.301, 0.307, 0.311
-typical  5,582 clk registers  1.184, 1.257, 1.341
-typical  10 SRAM clock pins   1.024, 1.067, 1.117
-typical  100 hclk registers   0.193, 0.197, 0.202
-fast     5,582 clk registers  0.806, 0.848, 0.914
-fast     10 SRAM clock pins   0.698, 0.723, 0.756
-fast     100 hclk registers   0.132, 0.136, 0.140
+slow     5,672 clk registers  2.001, 2.154, 2.251
+slow     10 SRAM clock pins   1.826, 1.899, 1.965
+slow     100 hclk registers   0.291, 0.294, 0.297
+typical  5,672 clk registers  1.262, 1.357, 1.457
+typical  10 SRAM clock pins   1.145, 1.202, 1.242
+typical  100 hclk registers   0.186, 0.188, 0.190
+fast     5,672 clk registers  0.860, 0.913, 1.016
+fast     10 SRAM clock pins   0.776, 0.818, 0.838
+fast     100 hclk registers   0.127, 0.129, 0.131
 ======== ==================== ================================
 
-The mean clk arrival at the slow corner is 202 ps earlier than release
-1.0's (1.994 against 2.196 ns), so a chip that balances both instances
-against the decoder must take the revision it uses. Its power is in the
-Power section. Its views were built and read back (``make handoff-rev2``,
-every check passed, run 12). Further figures are in runs/11_revision2_signoff.rst,
-runs/12_release_1_1.rst and the README.
+Its clock tree now also reaches the reserve's 90 spare flip-flops. A
+chip that balances an instance against the decoder must take the mean of
+the level it uses. Its power is in the Power section. Its views were
+built and read back (``make handoff-rev2``, every check passed, run 15).
+Further figures are in runs/15_release_1_2.rst and the README.

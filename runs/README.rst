@@ -23,7 +23,13 @@ Run Record                   Stage        WNS (ns)   TNS (ns)  Hold    Overflow 
     (ECO revision)           sign-off     +0.150     0         +0.118  0          0     858,772, 63,174     a29c492
 10  10_revision2.rst         sign-off     +0.156     0         +0.096  0          0     61,134 at synth.    2f13d4b
 11  11_revision2_signoff.rst sign-off     +0.156     0         +0.096  0          0     961,812, 69,652     0cf5110
-12  12_release_1_1.rst      sign-off     +0.165     0         +0.118  0          0     857,400, 63,087     46691da
+12  12_release_1_1.rst       sign-off     +0.165     0         +0.118  0          0     857,400, 63,087     46691da
     (ECO revision)           sign-off     +0.150     0         +0.118  0          0     858,772, 63,174     46691da
     (revision 2)             sign-off     +0.284     0         +0.107  0          0     963,907, 69,503     46691da
+13  13_spares.rst            ECO          +0.216     0         +0.111  0          n/a   ECO: 83 spares      dc48d12
+14  14_release_1_1_check.rst sign-off     +0.165     0         +0.118  0          0     857,400, 63,087     eba0357
+    (ECO revision)           sign-off     +0.150     0         +0.118  0          0     858,772, 63,174     eba0357
+15  15_release_1_2.rst       sign-off     +0.485     0         +0.111  0          0     885,404, 65,208     53a531e
+    (ECO revision)           sign-off     +0.216     0         +0.111  0          0     885,404, 65,208     53a531e
+    (revision 2)             sign-off     +0.328     0         +0.104  0          0     985,698, 71,715     53a531e
 === ======================== ============ ========== ========= ======= ========== ===== =================== ===========

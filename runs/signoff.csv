@@ -1,44 +1,44 @@
 name,figure,value
 vamos_mud,bench_burst_pair_cycles,309
-vamos_mud,cell_area_um2,857400
+vamos_mud,cell_area_um2,885404
 vamos_mud,core_area_um2,2.94847e+06
 vamos_mud,die_area_um2,3.0255e+06
-vamos_mud,excepted_endpoints,10650
+vamos_mud,excepted_endpoints,10842
 vamos_mud,exceptions,9
-vamos_mud,hold_slack_ns,0.117915
+vamos_mud,hold_slack_ns,0.11106
 vamos_mud,max_delays_ns,46.993
 vamos_mud,period_ns,6.993
-vamos_mud,power_mw,33.4367
-vamos_mud,setup_slack_ns,0.165026
+vamos_mud,power_mw,35.5165
+vamos_mud,setup_slack_ns,0.485285
 vamos_mud,synth_cells,55182
-vamos_mud,timed_endpoints,26284
-vamos_mud,wire_length_um,3.23902e+06
+vamos_mud,timed_endpoints,26572
+vamos_mud,wire_length_um,3.27562e+06
 vamos_mud_eco,bench_burst_pair_cycles,309
-vamos_mud_eco,cell_area_um2,858772
+vamos_mud_eco,cell_area_um2,885404
 vamos_mud_eco,core_area_um2,2.94847e+06
 vamos_mud_eco,die_area_um2,3.0255e+06
-vamos_mud_eco,eco_cells_disturbed,89
-vamos_mud_eco,excepted_endpoints,10654
+vamos_mud_eco,eco_cells_disturbed,0
+vamos_mud_eco,excepted_endpoints,10842
 vamos_mud_eco,exceptions,9
-vamos_mud_eco,hold_slack_ns,0.117915
+vamos_mud_eco,hold_slack_ns,0.111097
 vamos_mud_eco,max_delays_ns,46.993
 vamos_mud_eco,period_ns,6.993
-vamos_mud_eco,power_mw,33.4533
-vamos_mud_eco,setup_slack_ns,0.150413
+vamos_mud_eco,power_mw,35.5223
+vamos_mud_eco,setup_slack_ns,0.215574
 vamos_mud_eco,synth_cells,55185
-vamos_mud_eco,timed_endpoints,26294
-vamos_mud_eco,wire_length_um,3.24665e+06
+vamos_mud_eco,timed_endpoints,26576
+vamos_mud_eco,wire_length_um,3.30055e+06
 vamos_mud_rev2,bench_burst_pair_cycles,309
-vamos_mud_rev2,cell_area_um2,963907
+vamos_mud_rev2,cell_area_um2,985698
 vamos_mud_rev2,core_area_um2,2.94847e+06
 vamos_mud_rev2,die_area_um2,3.0255e+06
-vamos_mud_rev2,excepted_endpoints,12202
+vamos_mud_rev2,excepted_endpoints,12382
 vamos_mud_rev2,exceptions,9
-vamos_mud_rev2,hold_slack_ns,0.107008
+vamos_mud_rev2,hold_slack_ns,0.104391
 vamos_mud_rev2,max_delays_ns,46.993
 vamos_mud_rev2,period_ns,6.993
-vamos_mud_rev2,power_mw,39.2543
-vamos_mud_rev2,setup_slack_ns,0.283611
+vamos_mud_rev2,power_mw,40.5608
+vamos_mud_rev2,setup_slack_ns,0.327578
 vamos_mud_rev2,synth_cells,61126
-vamos_mud_rev2,timed_endpoints,30094
-vamos_mud_rev2,wire_length_um,3.62162e+06
+vamos_mud_rev2,timed_endpoints,30364
+vamos_mud_rev2,wire_length_um,3.66319e+06
