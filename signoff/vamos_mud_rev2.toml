@@ -1,4 +1,4 @@
-include = "signoff/vamos_mud.limits.toml"
+include = "signoff/vamos_mud_rev2.limits.toml"
 design = "build/vamos_mud_rev2/design.json"
 
 # Revision 2: the ECO revision's RTL with the patches of rev2/, a full implementation of its own
