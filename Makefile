@@ -176,6 +176,7 @@ include eco.mk
 include pins.mk
 include spares.mk
 include gdscheck.mk
+include digests.mk
 include tracegl.mk
 include rev2.mk
 include handoff.mk

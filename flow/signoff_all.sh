@@ -67,6 +67,8 @@ step check-eco make $make_flags check-eco
 step test-check-eco make $make_flags test-check-eco
 step check-base-layers make $make_flags check-base-layers
 step test-check-base-layers make $make_flags test-check-base-layers
+step check-digests make $make_flags check-digests
+step test-check-digests make $make_flags test-check-digests
 step eco-check-clock-tree make $make_flags check-clock-tree-eco
 step eco-equivalence make $make_flags eco-equivalence
 step eco-scan make $make_flags eco-scan

@@ -1,0 +1,52 @@
+# The base's and the ECO revision's netlists and final DEFs against release 1.2's digests.
+# Both levels are read, never built from here.
+
+DIGESTS := python3 tools/digests.py
+DIGESTS_BUILD ?= build
+DIGESTS_TEST ?= build/digests_test
+
+.PHONY: check-digests test-check-digests
+
+check-digests:
+	$(DIGESTS) check --build $(DIGESTS_BUILD)
+
+# The check must fail on the base's netlist with one byte changed, on a missing ECO DEF and on
+# a settings stamp with another thread count. Each case runs on a scratch build of links to the
+# real files, with one of them replaced.
+DIGESTS_LINKS := vamos_mud/synth.v vamos_mud/10_fill.def vamos_mud/stamps/settings/synth.txt \
+	vamos_mud/stamps/settings/layout.txt vamos_mud_eco/synth.v vamos_mud_eco/e3_fill.def
+define digests_scratch
+rm -rf $(DIGESTS_TEST)/$(1)
+for file in $(DIGESTS_LINKS); do \
+    mkdir -p $(DIGESTS_TEST)/$(1)/$$(dirname $$file); \
+    ln -s $(abspath $(DIGESTS_BUILD))/$$file $(DIGESTS_TEST)/$(1)/$$file; done
+endef
+
+test-check-digests:
+	rm -rf $(DIGESTS_TEST)
+	mkdir -p $(DIGESTS_TEST)
+
+	$(call digests_scratch,changed)
+	rm $(DIGESTS_TEST)/changed/vamos_mud/synth.v
+	cp $(DIGESTS_BUILD)/vamos_mud/synth.v $(DIGESTS_TEST)/changed/vamos_mud/synth.v
+	printf '~' | dd of=$(DIGESTS_TEST)/changed/vamos_mud/synth.v bs=1 seek=100000 conv=notrunc status=none
+	! cmp -s $(DIGESTS_BUILD)/vamos_mud/synth.v $(DIGESTS_TEST)/changed/vamos_mud/synth.v
+	! $(DIGESTS) check --build $(DIGESTS_TEST)/changed > $(DIGESTS_TEST)/changed.log 2>&1
+	grep -q "^FAIL vamos_mud/synth.v sha256 $$(sha256sum < $(DIGESTS_TEST)/changed/vamos_mud/synth.v | cut -c1-64), release table has " \
+		$(DIGESTS_TEST)/changed.log
+	grep -q '^DIGESTS FAIL' $(DIGESTS_TEST)/changed.log
+
+	$(call digests_scratch,missing)
+	rm $(DIGESTS_TEST)/missing/vamos_mud_eco/e3_fill.def
+	! $(DIGESTS) check --build $(DIGESTS_TEST)/missing > $(DIGESTS_TEST)/missing.log 2>&1
+	grep -q '^FAIL vamos_mud_eco/e3_fill.def: missing' $(DIGESTS_TEST)/missing.log
+
+	$(call digests_scratch,settings)
+	rm $(DIGESTS_TEST)/settings/vamos_mud/stamps/settings/layout.txt
+	sed '1s/^threads [0-9]*/threads 1/' $(DIGESTS_BUILD)/vamos_mud/stamps/settings/layout.txt \
+		> $(DIGESTS_TEST)/settings/vamos_mud/stamps/settings/layout.txt
+	! $(DIGESTS) check --build $(DIGESTS_TEST)/settings > $(DIGESTS_TEST)/settings.log 2>&1
+	grep -q '^FAIL settings vamos_mud/stamps/settings/layout.txt: the build was made under other settings, threads 1 ' \
+		$(DIGESTS_TEST)/settings.log
+
+	@echo "test-check-digests: the check fails on the base's synth.v with byte 100000 changed, on a missing ECO DEF and on a layout stamp of threads 1"
