@@ -67,10 +67,58 @@ $(addprefix rev2-,$(REV2_TARGETS)): rev2-%: $(REV2_JSON)
 	$(REV2_MAKE) $*
 rev2-final: rev2-gds
 
-# Scan shift through every chain, and the four-state check on the revision's RTL
+# Scan shift through every chain, and the four-state check on the revision's RTL and SRAM wrappers
 rev2-scan: rev2-gds
 	tests/scan/run.sh $(REV2_RESULTS)/final.v $(REV2_RESULTS)/scan
 
 rev2-xcheck: $(REV2_JSON)
 	tools/xcheck.sh $$(python3 -c 'import json, sys; print(" ".join(name for name in json.load(open(sys.argv[1]))["files"] \
-	    if "/rtl/vamos_" in name))' $(REV2_JSON))
+	    if "/rtl/vamos_" in name or "/rtl/sram_" in name))' $(REV2_JSON))
+
+# Revision 2's clock tree takes its gates from a configuration of its own, so that the scripts and
+# settings of the base and the ECO revision stay as released
+ifeq ($(RESULTS),$(REV2_RESULTS))
+$(RESULTS)/5_1_clock_tree.odb: $(call stamp,flow/rev2/clock_tree.tcl flow/rev2/config.tcl)
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/rev2/clock_tree.tcl 2>&1 | tee $(LOGS)/5_1_clock_tree.log
+
+check-clock-tree: $(call stamp,$(RESULTS)/10_fill.odb flow/rev2/check_clock_tree.tcl flow/rev2/config.tcl $(LAYOUT_COMMON))
+	$(LAYOUT) flow/rev2/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+endif
+
+# Revision 2's RTL at each step of its power release, for the proofs: release 1.2's (rev2/rtl.patch),
+# then with the clock gates (rev2/rtl_gating.patch), and the whole revision in $(REV2_SRC)
+REV2_STEP_PATCHES_r12 := $(ECO_PATCHES) rev2/rtl.patch rev2/tb.patch
+REV2_STEP_PATCHES_gating := $(REV2_STEP_PATCHES_r12) rev2/rtl_gating.patch
+$(REV2_RESULTS)/step_%/design.json: $(call rev2_stamp,design.json $(RTL_FILES) tb/vamos_mud_tb.sv $(REV2_PATCHES))
+	rm -rf $(@D)
+	mkdir -p $(@D)/src
+	cp --parents design.json $(RTL_FILES) tb/vamos_mud_tb.sv $(@D)/src/
+	for patch in $(REV2_STEP_PATCHES_$*); do patch -d $(@D)/src -p1 --no-backup-if-mismatch --forward < $$patch; done
+	python3 -c 'import json, sys; \
+	    src = sys.argv[2]; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [src + "/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = [src + "/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(@D)/src/design.json $(@D)/src $@
+
+# Port traces of the final netlist: with TREADY high against the first passing RTL's trace, and
+# under stalls against the ECO revision's, as revision 2's RTL gives them
+REV2_NETLIST := $(REV2_RESULTS)/final.v
+REV2_NETLIST_TRACE := $(REV2_RESULTS)/trace_netlist
+REV2_NETLIST_TRACE_TEST := $(REV2_RESULTS)/trace_netlist_test
+.PHONY: rev2-trace-netlist test-rev2-trace-netlist
+rev2-trace-netlist: $(REV2_NETLIST)
+	NETLIST=$< TRACE_BUILD=$(REV2_NETLIST_TRACE) TREADY=high tests/trace/run.sh compare 1
+	NETLIST=$< TRACE_BUILD=$(REV2_NETLIST_TRACE) TRACE=tests/trace/reference_eco.trace tests/trace/run.sh compare 1
+
+# With the enable multiplexers gone, a gate held open changes what the registers below it hold:
+# the tap ring's gate with its enable tied high must differ from the reference
+test-rev2-trace-netlist: $(REV2_NETLIST)
+	rm -rf $(REV2_NETLIST_TRACE_TEST)
+	mkdir -p $(REV2_NETLIST_TRACE_TEST)
+	sed "/u_est\.u_cg_ring\.u_cell /,/\.GCLK(/ s/\.GATE([^)]*)/.GATE(1'b1)/" $< > $(REV2_NETLIST_TRACE_TEST)/ring_open.v
+	[ "$$(diff $< $(REV2_NETLIST_TRACE_TEST)/ring_open.v | grep -c '^>')" = 1 ]
+	! NETLIST=$(REV2_NETLIST_TRACE_TEST)/ring_open.v TRACE_BUILD=$(REV2_NETLIST_TRACE_TEST)/ring_open TREADY=high \
+		tests/trace/run.sh compare 1 > $(REV2_NETLIST_TRACE_TEST)/ring_open.log 2>&1
+	grep -A2 '^TRACE MISMATCH' $(REV2_NETLIST_TRACE_TEST)/ring_open.log
+	@echo "test-rev2-trace-netlist: the tap ring's gate held open differs from the reference"
