@@ -1,4 +1,4 @@
-"""Power of revision 2 by unit and by register group, from the sign-off's per-instance power table."""
+"""Power of revision 2 by unit, register group and clock gate, from the sign-off's per-instance power table."""
 
 import argparse
 import csv
@@ -249,15 +249,22 @@ def read_groups(path):
     return rows
 
 
-def read_cycles(path):
+def read_cycles(paths):
     cycles = {}
-    with opened(path) as handle:
-        rows = list(csv.DictReader(handle))
-    for number, row in enumerate(rows, 2):
-        try:
-            cycles[row["group"], row["signal"]] = (int(row["cycles_high"]), int(row["total_cycles"]))
-        except (KeyError, TypeError, ValueError):
-            raise Failure(f"{path}:{number}: unparsed row")
+    for path in paths:
+        with opened(path) as handle:
+            rows = list(csv.DictReader(handle))
+        if not rows:
+            raise Failure(f"{path}: no counts")
+        for number, row in enumerate(rows, 2):
+            try:
+                key = row["group"], row["signal"]
+                value = (int(row["cycles_high"]), int(row["total_cycles"]))
+            except (KeyError, TypeError, ValueError):
+                raise Failure(f"{path}:{number}: unparsed row")
+            if key in cycles:
+                raise Failure(f"{path}:{number}: the {key[1]} count of group {key[0]} is given twice")
+            cycles[key] = value
     return cycles
 
 
@@ -293,16 +300,19 @@ def classify(instances, netlist, cells, clock_ports):
     if missing:
         raise Failure(f"{len(missing)} netlist instances have no power row, e.g. {sorted(missing)[0]}")
 
-    # Clock network: every cell that the clock ports reach through buffers, inverters and the gates' clock pins
-    clocked = set()
+    # Clock network: every cell that the clock ports reach through buffers, inverters and the gates' clock
+    # pins. Each net carries its root port and the gate above it, named by the wrapper instance that holds
+    # the gate cell (u_cg_select for u_cg_select.u_cell).
+    clocked = {}
     leaves = defaultdict(list)
-    pending = [port for port in clock_ports]
+    above = {}
     for port in clock_ports:
         if netlist.ports.get(port) != "input":
             raise Failure(f"clock port {port} is not an input of the netlist")
-    seen = set(pending)
+    pending = [(port, port, "") for port in clock_ports]
+    seen = set(clock_ports)
     while pending:
-        net = pending.pop()
+        net, root, gate = pending.pop()
         for name, pin_name in netlist.sinks.get(net, []):
             if name is None:
                 continue
@@ -313,19 +323,22 @@ def classify(instances, netlist, cells, clock_ports):
                     driver = netlist.drivers.get(net, (None,))[0]
                     if driver is not None:
                         leaves[driver].append(name)
+                    above[name] = gate
                 continue
             if cell.gate and pin_name not in cell.clock_pins:
                 continue
             if name not in clocked:
-                clocked.add(name)
+                clocked[name] = root
+                above[name] = gate
+                below = name.rsplit(".", 1)[0] if cell.gate else gate
                 for out in netlist.outputs(name, cells):
                     if out not in seen:
                         seen.add(out)
-                        pending.append(out)
+                        pending.append((out, root, below))
     for name in clocked:
         if kinds[name] == "combinational":
             kinds[name] = "clock network"
-    return kinds, leaves
+    return kinds, leaves, above, clocked
 
 
 def column_of(kind, cell):
@@ -462,10 +475,34 @@ def group_members(instances, cells, kinds, groups):
     empty = [group["group"] for group in groups if group["group"] not in member.values()]
     if empty:
         raise Failure(f"groups that match no flip-flop: {', '.join(empty)}")
+    alone = sorted(name for name, kind in kinds.items()
+                   if (kind == "flip-flop" or kind == "spare" and cells[instances[name][0]].sequential) and name not in member)
+    if alone:
+        raise Failure(f"{len(alone)} flip-flops are in no group, e.g. {alone[0]}")
     return member
 
 
-def group_table(instances, groups, member, leaves, fit, activity, clock_ports, cycles, cycles_path):
+def check_gates(groups, member, above, kinds):
+    """Every flip-flop must sit below the gate that its group's row names, or below none if the row names none."""
+    expected = {group["group"]: group["gate"] for group in groups}
+    wrong = defaultdict(lambda: defaultdict(int))
+    for name, group in member.items():
+        if name not in above:
+            raise Failure(f"{name}: its clock pin is on no clock port")
+        if above[name] != expected[group]:
+            wrong[group][above[name] or "no gate"] += 1
+    if wrong:
+        lines = [f"{group} (table: {expected[group] or 'no gate'}) has " +
+                 ", ".join(f"{count} below {gate}" for gate, count in sorted(found.items()))
+                 for group, found in sorted(wrong.items())]
+        raise Failure("flip-flops below another gate than their group's row names: " + "; ".join(lines))
+    named = set(expected.values())
+    unnamed = sorted(name for name, kind in kinds.items() if kind == "clock gate" and name.rsplit(".", 1)[0] not in named)
+    if unnamed:
+        raise Failure(f"clock gates that no group names: {', '.join(unnamed)}")
+
+
+def group_table(instances, groups, member, leaves, fit, activity, clock_ports, cycles):
     leaf_share = defaultdict(float)
     leaf_only = defaultdict(lambda: [0, 0.0])
     for leaf, sinks in leaves.items():
@@ -499,13 +536,13 @@ def group_table(instances, groups, member, leaves, fit, activity, clock_ports, c
         }
         if cycles is not None:
             if (group["group"], "enable") not in cycles:
-                raise Failure(f"{cycles_path}: no enable count of group {group['group']}")
+                raise Failure(f"no enable count of group {group['group']}")
             high, total = cycles[group["group"], "enable"]
             row.update(enable_cycles=high, total_cycles=total, enable_duty=high / total)
             duty = high / total
             if group["used"].strip():
                 if (group["group"], "used") not in cycles:
-                    raise Failure(f"{cycles_path}: no used count of group {group['group']}")
+                    raise Failure(f"no used count of group {group['group']}")
                 used = cycles[group["group"], "used"][0]
                 row.update(used_cycles=used, used_duty=used / total)
                 duty = used / total
@@ -513,23 +550,146 @@ def group_table(instances, groups, member, leaves, fit, activity, clock_ports, c
             # is taken against the cycles in which the group's clock runs
             relative = min(1.0, duty / clocked) if clocked > 0 else 1.0
             row["saving_mw"] = (row["clock_pin_mw"] + row["leaf_share_mw"]) * (1.0 - relative)
+            if (group["group"], "gate") in cycles:
+                row["open_cycles"] = cycles[group["group"], "gate"][0]
         rows.append(row)
     return rows
 
 
+# Clock network by part
+
+CLOCK_PARTS = ("trunk buffers", "branch buffers", "balance pads", "clock gates", "tree buffers", "leaf buffers")
+
+
+def clock_parts(instances, kinds, leaves, clocked):
+    """Trunk, branch and pad cells go by the clock tree script's names, leaf buffers drive clock pins."""
+    parts = {}
+    for name, kind in kinds.items():
+        if kind == "clock gate":
+            parts[name] = "clock gates"
+        elif kind != "clock network":
+            continue
+        elif clocked[name] != "clk":
+            parts[name] = f"{clocked[name]} tree"
+        elif name.startswith("clock_trunk_"):
+            parts[name] = "trunk buffers"
+        elif name.startswith("clock_branch_"):
+            parts[name] = "branch buffers"
+        elif name.startswith("clock_pad_"):
+            parts[name] = "balance pads"
+        elif name in leaves:
+            parts[name] = "leaf buffers"
+        else:
+            parts[name] = "tree buffers"
+    count = defaultdict(int)
+    power = defaultdict(float)
+    for name, part in parts.items():
+        count[part] += 1
+        power[part] += instances[name][4]
+    order = list(CLOCK_PARTS) + sorted(part for part in count if part not in CLOCK_PARTS)
+    return [(part, count[part], power[part]) for part in order]
+
+
+# Spare flip-flops: their clock pins and the leaf buffers that drive them
+
+def spare_cost(instances, cells, kinds, leaves, fit, activity):
+    spares = {name for name, kind in kinds.items() if kind == "spare" and cells[instances[name][0]].sequential}
+    clock_pin = sum(max(0.0, instances[name][1] - fit[instances[name][0]][1] * activity[f"{name}.Q"]) for name in spares)
+    alone = [leaf for leaf, sinks in leaves.items() if all(sink in spares for sink in sinks)]
+    share = sum(instances[leaf][4] * sum(sink in spares for sink in sinks) / len(sinks) for leaf, sinks in leaves.items())
+    return {
+        "flops": len(spares),
+        "reserve": sum(name.startswith("spare_reserve_") for name in spares),
+        "own_mw": sum(instances[name][4] for name in spares) * 1e3,
+        "clock_pin_mw": clock_pin * 1e3,
+        "leaves_only": len(alone),
+        "leaves_only_mw": sum(instances[leaf][4] for leaf in alone) * 1e3,
+        "leaf_share_mw": share * 1e3,
+        "leaves": sum(any(sink in spares for sink in sinks) for sinks in leaves.values()),
+    }
+
+
+# Gates: open cycles beside the load cycles of the groups below them, and their power
+
+def gate_table(instances, kinds, groups, rows, before):
+    cell_power = defaultdict(float)
+    for name, kind in kinds.items():
+        if kind == "clock gate":
+            cell_power[name.rsplit(".", 1)[0]] += instances[name][4] * 1e3
+    by_gate = defaultdict(list)
+    for group, row in zip(groups, rows):
+        if group["gate"]:
+            by_gate[group["gate"]].append(row)
+    gates = []
+    for gate, members in by_gate.items():
+        opened_cycles = {row.get("open_cycles") for row in members}
+        if len(opened_cycles) > 1:
+            raise Failure(f"gate {gate}: its groups count {sorted(map(str, opened_cycles))} open cycles")
+        entry = {
+            "gate": gate, "rows": members, "open_cycles": opened_cycles.pop(),
+            "flops": sum(row["flops"] for row in members),
+            "flops_mw": sum(row["internal_mw"] + row["switching_mw"] + row["leakage_mw"] for row in members),
+            "clock_pin_mw": sum(row["clock_pin_mw"] for row in members),
+            "leaf_share_mw": sum(row["leaf_share_mw"] for row in members),
+            "gate_mw": cell_power[gate],
+        }
+        entry["total_mw"] = entry["flops_mw"] + entry["leaf_share_mw"] + entry["gate_mw"]
+        if before is not None:
+            missing = [row["group"] for row in members if row["group"] not in before["groups"]]
+            if missing:
+                raise Failure(f"the earlier breakdown has no group {missing[0]}")
+            entry["before_mw"] = sum(before["groups"][row["group"]] for row in members)
+        gates.append(entry)
+    return gates
+
+
+def read_before(folder):
+    before = {"units": {}, "groups": {}}
+    for name, key in (("units.csv", "unit"), ("groups.csv", "group")):
+        with opened(os.path.join(folder, name)) as handle:
+            rows = list(csv.DictReader(handle))
+        if not rows:
+            raise Failure(f"{folder}/{name}: no rows")
+        for number, row in enumerate(rows, 2):
+            try:
+                if key == "unit":
+                    value = float(row["total_mw"])
+                else:
+                    value = sum(float(row[column]) for column in ("internal_mw", "switching_mw", "leakage_mw", "leaf_share_mw"))
+                before[key + "s"][row[key]] = value
+            except (KeyError, TypeError, ValueError):
+                raise Failure(f"{folder}/{name}:{number}: unparsed row")
+    return before
+
+
 # Report
 
-def report_text(args, instances, kinds, units, rows, fit, member, leaves, report, with_cycles):
+def report_text(args, instances, kinds, units, rows, fit, leaves, report, with_cycles, extra):
     power, flops, columns, parts = units["power"], units["flops"], units["columns"], units["parts"]
+    before = extra["before"]
     text = [f"Power by unit (mW), {len(instances)} instances, {args.instances}"]
+    headers = ["unit", "flip-flops"] + list(COLUMNS) + ["total"]
+    aligns = "lrrrrrr"
+    if before is not None:
+        headers += ["before", "change"]
+        aligns += "rr"
     unit_rows = []
     for unit in UNIT_ORDER:
         values = [power[unit, column] for column in COLUMNS]
-        unit_rows.append([unit, flops[unit]] + [milliwatt(value) for value in values] + [milliwatt(sum(values))])
-    unit_rows.append(["total", sum(flops.values())] + [milliwatt(columns[column]) for column in COLUMNS] + [milliwatt(units["total"])])
-    text.append(table(["unit", "flip-flops"] + list(COLUMNS) + ["total"], unit_rows, "lrrrrrr"))
+        line = [unit, flops[unit]] + [milliwatt(value) for value in values] + [milliwatt(sum(values))]
+        if before is not None:
+            line += [f"{before['units'][unit]:.3f}", f"{sum(values) * 1e3 - before['units'][unit]:+.3f}"]
+        unit_rows.append(line)
+    line = ["total", sum(flops.values())] + [milliwatt(columns[column]) for column in COLUMNS] + [milliwatt(units["total"])]
+    if before is not None:
+        earlier = sum(before["units"].values())
+        line += [f"{earlier:.3f}", f"{units['total'] * 1e3 - earlier:+.3f}"]
+    unit_rows.append(line)
+    text.append(table(headers, unit_rows, aligns))
     text.append("")
     text.append(f"Cells in the cones of more than one unit, split evenly among them: {milliwatt(units['shared'])} mW")
+    if before is not None:
+        text.append(f"Before: {args.before}")
 
     text.append("")
     text.append("Instances by class")
@@ -554,13 +714,22 @@ def report_text(args, instances, kinds, units, rows, fit, member, leaves, report
     text.append(table(["figure", "this table", "sign-off", "difference"], total_rows, "lrrr"))
 
     text.append("")
+    text.append("Clock network by part (mW)")
+    clock_rows = [[part, number, milliwatt(value)] for part, number, value in extra["clock"]]
+    clock_rows.append(["total", sum(row[1] for row in extra["clock"]), milliwatt(sum(row[2] for row in extra["clock"]))])
+    text.append(table(["part", "cells", "mW"], clock_rows, "lrr"))
+
+    text.append("")
     fits = ", ".join(f"{master} {clock * 1e15:.2f} and {data * 1e15:.2f} fJ" for master, (clock, data) in sorted(fit.items()))
     text.append(f"Flip-flop internal energy per CLK and per Q transition, fitted: {fits}")
-    ungrouped = sorted(name for name, kind in kinds.items() if kind == "flip-flop" and name not in member)
-    text.append(f"Flip-flops in no group: {len(ungrouped)}" + (f", e.g. {ungrouped[0]}" if ungrouped else ""))
     only = sum(row["leaves_only"] for row in rows)
     text.append(f"Leaf cells of the clock tree: {len(leaves)}, {milliwatt(sum(instances[leaf][4] for leaf in leaves))} mW, "
                 f"{only} of them drive one group alone")
+    spares = extra["spares"]
+    text.append(f"Spare flip-flops: {spares['flops']} ({spares['reserve']} of the reserve), {spares['own_mw']:.3f} mW of their own, "
+                f"of which {spares['clock_pin_mw']:.3f} mW on their clock pins. {spares['leaves']} leaf buffers drive them, "
+                f"{spares['leaves_only']} of them nothing else ({spares['leaves_only_mw']:.3f} mW), "
+                f"and their share of the leaf power is {spares['leaf_share_mw']:.3f} mW")
 
     text.append("")
     text.append("Power by register group (mW). Leaves only: leaf cells that drive the group alone, count / mW. "
@@ -588,7 +757,65 @@ def report_text(args, instances, kinds, units, rows, fit, member, leaves, report
         text.append(f"Saving if clock pins and leaf shares ran only in the used (else enable) cycles: "
                     f"{sum(by_step.values()):.3f} mW, of which gating {by_step['gating']:.3f}, "
                     f"hold {by_step['hold']:.3f} and none {by_step['none']:.3f}")
+
+    gates = extra["gates"]
+    if gates is None:
+        return "\n".join(text) + "\n"
+    text.append("")
+    text.append("Gates and their groups. Open: cycles in which the gate's enable is high, outside core reset and scan "
+                "shift. Load and used: the group's cycles in release 1.2. Clocked: fraction of cycles in which the "
+                "group's clock ran in the power check's activity.")
+    lines = []
+    for gate in gates:
+        for index, row in enumerate(gate["rows"]):
+            total_cycles = row.get("total_cycles")
+            line = [gate["gate"] if index == 0 else "", row["group"], row["step"], row["flops"]]
+            if with_cycles:
+                opened_cycles = row.get("open_cycles", "")
+                line += [opened_cycles if index == 0 else "",
+                         f"{opened_cycles / total_cycles:.4f}" if index == 0 and opened_cycles != "" else "",
+                         row["enable_cycles"], row.get("used_cycles", "")]
+            line.append(f"{row['clocked']:.4f}")
+            lines.append(line)
+    headers = ["gate", "group", "step", "flops"]
+    aligns = "lllr"
+    if with_cycles:
+        headers += ["open cycles", "open duty", "load cycles", "used cycles"]
+        aligns += "rrrr"
+    text.append(table(headers + ["clocked"], lines, aligns + "r"))
+
+    text.append("")
+    text.append("Power by gate (mW): its groups' flip-flops, their share of the leaf power and the gate cell"
+                + (", beside the same groups before" if before is not None else ""))
+    headers = ["gate", "flops", "flip-flops", "clock pin", "leaf share", "gate cell", "total"]
+    aligns = "lrrrrrr"
+    if before is not None:
+        headers += ["before", "change"]
+        aligns += "rr"
+    lines = []
+    for gate in gates:
+        line = [gate["gate"], gate["flops"], f"{gate['flops_mw']:.3f}", f"{gate['clock_pin_mw']:.3f}",
+                f"{gate['leaf_share_mw']:.3f}", f"{gate['gate_mw']:.4f}", f"{gate['total_mw']:.3f}"]
+        if before is not None:
+            line += [f"{gate['before_mw']:.3f}", f"{gate['total_mw'] - gate['before_mw']:+.3f}"]
+        lines.append(line)
+    line = ["total", sum(gate["flops"] for gate in gates)] + \
+        [f"{sum(gate[key] for gate in gates):.3f}" for key in ("flops_mw", "clock_pin_mw", "leaf_share_mw")] + \
+        [f"{sum(gate['gate_mw'] for gate in gates):.4f}", f"{sum(gate['total_mw'] for gate in gates):.3f}"]
+    if before is not None:
+        earlier = sum(gate["before_mw"] for gate in gates)
+        line += [f"{earlier:.3f}", f"{sum(gate['total_mw'] for gate in gates) - earlier:+.3f}"]
+    lines.append(line)
+    text.append(table(headers, lines, aligns))
     return "\n".join(text) + "\n"
+
+
+def write_csv(path, fields, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(fields)
+        for row in rows:
+            writer.writerow([f"{value:.6f}" if isinstance(value, float) else value for value in row])
 
 
 def main():
@@ -600,9 +827,13 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="standard-cell Liberty file")
     parser.add_argument("--macro-liberty", action="append", default=[], help="SRAM Liberty file")
     parser.add_argument("--groups", default="flow/power_groups.csv")
-    parser.add_argument("--cycles", help="cycles.csv of tests/power/run.sh on release 1.2")
+    parser.add_argument("--cycles", action="append", help="cycles.csv of tests/power/run.sh, once per probe run")
+    parser.add_argument("--gated", action="store_true",
+                        help="the netlist has release 1.3's gates: check every group against the gate its row names "
+                             "and write the gate tables")
+    parser.add_argument("--before", help="an earlier output folder of this script, for before-and-after columns")
     parser.add_argument("--clock", action="append", help="clock port (default clk and hclk)")
-    parser.add_argument("out", help="folder for breakdown.txt, units.csv and groups.csv")
+    parser.add_argument("out", help="folder for breakdown.txt and the CSV tables")
     args = parser.parse_args()
     try:
         run(args)
@@ -618,38 +849,64 @@ def run(args):
     activity = read_activity(args.activity)
     groups = read_groups(args.groups)
     cycles = read_cycles(args.cycles) if args.cycles else None
+    before = read_before(args.before) if args.before else None
     report = None
     if args.report:
         with opened(args.report) as handle:
             report = json.load(handle)["figures"]
     netlist = Netlist(args.netlist, cells)
-    kinds, leaves = classify(instances, netlist, cells, clock_ports)
+    kinds, leaves, above, clocked = classify(instances, netlist, cells, clock_ports)
     shares = assign_units(instances, netlist, cells, kinds)
 
     units = unit_table(instances, cells, kinds, shares)
+    if before is not None:
+        missing = [unit for unit in UNIT_ORDER if unit not in before["units"]]
+        if missing:
+            raise Failure(f"the earlier breakdown has no unit {missing[0]}")
     fit = clock_pin_energy(instances, cells, kinds, activity)
     member = group_members(instances, cells, kinds, groups)
-    rows = group_table(instances, groups, member, leaves, fit, activity, clock_ports, cycles, args.cycles)
+    if args.gated:
+        check_gates(groups, member, above, kinds)
+    rows = group_table(instances, groups, member, leaves, fit, activity, clock_ports, cycles)
+    extra = {
+        "before": before,
+        "clock": clock_parts(instances, kinds, leaves, clocked),
+        "spares": spare_cost(instances, cells, kinds, leaves, fit, activity),
+        "gates": gate_table(instances, kinds, groups, rows, before) if args.gated else None,
+    }
+    if args.gated and cycles is not None:
+        missing = [row["group"] for gate in extra["gates"] for row in gate["rows"] if "open_cycles" not in row]
+        if missing:
+            raise Failure(f"no gate count of group {missing[0]}")
 
     os.makedirs(args.out, exist_ok=True)
-    text = report_text(args, instances, kinds, units, rows, fit, member, leaves, report, cycles is not None)
+    text = report_text(args, instances, kinds, units, rows, fit, leaves, report, cycles is not None, extra)
     with open(os.path.join(args.out, "breakdown.txt"), "w") as handle:
         handle.write(text)
     print(text, end="")
-    with open(os.path.join(args.out, "units.csv"), "w", newline="") as handle:
-        writer = csv.writer(handle)
-        writer.writerow(["unit", "flip_flops"] + [f"{column}_mw" for column in COLUMNS] + ["total_mw"])
-        for unit in UNIT_ORDER:
-            values = [units["power"][unit, column] for column in COLUMNS]
-            writer.writerow([unit, units["flops"][unit]] + [f"{value * 1e3:.6f}" for value in values] + [f"{sum(values) * 1e3:.6f}"])
-    with open(os.path.join(args.out, "groups.csv"), "w", newline="") as handle:
-        fields = []
-        for row in rows:
-            fields += [key for key in row if key not in fields]
-        writer = csv.DictWriter(handle, fieldnames=fields)
-        writer.writeheader()
-        for row in rows:
-            writer.writerow({key: (f"{value:.6f}" if isinstance(value, float) else value) for key, value in row.items()})
+
+    unit_rows = []
+    for unit in UNIT_ORDER:
+        values = [units["power"][unit, column] * 1e3 for column in COLUMNS]
+        unit_rows.append([unit, units["flops"][unit]] + values + [sum(values)]
+                         + ([before["units"][unit]] if before is not None else []))
+    write_csv(os.path.join(args.out, "units.csv"),
+              ["unit", "flip_flops"] + [f"{column}_mw" for column in COLUMNS] + ["total_mw"]
+              + (["before_total_mw"] if before is not None else []), unit_rows)
+    fields = []
+    for row in rows:
+        fields += [key for key in row if key not in fields]
+    write_csv(os.path.join(args.out, "groups.csv"), fields, [[row.get(key, "") for key in fields] for row in rows])
+    write_csv(os.path.join(args.out, "clock.csv"), ["part", "cells", "power_mw"],
+              [[part, number, value * 1e3] for part, number, value in extra["clock"]])
+    write_csv(os.path.join(args.out, "spares.csv"), list(extra["spares"]), [list(extra["spares"].values())])
+    if extra["gates"] is not None:
+        fields = ["gate", "group", "step", "flops", "open_cycles", "enable_cycles", "used_cycles", "total_cycles", "clocked"]
+        write_csv(os.path.join(args.out, "gates.csv"), fields,
+                  [[gate["gate"]] + [row.get(key, "") for key in fields[1:]] for gate in extra["gates"] for row in gate["rows"]])
+        fields = ["gate", "flops", "flops_mw", "clock_pin_mw", "leaf_share_mw", "gate_mw", "total_mw"] + \
+            (["before_mw"] if before is not None else [])
+        write_csv(os.path.join(args.out, "gate_power.csv"), fields, [[gate[key] for key in fields] for gate in extra["gates"]])
 
 
 if __name__ == "__main__":

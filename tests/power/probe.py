@@ -1,7 +1,9 @@
-"""Power probe: the bind file for a list of register-group signals, and the counts it wrote as CSV."""
+"""Power probe: the bind file for a list of register-group signals, the counts it wrote as CSV, and a check of its RTL."""
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import re
 import sys
@@ -141,6 +143,32 @@ def collect(args):
             writer.writerow([entry["group"], entry["signal"], entry["clock"], expression, high, total])
 
 
+# The probe's RTL against the RTL that a sign-off read
+
+def match(args):
+    for path in (args.design, args.report):
+        if not os.path.isfile(path):
+            raise Failure(f"{path}: no such file")
+    with open(args.design) as handle:
+        files = json.load(handle)["files"]
+    with open(args.report) as handle:
+        inputs = json.load(handle).get("inputs", {})
+    # Both name their files below a source folder, src/rtl/... in the sign-off's inputs
+    signed = {name.split("/src/")[-1]: digest for name, digest in inputs.items() if "/src/" in name}
+    if not signed:
+        raise Failure(f"{args.report}: no source files among the inputs")
+    compared = 0
+    for path in files:
+        key = path.split("/src/")[-1]
+        if key not in signed:
+            raise Failure(f"{path}: the sign-off did not read {key}")
+        with open(path, "rb") as handle:
+            if hashlib.sha256(handle.read()).hexdigest() != signed[key]:
+                raise Failure(f"{path} differs from the {key} that the sign-off read")
+        compared += 1
+    print(f"{compared} RTL files as the sign-off read them")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -152,9 +180,12 @@ def main():
     gather.add_argument("--signals", required=True, help="power_signals.csv of the build")
     gather.add_argument("--counts", required=True, help="the +power_counts path given to the run")
     gather.add_argument("--out", required=True, help="CSV to write")
+    same = commands.add_parser("match", help="check that a description's RTL is the RTL of a sign-off run")
+    same.add_argument("--design", required=True, help="design.json of the RTL to probe")
+    same.add_argument("--report", required=True, help="report.json of the sign-off run")
     args = parser.parse_args()
     try:
-        write_bind(args) if args.command == "bind" else collect(args)
+        {"bind": write_bind, "collect": collect, "match": match}[args.command](args)
     except Failure as failure:
         print(f"power probe: {failure}", file=sys.stderr)
         sys.exit(1)
