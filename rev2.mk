@@ -122,3 +122,31 @@ test-rev2-trace-netlist: $(REV2_NETLIST)
 		tests/trace/run.sh compare 1 > $(REV2_NETLIST_TRACE_TEST)/ring_open.log 2>&1
 	grep -A2 '^TRACE MISMATCH' $(REV2_NETLIST_TRACE_TEST)/ring_open.log
 	@echo "test-rev2-trace-netlist: the tap ring's gate held open differs from the reference"
+
+# The clock tree check must fail on a reserve flip-flop moved below a clock gate
+REV2_RESERVE_TEST := $(REV2_RESULTS)/test_reserve_clock
+REV2_RESERVE_GATED := spare_reserve_1_6_sdfrbpq_1_0
+.PHONY: test-rev2-reserve-clock
+test-rev2-reserve-clock: private RESULTS = $(REV2_RESERVE_TEST)
+test-rev2-reserve-clock: $(REV2_RESULTS)/10_fill.odb
+	rm -rf $(RESULTS)
+	mkdir -p $(RESULTS)
+	cp $< $(RESULTS)/
+	SPARE_MUTATION=clock SPARE_CELLS=$(REV2_RESERVE_GATED) $(LAYOUT) flow/test_spares.tcl > $(RESULTS)/mutation.log 2>&1
+	! SPARE_SETS=reserve $(LAYOUT) flow/rev2/check_clock_tree.tcl > $(RESULTS)/check_clock_tree.log 2>&1
+	grep -q '^PASS spare-clock ' $(RESULTS)/check_clock_tree.log
+	grep -q '^FAIL spare-reserve 90 flip-flops, 1 below a clock gate' $(RESULTS)/check_clock_tree.log
+	@echo "test-rev2-reserve-clock: spare-reserve fails on $(REV2_RESERVE_GATED) below u_cg_trellis.u_cell"
+
+# Revision 2's routed layout with its clock gates marked, from the base's picture and the gate
+# list of its own configuration
+REV2_GATES_PICTURE := $(REV2_RESULTS)/gates.png
+.PHONY: picture-gates-rev2
+picture-gates-rev2: $(REV2_GATES_PICTURE)
+$(REV2_GATES_PICTURE): private RESULTS := $(REV2_RESULTS)
+$(REV2_GATES_PICTURE): $(call rev2_stamp,$(REV2_RESULTS)/10_fill.odb flow/rev2/picture.tcl flow/rev2/config.tcl \
+		flow/picture.tcl $(LAYOUT_COMMON)) flow/rev2/picture.py flow/picture.py
+	@mkdir -p $(REV2_RESULTS)/logs
+	PICTURE_STAGE=10_fill PICTURE_SHAPES=$(REV2_RESULTS)/gates_shapes.txt $(LAYOUT) flow/rev2/picture.tcl 2>&1 \
+		| tee $(REV2_RESULTS)/logs/picture_gates.log
+	$(PYTHON) flow/rev2/picture.py $(REV2_RESULTS)/gates_shapes.txt $@ --width 1000

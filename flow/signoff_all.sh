@@ -80,10 +80,13 @@ step eco-clock-latency make $make_flags clock-latency-eco
 # Checks of our own on revision 2
 step rev2-check-floorplan make $make_flags rev2-check-floorplan
 step rev2-check-clock-tree make $make_flags rev2-check-clock-tree
+step test-rev2-reserve-clock make $make_flags test-rev2-reserve-clock
 step rev2-equivalence make $make_flags rev2-equivalence-final
 step rev2-scan make $make_flags rev2-scan
 step rev2-xcheck make $make_flags rev2-xcheck
 step rev2-trace make $make_flags rev2-trace
+step rev2-trace-netlist make $make_flags rev2-trace-netlist
+step test-rev2-trace-netlist make $make_flags test-rev2-trace-netlist
 step rev2-clock-latency make $make_flags clock-latency-rev2
 
 # Hand-off views of every level, each read back
