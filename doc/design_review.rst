@@ -13,7 +13,8 @@ from the second. DR-20 was found when the ECO revision was built. DR-21 to
 DR-23 come from the review of revision 2's plan, and DR-24 and DR-25
 from the review of its specification and reference model, which ran
 beside the writing of its RTL. DR-26 to DR-29 were found while the spare
-cells of release 1.2 were planned.
+cells of release 1.2 were planned, and DR-30 to DR-34 in the review of
+release 1.3's plan for revision 2's power.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,28 @@ cells of release 1.2 were planned.
      - Counted with the synthesized cells, revision 2's 1,260 spares and 450 tie cells take its 61,134 cells to 62,844, above the ceiling of 62,000.
      - Spares are placed at layout and the ceiling applies to the synthesized netlist. The spare count and area are reported beside it.
      - Floorplan check spare-count, and make test-check-spares, where it fails on a ceiling below the synthesized count.
+   * - DR-30
+     - high
+     - An AHB read of a core register: the core loads the returned data and raises the acknowledge, then rst_n alone falls while the acknowledge crosses the fabric's synchronizer. With the gate open in reset and the enable multiplexer gone, the read-data register reloads at a clk edge asynchronous to hclk, and the fabric completes with OKAY on a mixed word. In hclk the same rule reloads the request bundle.
+     - A gate opens in reset only where its group takes a clocked reset value (the trellis gate, as in release 1.2) or where its registers loaded in reset in release 1.2 (the four gates beside the trellis gate, whose registers sat below it). Every other gate keeps its functional enable, which is low in reset, and the bridge's request bundle and read data keep their release 1.2 enables.
+     - The bench's reset runs in mid-transfer (reset_core, reset_fabric, reset_both, choice_reset_core, choice_reset_fabric), and the gating proof with the resets free.
+   * - DR-31
+     - high
+     - A gate below u_cg_trellis, or a first gate at the output buffer and the survivor pins in the far north-east, adds a gate delay to the latest sinks: release 1.2 left 0.336 ns to the insertion limit and 0.153 ns to the skew limit.
+     - Every gate takes the place of a branch buffer, fed from the trunk at its registers' centre, and the phase gates stand beside u_cg_trellis with the trellis enable and trl_count[0] in their enables. No gate stands below another.
+     - Revision 2's clock tree check (insertion delay and skew over every clk sink, gated leaves and SRAM clock pins included), and the gating checks of revision 2's sign-off at every corner.
+   * - DR-32
+     - medium
+     - An SRAM's pin flip-flops or a datapath register held in a cycle whose value release 1.2 loaded but never used differ from release 1.2's registers there, so a register-by-register proof of the whole change cannot pass.
+     - The gating lands first and is proved register by register, with the gates as enables. The holds come second and are proved at the outputs from reset, with the SRAMs as memories, and the registers that differ are named with the cycles in which they differ.
+     - The two proofs of rev2.mk (gating and holds), and the port traces of revision 2's RTL and final netlist.
+   * - DR-33
+     - medium
+     - A revision 2 branch in a script that the base and the ECO revision read changes their inputs, so they rebuild, and on another host or thread count their DEFs differ from a digest table that records neither.
+     - Revision 2's new steps are in scripts of its own (flow/rev2), which only its level reads, and the digest table records the thread count and tool versions of the build.
+     - make check-digests in make signoff, and make test-check-digests, where it fails on a changed netlist, a missing DEF and a build of another thread count.
+   * - DR-34
+     - low
+     - A check that a gate opens no more often than its group loaded fails correct gating: the workload starts in reset, where a group with a clocked reset value has its gate open.
+     - No pass or fail on counts. The power record gives each gate's open cycles outside reset and shift beside its group's load cycles in release 1.2, and the bench and the proofs catch a gate that opens wrongly.
+     - The power record of run 17, the bench, the gating proof, and make test-rev2-trace-netlist, where the tap ring's gate held open changes the port trace.

@@ -165,6 +165,14 @@ acknowledge is low, the core is seen out of reset and the core's
 synchronized busy level is low. The interface document gives each reset's
 minimum length (100 ns).
 
+Revision 2 of release 1.3 clocks most of its registers through gates
+(section Power). Every gate is the clock_gate wrapper around the kit's
+latch gate, and its SCE pin takes scan_en, so every gate is open in
+shift. In core reset a gate opens only where its registers loaded in
+release 1.2's reset too: the trellis gate, whose group takes clocked
+reset values, and the four gates beside it, whose registers sat below
+the trellis gate and load in reset at the counts that their enables name.
+
 Scan is full scan with eight chains. Muxed-D scan flip-flops are swapped
 in after the floorplan and stitched by location after the first global
 placement. No chain mixes clk and hclk flip-flops, and none ends on the
@@ -270,6 +278,21 @@ insertion at the slow corner, so the trunk is planned and placed by
 script to keep insertion within 2.7 ns and skew within 0.6 ns. Leaf
 clusters hold at most 8 sinks (the kit's fanout limit), and at most 6
 around the trellis control and the output buffer.
+
+Revision 2 of release 1.3 has 26 clock gates (section Power). Each one
+takes the place of a branch buffer: it stands at the centre of its
+registers, takes its clock from a trunk buffer and drives its own
+subtree, so no gate adds a stage or stands below another. Two more trunk
+buffers, at (700, 250) and (1200, 250), carry the clock to the
+estimator's small gates, so that no trunk buffer drives more than 8
+loads. A gate and the first buffer it drives are about 0.2 ns slower
+than a branch buffer, so the gated branches set the tree's latest mean,
+and the SRAMs are planned 0.15 ns early rather than 0.25 to keep the skew
+within its limit. Revision 2 holds no spare cells of the known change,
+so its control and output leaves take 8 sinks. Its reserve's flip-flops
+hang on ungated leaves, which its clock tree check holds. These settings
+live in revision 2's own layout scripts, so the base and the ECO
+revision are built as in release 1.2.
 
 Size
 ----
@@ -573,6 +596,124 @@ The control mix holds AND and OR gates, which NAND and NOR spares with
 an inverter each could replace, but only at one more spare and net per
 gate (DR-26). The output branch has two spare flip-flops, one for
 ``buffer_high`` and one in reserve.
+
+Power
+-----
+
+Revision 2 of release 1.2 drew 40.56 mW on the testbench's workload at
+the typical corner (run 15, and again in run 16 from a rebuild of commit
+f629f52). Almost all of it was clock. A flip-flop of the kit draws about
+20 fJ at its clock pin on every edge, whether its data moves or not, so a
+flip-flop clocked in every cycle costs 5.7 uW before its data does
+anything. Only the trellis had a clock gate, and the kit has no enable
+flip-flop, so every other register was clocked in every cycle and held
+its value through a multiplexer.
+
+================== ========== ========== ============= ======= ========
+Unit (release 1.2) Flip-flops Sequential Combinational Clock   Total
+================== ========== ========== ============= ======= ========
+estimator          1,822      11.13      0.66                  11.79
+soft output        656        3.65       0.14                  3.79
+trellis            2,400      2.94       1.69                  4.63
+SRAM pins          432        2.41       0.37                  2.78
+control and AHB    370        2.08       0.15                  2.23
+spares             90         0.56                             0.56
+reset synchronizer 2          0.01       0.01                  0.02
+clock tree                                             13.89   13.89
+SRAMs                                                          0.88
+total              5,772      22.78      3.01          13.89   40.56
+================== ========== ========== ============= ======= ========
+
+Figures are in mW. The clock pins of the flip-flops take 21.4 of the
+22.3 mW that the flip-flops draw inside, and the 934 leaf buffers of the
+tree 8.6 mW. Release 1.3 therefore clocks each group of registers that
+shares an enable through a gate of its own (the clock_gate wrapper around
+the kit's latch gate), so that the group and the leaf buffers below its
+gate see an edge only when it loads, and its enable multiplexers go.
+
+Gated groups
+~~~~~~~~~~~~
+
+The load cycles are those of release 1.2 on the workload, 47,776 clk
+cycles outside reset and shift (run 16). The saving is the group's clock
+pins and leaf buffers cut to its duty, an upper bound that leaves out the
+gates and the tree above them.
+
+======================== ============================== ===== ============================== ====== ======
+Gate                     Registers                      Flops Enable                         Loads  Saving
+======================== ============================== ===== ============================== ====== ======
+u_est.u_cg_ring          tap ring                       660   ring_turn                      6,720  4.49
+u_est.u_cg_word          held weight word               48    word_arrival                   1,650  0.35
+u_est.u_cg_training      training fields                52    training_arrival or rotate     810    0.39
+u_est.u_cg_window        sample window                  24    window_load                    660    0.19
+u_est.u_cg_access        AHB write data                 33    access_go                      2,048  0.22
+u_est.u_cg_rdata         AHB read data                  32    access_pipe[2]                 2,048  0.26
+u_est.u_offset.u_cg_*    six offset-choice groups       391   their slot cycles              30-210 3.07
+u_soft.u_cg_traceback    traceback datapath and the     254   traceback_enable               3,810  1.87
+and u_cg_survivor0, 1    survivor banks' pins
+u_soft.u_cg_buffer       output buffer                  384   beat_write                     1,740  2.71
+u_cg_bank                tap bank                       281   trellis enable and count 0     30     0.37
+u_cg_rename              renamed taps                   260   trellis enable, counts 1, 126  60     0.31
+u_cg_select              selection registers            220   trellis enable and select      3,870  0.14
+======================== ============================== ===== ============================== ====== ======
+
+These 19 gates would save up to 14.4 mW. A second step holds registers
+that release 1.2 loaded in every cycle although their values were used in
+only some of them. The datapath gate opens for a whole estimation (the
+slot count, the lanes, the residual power and the offset choice's
+pipelines, which used only 6,600 of those cycles), so its saving is the
+least sure:
+
+=================== ============================= ===== ========================== ===== ======
+Gate                Registers                     Flops Enable                     Used  Saving
+=================== ============================= ===== ========================== ===== ======
+u_est.u_cg_datapath estimator datapath pipelines  500   running or running_next    6,600 3.27
+u_cg_weights0 to 3  weight SRAMs' pins            256   a read in the cycle before 1,680 1.91
+u_cg_select         head and rival registers      592   trellis enable and select  3,660 0.40
+u_cg_even           partial sums, candidate tails 960   trellis enable, count even 3,660 0.65
+=================== ============================= ===== ========================== ===== ======
+
+The two steps together bound the saving at about 21 mW, which would leave
+about 20 mW. The goal of 30.0 mW (revision 2's limits) leaves about
+10 mW for the gates themselves, the tree above them, the wires from each
+gate to its leaves and the delay cells that balance the gated branches.
+
+Rules of the gates
+~~~~~~~~~~~~~~~~~~
+
+* A gate's enable comes from registers through shallow logic, or is a
+  register of its own: the weight SRAMs' gates take ``wram_men & wram_ren``
+  registered a cycle ahead, since the pins load in the cycle after a read.
+  No logic moves into the trellis loop.
+* A gate opens in core reset only where its group takes a clocked reset
+  value, which is the trellis gate's, or where its registers loaded in
+  reset in release 1.2, which is true of the four gates beside the
+  trellis gate, since their registers sat below it. Every other enable is
+  low in reset, so registers without a reset, such as the bridge's
+  request bundle and read data, hold through the other side's reset as in
+  release 1.2 (DR-30). The bridge's registers keep their enables.
+* scan_en opens every gate in shift (the gate's SCE pin).
+* No gate stands below another. The trellis's new gates stand beside
+  u_cg_trellis, enabled by the trellis enable and the count: the bank at
+  count 0, the renamed taps at counts 1 and 126, the selection, head and
+  rival registers with ``select`` (odd counts and the forced selections),
+  and the partial sums and candidate tails at even counts. Their phase is
+  trl_count[0], a sequencer register, so no enable depends on the loop's
+  compare (DR-31). The step stays two cycles, and a burst pair 309.
+* Every group that the second step holds is a group whose value release
+  1.2 loaded in cycles where nothing read it. The sample bank's pins hold
+  a sample from the first cycle of a step to the second, so the head
+  registers load at the end of the second cycle, and the partial sums,
+  whose only reader is the selection at the end of the second cycle, load
+  at the end of the first.
+
+Each SRAM is enabled only for accesses that the schedule uses, as in
+release 1.2. On the workload the weight SRAMs are read 1,680 times, which
+are the 1,650 weight words and 30 training words of 30 estimations. The
+sample banks are read 4,980 times: 3,660 trellis steps and 1,320 samples
+of the estimator's two passes. The survivor banks are written in the 3,660
+steps and read by the traceback. No read goes unused, so the SRAMs'
+enables are unchanged and only their pin flip-flops are gated.
 
 Sign-off
 --------
