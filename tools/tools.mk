@@ -36,3 +36,8 @@ space := $(subst ,, )
 define TOOL_VERSIONS
 { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIVALENCE_TOOL) --version; } 2>&1 | grep -v '^$$'
 endef
+
+# Proofs of revision 2's power release against the revision before each step, and the gating
+# proof's failure test
+PROVE_REV2 := tools/eqcheck/prove_rev2.sh
+TEST_PROVE_REV2 := tools/eqcheck/test_prove_rev2.sh
