@@ -150,3 +150,25 @@ $(REV2_GATES_PICTURE): $(call rev2_stamp,$(REV2_RESULTS)/10_fill.odb flow/rev2/p
 	PICTURE_STAGE=10_fill PICTURE_SHAPES=$(REV2_RESULTS)/gates_shapes.txt $(LAYOUT) flow/rev2/picture.tcl 2>&1 \
 		| tee $(REV2_RESULTS)/logs/picture_gates.log
 	$(PYTHON) flow/rev2/picture.py $(REV2_RESULTS)/gates_shapes.txt $@ --width 1000
+
+# Proofs of the power release: the gating against release 1.2's revision 2 at every output and
+# register, the gates taken as enables and the resets free; the holds against the gating at the
+# outputs from reset. Each passes only on a proof, never on an undecided run.
+REV2_PROOFS := $(REV2_RESULTS)/proofs
+.PHONY: rev2-gating-proof rev2-hold-proof test-rev2-gating-proof
+rev2-gating-proof: $(REV2_RESULTS)/step_r12/design.json $(REV2_RESULTS)/step_gating/design.json
+	THREADS=$(THREADS) $(PROVE_REV2) gating $^ $(REV2_PROOFS)/gating
+
+rev2-hold-proof: $(REV2_RESULTS)/step_gating/design.json $(REV2_JSON)
+	THREADS=$(THREADS) $(PROVE_REV2) hold $^ $(REV2_PROOFS)/hold
+
+# The gating proof must not pass the tap ring's gate opened in more cycles than its enable: it must
+# end without a proof and name the ring's registers among the points that differ
+test-rev2-gating-proof: $(REV2_RESULTS)/step_r12/design.json $(REV2_RESULTS)/step_gating/design.json
+	THREADS=$(THREADS) $(TEST_PROVE_REV2) $^ $(REV2_PROOFS)/test
+
+# Revision 2's power record from its sign-off run: power by unit and gate, each gate's open cycles
+# beside its group's load cycles in release 1.2
+.PHONY: rev2-power-record
+rev2-power-record: $(REV2_RESULTS)/step_r12/design.json $(REV2_JSON)
+	tests/power/record.sh build/signoff/vamos_mud_rev2 $(REV2_RESULTS)/final.v build/signoff/rev2_power

@@ -44,11 +44,12 @@ step base-layout make $make_flags gds build/vamos_mud/final.v build/vamos_mud/pl
 step eco-layout make $make_flags eco-layout
 step rev2-layout make $make_flags rev2-gds
 
-# The sign-off command, one whole run at a time, beside our own checks
+# The sign-off command, one whole run at a time, beside our own checks; revision 2 first, since
+# the digest check holds the base and the ECO revision to release 1.2's databases
 {
+    step signoff-rev2 signoff_run signoff/vamos_mud_rev2.toml "$@"
     step signoff-base signoff_run signoff/vamos_mud.toml "$@"
     step signoff-eco signoff_run signoff/vamos_mud_eco.toml "$@"
-    step signoff-rev2 signoff_run signoff/vamos_mud_rev2.toml "$@"
 } &
 signoff_runs=$!
 
@@ -82,6 +83,9 @@ step rev2-check-floorplan make $make_flags rev2-check-floorplan
 step rev2-check-clock-tree make $make_flags rev2-check-clock-tree
 step test-rev2-reserve-clock make $make_flags test-rev2-reserve-clock
 step rev2-equivalence make $make_flags rev2-equivalence-final
+step rev2-gating-proof make $make_flags rev2-gating-proof
+step test-rev2-gating-proof make $make_flags test-rev2-gating-proof
+step rev2-hold-proof make $make_flags rev2-hold-proof
 step rev2-scan make $make_flags rev2-scan
 step rev2-xcheck make $make_flags rev2-xcheck
 step rev2-trace make $make_flags rev2-trace
@@ -114,6 +118,9 @@ for check in single_path ber_typical pairs main_users scale_halves single_user; 
 done
 
 wait "$signoff_runs"
+
+# Revision 2's power record, from its sign-off run
+step rev2-power-record make $make_flags rev2-power-record
 
 # Summary: a failed step is open if signoff/pending has a row of its name, or, for the sign-off
 # command, if that run ended SIGNOFF OPEN

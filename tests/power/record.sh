@@ -16,7 +16,7 @@ netlist=$2
 out=$3
 design=${DESIGN:-build/vamos_mud_rev2/design.json}
 design_r12=${DESIGN_R12:-build/vamos_mud_rev2/step_r12/design.json}
-liberty=${LIBERTY:-/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib}
+liberty=${LIBERTY:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib}
 
 # Inputs
 missing=0
