@@ -228,6 +228,10 @@ ECO       fast     10 SRAM clock pins   0.785, 0.838, 0.862
 ECO       fast     100 hclk registers   0.129, 0.130, 0.132
 ========= ======== ==================== ================================
 
+The base's skew is 0.561 ns against the 0.6 ns limit, up from 0.496 ns
+in release 1.1, mostly from the branches that reach the spare flip-flops.
+The base is frozen with its masks, so this stays.
+
 Both revisions' figures come from release 1.2's run (run 15, commit
 53a531e). The spare flip-flops are clk registers like the others, 96 of
 them in the base. The ECO revision wires two of them into its logic and
@@ -247,26 +251,37 @@ TopMetal2 straps run east to west 100 um apart, VDD and VSS in turn. The
 chip's own drop adds to the block's, so the chip must share the budget
 between the levels.
 
-========== ================= ====================================================
-Revision   Power             Source
-========== ================= ====================================================
-base       35.5 mW           release 1.2's run (run 15), spares included
-ECO        35.5 mW           release 1.2's run (run 15), spares included
-revision 2 40.6 mW               release 1.2's run (run 15), reserve included
-========== ================= ====================================================
+========== ====== ======== ========= ====== ========== ============= ====== ==========================
+Revision   Total  Internal Switching Clock  Sequential Combinational SRAMs  Source
+========== ====== ======== ========= ====== ========== ============= ====== ==========================
+base       35.52  27.68    7.82      11.90  19.60      3.14          0.88   run 15, release 1.2
+ECO        35.52  27.68    7.83      11.90  19.59      3.14          0.88   run 15, release 1.2
+revision 2 18.84  13.61    5.22      7.09   8.09       2.79          0.88   run 17, release 1.3
+========== ====== ======== ========= ====== ========== ============= ====== ==========================
 
-The sign-off command measures power at the typical corner with the
-activity of the testbench's workload, with TREADY high, so every level
-runs the same traffic. That workload sends 24 of its 30 bursts at full
-rate, about twice the system's burst rate, so its activity is about
-twice that of service; a chip can scale the figures to its own traffic. Of the base's 35.5 mW, 27.7 mW are internal, 7.8 mW
-switching and 0.01 mW leakage, and 11.9 mW are in the clock network.
-Release 1.1's base drew 33.4 mW (clock 10.4 mW): the difference is
-mostly the 96 clocked spare flip-flops and the clock tree that reaches
-them. The static drop was 0.045% on VDD and 0.051% on VSS in the base and
-the ECO revision. Revision 2 runs the same workload at OFFSET_MODE 0;
-its 40.6 mW hold 32.0 mW internal and 8.5 mW switching, 13.9 mW of it in the clock network, and its static drop was 0.056% on VDD and 0.045% on VSS. The choice's own activity at OFFSET_MODE 1 was not
-measured.
+Figures are in mW at the typical corner, leakage (0.01 mW) included in
+the totals. The sign-off command measures power at the typical corner
+with the activity of the testbench's workload, with TREADY high, so every
+level runs the same traffic. That workload sends 24 of its 30 bursts at
+full rate, about twice the system's burst rate, so its activity is about
+twice that of service; a chip can scale the switching part to its own
+traffic. The clock column is the clock network, and the sequential one
+the flip-flops with their clock pins. The base's and the ECO revision's
+figures were measured again in release 1.3 on a clean build of release
+1.2's commit (35.516 and 35.522 mW). Release 1.1's base drew 33.4 mW
+(clock 10.4 mW): the difference is mostly the 96 clocked spare
+flip-flops and the clock tree that reaches them. The static drop was
+0.045% on VDD and 0.051% on VSS in the base and the ECO revision.
+
+Revision 2 drew 40.56 mW in release 1.2 (clock 13.89 mW, sequential
+22.78 mW), with only the trellis behind a clock gate. Release 1.3 clocks
+its registers through 26 gates (specification, Power) and it draws
+18.84 mW against a goal of 30.0 mW. Its gated branches idle between
+estimations and tracebacks, so in service, with bursts at the system's
+rate, the saving is larger than on the workload. Its reserve of 90 spare
+flip-flops stays on ungated leaves and costs about 1.2 mW of clock. Its
+static drop was 0.051%. Revision 2 runs the workload at OFFSET_MODE 0;
+the choice's own activity at OFFSET_MODE 1 was not measured.
 
 Resets and test
 ---------------
@@ -398,25 +413,32 @@ keeps release 1.0's offsets on those channels.
 Revision 2 has the same ports, pins and pin order as release 1.0 (its
 floorplan places them from the pin table of the Pins section), the same
 outline, SRAM placement and grid, and a clock tree built by the same
-scripts. Its clock insertion delay, measured as in the Clock section
-(run 15, commit 53a531e):
+scripts. Release 1.3 adds 26 clock gates, each in the place of a branch
+buffer, two trunk buffers for the estimator's small gates and SRAM clock
+pins planned 0.15 ns early rather than 0.25. Its clock insertion delay,
+measured as in the Clock section on release 1.3's final layout (run 17,
+whose DEF equals the release run's byte for byte):
 
 ======== ==================== ================================
 Corner   Clock pins           Min, mean and max (ns)
 ======== ==================== ================================
-slow     5,672 clk registers  2.001, 2.154, 2.251
-slow     10 SRAM clock pins   1.826, 1.899, 1.965
-slow     100 hclk registers   0.291, 0.294, 0.297
-typical  5,672 clk registers  1.262, 1.357, 1.457
-typical  10 SRAM clock pins   1.145, 1.202, 1.242
-typical  100 hclk registers   0.186, 0.188, 0.190
-fast     5,672 clk registers  0.860, 0.913, 1.016
-fast     10 SRAM clock pins   0.776, 0.818, 0.838
-fast     100 hclk registers   0.127, 0.129, 0.131
+slow     5,676 clk registers  2.069, 2.298, 2.458
+slow     10 SRAM clock pins   2.002, 2.095, 2.153
+slow     100 hclk registers   0.302, 0.305, 0.307
+typical  5,676 clk registers  1.297, 1.464, 1.581
+typical  10 SRAM clock pins   1.262, 1.332, 1.383
+typical  100 hclk registers   0.195, 0.197, 0.199
+fast     5,676 clk registers  0.877, 0.999, 1.109
+fast     10 SRAM clock pins   0.864, 0.916, 0.958
+fast     100 hclk registers   0.134, 0.137, 0.139
 ======== ==================== ================================
 
-Its clock tree now also reaches the reserve's 90 spare flip-flops. A
-chip that balances an instance against the decoder must take the mean of
-the level it uses. Its power is in the Power section. Its views were
+The mean at the slow corner is 0.144 ns later than release 1.2's
+(2.154 ns), since a gate and the weak first stage of its subtree take
+longer than a branch buffer, and the SRAM clock pins now come 0.20 ns
+before the registers' mean rather than 0.26. A chip that balances an
+instance against the decoder must take the mean of the release it uses.
+Its clock tree also reaches the reserve's 90 spare flip-flops. Its power
+is in the Power section. Its views were
 built and read back (``make handoff-rev2``, every check passed, run 15).
 Further figures are in runs/15_release_1_2.rst and the README.

@@ -737,3 +737,73 @@ the ECO's ``e3_fill.def`` removed   ``FAIL vamos_mud_eco/e3_fill.def: missing``
 the layout stamp at threads 1       ``FAIL settings ...: the build was made under
                                     other settings``
 =================================== ==================================================
+
+Revision 2's clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench, its cases, the bench patches and the port traces with
+their references are locked with the limits, so release 1.3 adds no
+stimulus. What it adds are proofs and checks around the same bench.
+
+The gating step (``rev2/rtl_gating.patch``) is proved equal to release
+1.2's revision 2 RTL by ``make rev2-gating-proof``. The equivalence tool
+compares the synthesized netlist of the new RTL with the reference of the
+old one register by register (mode strict, registers paired), takes each
+library clock gate as the enable of its flip-flops and leaves the resets
+free. It pairs 5,714 registers, takes 1 gate of the old design and 20 of
+the new one as enables and compares 79 outputs and the 2,308 pins of the
+eight SRAMs. The pass is given with scan_en held at 0, the control rule
+off, the SRAMs compared at their pins, and a register allowed to hold the
+complement of its partner, because the kit has no set flip-flop and
+synthesis keeps seven registers of the AHB front end inverted. Twelve
+register bits that nothing reads in either design (two bits of the trellis
+training word, bit 3 of three soft-output tags and seven low bits of the
+offset choice's power sum) have no partner on either side.
+
+``make test-rev2-gating-proof`` opens the tap ring's gate also in the
+clear cycles (``ring_turn || ring_clear``) in a copy of the new RTL. The
+tool then ends without an answer (exit 2) rather than with a difference,
+since the changed enables leave registers that do not pair one to one, but
+it reports the ring's 660 registers among the points that differ and
+names the ring's gate as a suspect. The test requires exactly that: no
+proof, the ring's registers among the differences and the gate among the
+suspects. It is weaker than a proof of a difference. Small units
+(``vamos_est``, ``vamos_ahb``) alone do give a difference (exit 1).
+
+The holds (``rev2/rtl_hold.patch``) cannot be proved with the tool.
+``make rev2-hold-proof`` compares the two RTLs at the outputs from reset,
+with registers free, and ends NOT-EQUIVALENT at ``hrdata[13]`` in frame 42.
+The tool takes the SRAMs as boxes compared at their pins in every cycle,
+with outputs free in every cycle, and cannot take them as memories. The
+weight SRAMs' pin flip-flops now load only in the cycle after a read, and
+the trellis's head registers rely on the sample bank's pins holding
+through a step, which boxes with free outputs do not. With the weight
+SRAMs' change left out the proof still ends NOT-EQUIVALENT, at
+``u_vram0.u_macro.A_DIN[51]`` in frame 1456; whether that frame writes
+the bank was not read from the trace. The item stands in
+``signoff/pending``, and a simulation names the registers that differ
+(below).
+
+Revision 2's port traces are compared on its RTL (``make rev2-trace``)
+and on its final netlist (``make rev2-trace-netlist``): with TREADY high
+against the reference and under stalls against the ECO revision's trace.
+With the enable multiplexers gone, a gate that stays open changes what
+its registers hold, so ``make test-rev2-trace-netlist`` ties the tap
+ring's gate enable high in a copy of the final netlist and requires a
+TRACE MISMATCH. The bench's twelve runs of the description and the ten
+extra runs pass on the RTL, and the sign-off command runs the bench on the
+synthesized and final netlists.
+
+The clock tree check of revision 2 also holds the reserve's 90 spare
+flip-flops on ungated leaves (spare-reserve), and ``make
+test-rev2-reserve-clock`` moves one below the trellis gate in a copy of
+the final database and requires that line to fail. ``tools/xcheck.sh``
+runs on revision 2's RTL with its SRAM wrappers, whose pin flip-flops now
+take a clock of their own.
+
+``tests/power`` counts each gate's open cycles on the workload beside its
+group's load cycles in release 1.2, and ``tests/power/record.sh`` makes
+the power record from a sign-off folder. Its failure tests cover a signal
+that does not exist, a wrong gate for a group, a flip-flop in no group,
+counts given twice, a missing sign-off folder and RTL that differs from
+the sign-off's digests.
