@@ -172,3 +172,15 @@ test-rev2-gating-proof: $(REV2_RESULTS)/step_r12/design.json $(REV2_RESULTS)/ste
 .PHONY: rev2-power-record
 rev2-power-record: $(REV2_RESULTS)/step_r12/design.json $(REV2_JSON)
 	tests/power/record.sh build/signoff/vamos_mud_rev2 $(REV2_RESULTS)/final.v build/signoff/rev2_power
+
+# Worst slacks at the clock gates' enables, the SRAM inputs and the trellis loop, at the slow and
+# fast corners in both modes, on the sign-off run's parasitics
+REV2_SIGNOFF_SPEF := build/signoff/vamos_mud_rev2/parasitics
+.PHONY: rev2-gate-timing
+rev2-gate-timing: $(REV2_RESULTS)/10_fill.odb
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do for mode in func shift; do \
+	    GATE_CORNER=$${corner%%:*} GATE_MODE=$$mode GATE_SPEF=$(REV2_SIGNOFF_SPEF)/$${corner#*:}.spef \
+	        RESULTS_DIR=$(REV2_RESULTS) $(LAYOUT_TOOL) -no_splash -exit -threads $(THREADS) flow/rev2/gate_timing.tcl \
+	        | grep '^GATES'; \
+	done; done | tee $(REV2_RESULTS)/gate_timing.txt
+	[ "$$(grep -c '^GATES' $(REV2_RESULTS)/gate_timing.txt)" = 20 ]
