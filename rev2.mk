@@ -184,3 +184,15 @@ rev2-gate-timing: $(REV2_RESULTS)/10_fill.odb
 	        | grep '^GATES'; \
 	done; done | tee $(REV2_RESULTS)/gate_timing.txt
 	[ "$$(grep -c '^GATES' $(REV2_RESULTS)/gate_timing.txt)" = 20 ]
+
+# The holds against the gating step in the bench's workload, stalls and AHB runs. The registers
+# below the hold gates may differ and the run lists the cycles in which they do, but the SRAM
+# accesses and output ports must be equal in every cycle. The comparison must fail on two bad
+# candidates in the failure test.
+REV2_HOLD_DIFF ?= $(REV2_RESULTS)/hold_diff
+.PHONY: rev2-hold-diff test-rev2-hold-diff
+rev2-hold-diff: $(REV2_RESULTS)/step_gating/design.json $(REV2_JSON)
+	tests/holds/run.sh $^ $(REV2_HOLD_DIFF)
+
+test-rev2-hold-diff: $(REV2_RESULTS)/step_gating/design.json $(REV2_JSON)
+	tests/holds/test_failures.sh $^ $(REV2_HOLD_DIFF)_test
