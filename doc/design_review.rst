@@ -184,7 +184,7 @@ release 1.3's plan for revision 2's power.
      - medium
      - An SRAM's pin flip-flops or a datapath register held in a cycle whose value release 1.2 loaded but never used differ from release 1.2's registers there, so a register-by-register proof of the whole change cannot pass.
      - The gating lands first and is proved register by register, with the gates as enables. The holds come second and are proved at the outputs from reset, with the SRAMs as memories, and the registers that differ are named with the cycles in which they differ.
-     - The two proofs of rev2.mk (gating and holds), and the port traces of revision 2's RTL and final netlist.
+     - make rev2-gating-proof. The hold proof cannot pass with the equivalence tool, which takes the SRAMs as boxes with free outputs (pending); make rev2-hold-diff names the registers that differ with their cycles and finds the SRAM accesses and ports equal in simulation. The port traces of revision 2's RTL and final netlist.
    * - DR-33
      - medium
      - A revision 2 branch in a script that the base and the ECO revision read changes their inputs, so they rebuild, and on another host or thread count their DEFs differ from a digest table that records neither.

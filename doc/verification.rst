@@ -780,9 +780,49 @@ the trellis's head registers rely on the sample bank's pins holding
 through a step, which boxes with free outputs do not. With the weight
 SRAMs' change left out the proof still ends NOT-EQUIVALENT, at
 ``u_vram0.u_macro.A_DIN[51]`` in frame 1456; whether that frame writes
-the bank was not read from the trace. The item stands in
-``signoff/pending``, and a simulation names the registers that differ
-(below).
+the bank was not read from the trace. With the datapath gate alone
+(neither the weight SRAMs' nor the trellis's holds) the proof found no
+relation between the registers within its budget and ended undecided
+after 2,926 s. The item stands in ``signoff/pending``, and a simulation
+names the registers that differ (below).
+
+``make rev2-hold-diff`` stands in for the hold proof. It simulates the
+bench's workload, stalls and AHB runs on the gating step's RTL and on the
+final RTL, records at every clk cycle the registers below the hold gates
+(121 registers, 2,337 bits, matched to the hold rows of the power group
+table), each SRAM's enable, write, read and address pins with its data
+and mask in write cycles, and the output ports, and compares them. The
+ports and every SRAM access are equal in every cycle of all three runs,
+so the SRAMs hold the same data and return the same words. Six of the
+fourteen held groups differ in some cycles:
+
+====================== ================= ========================= =========================
+Group (gate)           Workload cycles   Stalls cycles             When
+====================== ================= ========================= =========================
+est_power_pipeline     39,555 from 1     72,317 from 1             estimator idle
+(u_est.u_cg_datapath)
+offset_energy          3,762 from 36,174 42,082 from 36,215        estimator idle
+(u_est.u_cg_datapath)
+acs_partial            90 from 36,176    649 from 36,217           even counts, and 94 in
+(u_cg_even)                                                        stalled trellis cycles
+acs_rival              90 from 36,177    555 from 36,218           odd counts
+(u_cg_select)
+bmu_head               30 from 36,177    185 from 36,218           odd counts
+(u_cg_select)
+bmu_tail               52 from 36,302    431 from 36,343           even counts, and 94 in
+(u_cg_even)                                                        stalled trellis cycles
+====================== ================= ========================= =========================
+
+The weight SRAMs' pins, the lanes, the slot count and the offset choice's
+datapath never differ. The difference from cycle 1 is Verilator's zero
+start: the gating step loads at the first edge and the final RTL holds
+until its gate first opens. ``make test-rev2-hold-diff`` requires the
+comparison to fail with ``u_cg_even``'s enable inverted (the survivor
+bank's write data differ from cycle 36,183) and with a weight gate on
+another SRAM's load flag, and to refuse a record cut short and a group
+table without the rival registers. The check samples the SRAM pins at the
+falling clock edge, which holds because every driver of those pins changes
+just after a rising edge. It is a simulation of three runs, not a proof.
 
 Revision 2's port traces are compared on its RTL (``make rev2-trace``)
 and on its final netlist (``make rev2-trace-netlist``): with TREADY high
