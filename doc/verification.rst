@@ -772,7 +772,8 @@ suspects. It is weaker than a proof of a difference. Small units
 
 The holds (``rev2/rtl_hold.patch``) cannot be proved with the tool.
 ``make rev2-hold-proof`` compares the two RTLs at the outputs from reset,
-with registers free, and ends NOT-EQUIVALENT at ``hrdata[13]`` in frame 42.
+with registers free, and ends NOT-EQUIVALENT at an ``hrdata`` bit in frame
+42 (``hrdata[13]`` in a development run, ``hrdata[0]`` in run 18).
 The tool takes the SRAMs as boxes compared at their pins in every cycle,
 with outputs free in every cycle, and cannot take them as memories. The
 weight SRAMs' pin flip-flops now load only in the cycle after a read, and
