@@ -133,8 +133,10 @@ equal to 0.1 ps those that the block's own SDC gives on the same layout.
 ``make test-handoff-checks`` shows these checks failing on a renamed LEF
 pin, a renamed SPEF net and a clock of another period.
 
-Both revisions' views were built and read back in the release run (run
-09, commit a29c492), and every check passed.
+Every level's views were built and read back in release 1.3's run (run
+18, commit 4c548ec), and every check passed. The base's and the ECO
+revision's views come from databases equal byte for byte to release
+1.2's.
 
 Pins
 ----
@@ -439,6 +441,7 @@ longer than a branch buffer, and the SRAM clock pins now come 0.20 ns
 before the registers' mean rather than 0.26. A chip that balances an
 instance against the decoder must take the mean of the release it uses.
 Its clock tree also reaches the reserve's 90 spare flip-flops. Its power
-is in the Power section. Its views were
-built and read back (``make handoff-rev2``, every check passed, run 15).
-Further figures are in runs/15_release_1_2.rst and the README.
+is in the Power section. Release 1.3's views of every level were built
+and read back (``make handoff``, every check passed, run 18). Further
+figures are in runs/17_power_gating.rst, runs/18_release_1_3.rst and the
+README.
