@@ -22,7 +22,9 @@ only metal masks. Revision 2 (`vamos_mud_rev2`) adds a sample offset per
 trellis half, chosen per burst from both users' tap energies, which
 removes most of release 1.0's detection limit; it includes the 12-beat
 hold in its RTL, is a full implementation of its own and carries a
-general reserve of spares.
+general reserve of spares. From release 1.3 revision 2 clocks its
+registers through 26 clock gates and draws 18.8 mW on the workload,
+against 40.6 mW in release 1.2.
 
 ![Routed layout, base revision](runs/layout.png)
 
@@ -32,12 +34,66 @@ branches (blue) from the southwest corner, and the spare groups as dark
 marks, four along each sample bank's read pins, five at the control and
 output logic and the reserve on a 160 um grid. Signal wires are left
 out. `runs/layout_eco.png` shows the ECO revision with the 83
-spares that it puts to use ringed, and `runs/layout_rev2.png` revision 2.
+spares that it puts to use ringed, and `runs/layout_rev2.png` release
+1.3's revision 2 with its 26 clock gates ringed in yellow.
+
+## Release 1.3
+
+Release 1.3 lowers revision 2's power on the same workload, with no
+change of function, and leaves the base and the ECO revision exactly as
+released in 1.2. Commit 4c548ec carries its design, flow and checks.
+Its figures come from run 18, one `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` from a clean checkout of 4c548ec beside the shared folder,
+which signs off revision 2 first. Revision 2 gave SIGNOFF PASS (30 checks
+passed) with 18.84 mW against the goal of 30.0 mW. The digest check found
+the base's and the ECO revision's synthesized netlists and final DEFs
+equal to release 1.2's. Every own check passed but the hold proof and the
+three model checks, which stand in `signoff/pending`, and `make handoff`
+built and read back every level's views. The base's and the ECO
+revision's sign-off runs of run 18 were still running when this README
+was written. Its record is runs/18_release_1_3.rst. The commits after
+4c548ec change documents, run records and the pending list's text, and
+add two checks of revision 2 that run 18 did not run (`make
+rev2-hold-diff`, `make rev2-gate-timing`); the design and the flow are
+those of 4c548ec.
+
+What release 1.3 changes, in revision 2 alone:
+
+- Register clock gating (`rev2/rtl_gating.patch`): 19 more gates through
+  the clock_gate wrapper on the groups that share an enable, whose enable
+  multiplexers are gone. The equivalence tool proves this step equal to
+  release 1.2's revision 2 RTL at every output and register, with the
+  gates taken as enables and the resets free (`make rev2-gating-proof`).
+- Holds (`rev2/rtl_hold.patch`): six more gates clock the estimator's
+  datapath only during an estimation, each weight SRAM's pin flip-flops
+  only in the cycle after a read, and the trellis's head, rival, partial
+  sum and candidate tail registers only in the cycle of the step whose
+  value is used. The tool cannot prove this step, because it takes the
+  SRAMs as boxes with free outputs (pending); `make rev2-hold-diff`
+  compares it with the gating step in simulation, register by register,
+  and finds every SRAM access and output equal.
+- Layout steps of its own (`flow/rev2/`): every gate takes the place of a
+  branch buffer at its registers, two more trunk buffers carry the
+  estimator's small gates, and the SRAMs are planned 0.15 ns early. Its
+  clock tree check also holds the reserve's flip-flops on ungated leaves.
+- The power analysis (run 16) and the power record (run 17), with
+  `tests/power/record.sh`, which sums a sign-off run's power by unit and
+  gate and counts each gate's open cycles beside its group's load cycles
+  in release 1.2.
+- `make check-digests` holds the base's and the ECO revision's
+  synthesized netlists and final DEFs to release 1.2's digests.
+- Revision 2's sign-off configuration includes its own locked limits,
+  which add a goal of at most 30.0 mW.
+
+Release 1.2's check: one `make signoff` from a clean checkout of f629f52
+repeated run 15 figure for figure (30, 31 and 31 checks passed, one more
+each than run 15 because the record check applies in a run that does not
+write the record). The base's and the ECO revision's figures below are
+run 15's counts.
 
 ## Release 1.2
 
-Release 1.2 is the commit of main that carries this README. Its figures
-come from run 15, one `make signoff SIGNOFF_FLAGS=--record THREADS=8`
+Release 1.2 is commit f629f52. Its figures come from run 15, one `make signoff SIGNOFF_FLAGS=--record THREADS=8`
 from a clean checkout of commit 53a531e, beside the shared folder, which
 built all three levels from the RTL to GDS and gave SIGNOFF PASS on `vamos_mud` (29 checks passed),
 `vamos_mud_eco` (30) and `vamos_mud_rev2` (30). Every check of our own passed except the three model checks of detection on random channels and of release 1.0's single paths, which stand in `signoff/pending` (summary SIGNOFF SUMMARY OPEN: 3 failures, all pending). The run renewed
@@ -68,7 +124,9 @@ What release 1.2 changes, with no change of RTL in any level:
   was no stage's input (runs/13_spares.rst).
 
 Earlier releases stay buildable from their commits: release 1.0 from
-a29c492 (run 09) and release 1.1 from 46691da (run 12). Commit eba0357
+a29c492 (run 09), release 1.1 from 46691da (run 12) and release 1.2 from
+f629f52 (run 15). Release 1.3's base and ECO revision are release 1.2's,
+which its digest check holds byte for byte. Commit eba0357
 is release 1.1's design with three more revision 2 runs in its extra
 bench; a clean-checkout `make signoff` of it (run 14) repeated run 12 on
 the base and the ECO revision figure for figure (30 and 31 checks passed,
@@ -79,33 +137,37 @@ netlist were equal byte for byte to run 12's, and its own checks passed.
 
 ## Targets and results
 
-Figures from run 15 (commit 53a531e) unless the row says otherwise.
-Release 1.1's figures (run 12) are in runs/15_release_1_2.rst beside
-these.
+The base's and the ECO revision's figures are run 15's (release 1.2,
+commit 53a531e); release 1.3 leaves both levels byte for byte as they
+were. Revision 2's are release 1.3's, from run 18 (commit 4c548ec), whose
+revision 2 equals run 17's layout e byte for byte. Release 1.2's
+revision 2 is in runs/15_release_1_2.rst.
 
-| Target | Specification | Base revision | ECO revision | Revision 2 |
+| Target | Specification | Base revision | ECO revision | Revision 2 (release 1.3) |
 |---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) |
+| Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.84 mW (release 1.2: 40.56 mW) |
 | Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL |
-| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.7% and 98.0% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 |
-| Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high, on RTL and final netlist | equal with TREADY high | equal with TREADY high; equal to the ECO revision's under stalls |
+| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.66% and 97.77% (release 1.2: 98.67% and 97.97%) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (release 1.2: 28 of 30, 19 of 20) |
+| Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high, on RTL and final netlist | equal with TREADY high | equal with TREADY high and equal to the ECO revision's under stalls, on RTL and final netlist |
 | Throughput | at most 600 cycles a burst pair | 309 | 309 | 309 |
 | Detection of a single path on every tap (model single_path, 25 dB) | under 1% symbol errors per half | fails, about 50% on the taps each half cannot see (pending) | same as base | passes, 0.00% on every tap and half |
 | Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) |
-| Size at synthesis, with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,190; 1,491 spares and 520 ties at layout (24,304 um2) | 55,193; the base's spares, 83 of them in use | 61,134; 1,260 spares and 450 ties at layout (20,575 um2) |
-| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.485 ns | +0.216 ns | +0.328 ns |
-| Hold, every corner and mode | slack >= 0 | +0.111 ns | +0.111 ns | +0.104 ns |
-| Hold at every SRAM input | at least 0.1 ns | +0.208 ns fast, +0.541 ns slow | +0.208 ns fast, +0.541 ns slow | +0.205 ns fast, +0.569 ns slow |
-| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.472 ns, 0.561 ns | 2.474 ns, 0.563 ns | 2.364 ns, 0.447 ns |
-| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.051% | 0.045% and 0.051% | 0.056% and 0.045% |
+| Size at synthesis, with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,190; 1,491 spares and 520 ties at layout (24,304 um2) | 55,193; the base's spares, 83 of them in use | 56,105; 1,260 spares and 450 ties at layout |
+| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.485 ns | +0.216 ns | +0.302 ns |
+| Hold, every corner and mode | slack >= 0 | +0.111 ns | +0.111 ns | +0.108 ns |
+| Hold at every SRAM input | at least 0.1 ns | +0.208 ns fast, +0.541 ns slow | +0.208 ns fast, +0.541 ns slow | +0.221 ns fast, +0.669 ns slow |
+| Clock gates' enables, setup and hold | slack >= 0 | (the trellis gate, within setup and hold) | as base | setup +1.076 ns slow, hold +0.285 ns fast, over 26 gates |
+| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.472 ns, 0.561 ns | 2.474 ns, 0.563 ns | 2.581 ns, 0.478 ns |
+| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.051% | 0.045% and 0.051% | 0.048% and 0.051% |
 | Outline and pins | die 2186.88 x 1383.48 um; release 1.0's pins | as frozen; pins equal the table | as frozen; pins, pin order and base layers equal the base's | as frozen; pins equal the table |
-| Utilization after placement | near 52% | 54.4% | same cells as base | 57.7% |
+| Utilization after placement | near 52% | 54.4% | same cells as base | 57.8% |
 | Routing, DRC, LVS, antenna | clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean; only Metal1 to Metal5 and vias changed, every layer below Metal1 equal to the base's | 0 opens, shorts, DRC and antenna; LVS clean |
-| Scan | every chain shifts | 8 chains, 5,016 flip-flops (96 spares), 1,423 shift cycles | 8 chains, the base's, 1,423 shift cycles | 8 chains, 5,772 flip-flops (90 spares), 1,639 shift cycles |
+| Scan | every chain shifts | 8 chains, 5,016 flip-flops (96 spares), 1,423 shift cycles | 8 chains, the base's, 1,423 shift cycles | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift |
 | ECO | at most 250 cells added or moved | | 0 cells added, moved, resized or removed, fill unchanged (sign-off frozen and goal); 83 spares put to use, counted as added (own check, limit 250); 268 nets rerouted | n/a (full implementation) |
-| Equivalence of the final netlist | proved | sign-off equiv and rtl; the equivalence tool | sign-off equiv and rtl; the equivalence tool against the patched RTL | sign-off equiv and rtl; the equivalence tool |
-| Power, typical, workload (see below) | (reported) | 35.5 mW (clock 11.9) | 35.5 mW (clock 11.9) | 40.6 mW (clock 13.9, OFFSET_MODE 0) |
+| Equivalence of the final netlist | proved | sign-off equiv and rtl; the equivalence tool | sign-off equiv and rtl; the equivalence tool against the patched RTL | sign-off equiv and rtl; the equivalence tool; the gating step proved against release 1.2's RTL, the holds not (pending) |
+| Power, typical, workload (see below) | (reported) | 35.5 mW (clock 11.9) | 35.5 mW (clock 11.9) | 18.8 mW (clock 7.1, OFFSET_MODE 0) |
 
 Timing and power rest on the kit's SRAM Liberty at each corner. IR drop is
 fed at assumed crossings of the chip's TopMetal2 straps (doc/integration.rst).
@@ -117,7 +179,15 @@ flip-flops are clocked.
 
 ## Status
 
-Closed in release 1.2 (run 15): the pin table and its check on every level; spare cells in every level with their map, ties, read-bit distance, count and clock branches held by the floorplan and clock tree checks; the ECO revision as a metal-only change on the base's spares, signed off with base_layers kept and its GDS equal to the base's below Metal1; flow stamps that hold every setting a stage reads, and the cause of runs 10 and 11's base (runs/13_spares.rst); the port traces of both final netlists; SIGNOFF PASS on all three levels from one clean checkout, with every own check passing but the three pending model checks.
+Closed in release 1.3: revision 2's power, 18.84 mW against the goal of
+30.0 mW, with its 26 clock gates, its clock tree within 2.7 ns and 0.6 ns
+and every other target kept (run 17's whole sign-off of the same layout,
+29 checks passed, its two failures settled in the release commit); the
+gating step proved; the port traces of revision 2's RTL and final netlist;
+the power analysis and record; revision 2's own layout steps and checks;
+the digest check of the base and the ECO revision.
+
+Closed in release 1.2 (run 15): the pin table and its check on every level; spare cells in every level with their map, ties, read-bit distance, count and clock branches held by the floorplan and clock tree checks; the ECO revision as a metal-only change on the base's spares, signed off with base_layers kept and its GDS equal to the base's below Metal1; flow stamps that hold every setting a stage reads; the port traces of both final netlists; SIGNOFF PASS on all three levels from one clean checkout.
 
 Closed earlier: release 1.0 (run 09) with both revisions signed off and
 handed off; revision 2 and release 1.1 (run 12), with the rule set in the
@@ -126,10 +196,23 @@ and both port traces equal.
 
 Open, and listed in `signoff/pending` where a check fails:
 
-- Size: 55,190 cells at synthesis against the estimate of 31,000 (61,134
-  for revision 2), with 1,491 and 1,260 spare cells at layout beside them.
-  The trellis that the method needs holds about 30,000 alone
-  (specification, Size); nothing was cut.
+- Run 18's sign-off runs of the base and the ECO revision, which were
+  still running when this README was written; both levels are release
+  1.2's byte for byte (digest check), and release 1.2's check signed them
+  off.
+- Revision 2's hold proof: the equivalence tool takes the SRAMs as boxes
+  whose outputs are free in every cycle, and cannot take them as
+  memories, so the proof at the outputs from reset ends NOT-EQUIVALENT
+  (at an hrdata bit in frame 42, and with the weight SRAMs' change left out
+  at a survivor bank's data input). `make rev2-hold-diff` stands in: in
+  the workload, stalls and AHB runs every SRAM access and every output is
+  equal to the gating step's in every cycle, and it names the held
+  registers that differ with their cycles. The bench, its extra runs and
+  the port traces of RTL and final netlist also pass.
+- Size: 55,190 cells at synthesis against the estimate of 31,000 (56,105
+  for revision 2 in release 1.3), with 1,491 and 1,260 spare cells at
+  layout beside them. The trellis that the method needs holds about
+  30,000 alone (specification, Size); nothing was cut.
 - Detection limit (design review DR-15) in release 1.0's revisions: each
   half of the trellis decides from the two taps at its head, so a
   single-path channel on the wrong tap gives about 50% symbol errors in
@@ -137,23 +220,35 @@ Open, and listed in `signoff/pending` where a check fails:
   users on neighbouring taps.
 - ber_typical: random five-tap channels at 20 dB give 4.1% right-half
   errors against the model's 2% in release 1.0, and 4.05% in revision 2.
-- The release 1.1 check is done for the base and the ECO revision only;
-  revision 2's sign-off run in it (run 14) was stopped, so its figures
-  were not measured again.
+- The release 1.1 check (run 14) is done for the base and the ECO
+  revision only; its revision 2 sign-off run was stopped, so those
+  figures were not measured again.
+- Revision 2's coverage and mutants are a little below release 1.2's:
+  98.66% of lines and 97.77% of branches against 98.67% and 97.97%, and
+  27 of 30 mutants against 28 (control 20 of 20 against 19). The mutants
+  are drawn from the changed RTL. Of the three survivors, the datapath
+  gate's enable stuck at 1 is invisible at the ports by design; the other
+  two (an estimation's cancel stuck at 0, and the trellis's run flag stuck
+  at 1 in the sample banks' read-enable select) were not worked out, and
+  the bench is locked.
 
-Weaknesses that stand without a failing check: the ECO bench does not
-tell a threshold of 14 from 12, nor a trellis that holds within its step
-from one that finishes it (doc/verification.rst). A hold multiplexer
-stuck in its pass state is not seen at the ports by the netlist trace;
-equivalence covers it. The spare cells are exercised only by the scan
-shift until a change uses them. Revision 2's choice does not serve users
-whose energy lies two or more taps apart with strong taps on both sides;
-OFFSET_MODE 1 is not run with the residual-power bursts, another LANES or
-in the port traces; no stimulus is known that stops a trellis in its
+Weaknesses that stand without a failing check: the gating proof's
+failure test shows the tool ending without a proof on a bad gate, not
+with a difference. The datapath gate opens for the whole estimation,
+where its groups' values are used in fewer cycles. The four gates beside
+the trellis gate open in reset, as their registers loaded in reset in
+release 1.2. The ECO bench does not tell a threshold of 14 from 12, nor a
+trellis that holds within its step from one that finishes it
+(doc/verification.rst). A hold multiplexer stuck in its pass state is not
+seen at the ports by the netlist trace; equivalence covers it. The spare
+cells are exercised only by the scan shift until a change uses them.
+Revision 2's choice does not serve users whose energy lies two or more
+taps apart with strong taps on both sides; OFFSET_MODE 1 is not run with
+the residual-power bursts, another LANES or in the port traces, and its
+power was not measured; no stimulus is known that stops a trellis in its
 right half; the three newest revision 2 runs (offsets_timing, held_taps,
 choice_gain) have run on RTL only, since the sign-off command does not
-count an extra bench at a release. Three mutant survivors of revision 2
-are argued, not proved, to be invisible at the ports.
+count an extra bench at a release.
 
 ## Using the repository
 
@@ -175,12 +270,15 @@ run side by side, so the whole stays near 20 minutes.
 | `make eco-bench`, `make eco-trace` | the ECO revision's bench and port trace on the patched RTL |
 | `make trace-netlist`, `make eco-trace-netlist` | the port traces of the base's and the ECO revision's final netlists |
 | `make rev2-gds`, `make rev2-bench`, `make rev2-trace` | revision 2 to GDS, its bench, both its port traces |
+| `make rev2-trace-netlist`, `make rev2-gating-proof`, `make rev2-hold-proof` | revision 2's port traces on its final netlist; the proofs of its two power steps |
+| `make rev2-power-record`, `make rev2-gate-timing`, `make picture-gates-rev2` | revision 2's power by unit and gate from its sign-off run; slacks at its gates; a picture with its gates |
+| `make check-digests` | the base's and the ECO revision's netlists and DEFs against release 1.2's digests |
 | `make check-floorplan`, `make check-clock-tree`, `make check-eco` | the layout checks of our own, spares included |
 | `make check-pins`, `make check-base-layers` | pins of every level against the table; the ECO's GDS against the base's below Metal1 |
 | `make equivalence-final`, `make eco-equivalence` | each revision's final netlist against its RTL |
 | `make handoff` | every level's views in build/handoff/vamos_mud, vamos_mud_eco and vamos_mud_rev2 |
 | `make signoff` | every level from a clean checkout, the sign-off command on each, every own check, one summary |
-| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks` | the own checks failing on bad inputs |
+| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks`, `make test-check-digests`, `make test-rev2-trace-netlist`, `make test-rev2-reserve-clock`, `make test-rev2-gating-proof` | the own checks failing on bad inputs |
 | `tb/run.sh [run ...]` | the testbench in Verilator |
 | `tests/trace/run.sh compare [LANES]` | the port trace against the reference (`TREADY=high` for the second, `NETLIST=` for a netlist) |
 | `python3 model/checks.py [check ...]` | the reference model's checks |
@@ -198,11 +296,11 @@ tools and the step each one runs are listed in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with sizes, budgets, floorplan, clocking, spare cells and the ECO
+- `doc/specification.rst`: the plan, with sizes, budgets, floorplan, clocking, spare cells, the ECO and revision 2's power
 - `doc/interface.rst`: ports, registers, streams and resets, every revision
 - `doc/algorithm.rst`: the detection arithmetic, bit for bit
 - `doc/units.rst`: the units and the signals between them
-- `doc/verification.rst`: the testbench runs, the ECO bench, the mutants and release 1.2's checks
+- `doc/verification.rst`: the testbench runs, the ECO bench, the mutants and the checks of releases 1.2 and 1.3
 - `doc/design_review.rst`: the review cases with their fixes and tests
 - `doc/integration.rst`: notes for chip integration: pins, clocks, power, spares, which revision to tape out
 - `runs/`: the run table and the records of runs that decided something
