@@ -29,16 +29,16 @@ vamos_mud_eco,synth_cells,55185
 vamos_mud_eco,timed_endpoints,26576
 vamos_mud_eco,wire_length_um,3.30055e+06
 vamos_mud_rev2,bench_burst_pair_cycles,309
-vamos_mud_rev2,cell_area_um2,985698
+vamos_mud_rev2,cell_area_um2,951517
 vamos_mud_rev2,core_area_um2,2.94847e+06
 vamos_mud_rev2,die_area_um2,3.0255e+06
-vamos_mud_rev2,excepted_endpoints,12382
+vamos_mud_rev2,excepted_endpoints,12440
 vamos_mud_rev2,exceptions,9
-vamos_mud_rev2,hold_slack_ns,0.104391
+vamos_mud_rev2,hold_slack_ns,0.107547
 vamos_mud_rev2,max_delays_ns,46.993
 vamos_mud_rev2,period_ns,6.993
-vamos_mud_rev2,power_mw,40.5608
-vamos_mud_rev2,setup_slack_ns,0.327578
-vamos_mud_rev2,synth_cells,61126
-vamos_mud_rev2,timed_endpoints,30364
-vamos_mud_rev2,wire_length_um,3.66319e+06
+vamos_mud_rev2,power_mw,18.8426
+vamos_mud_rev2,setup_slack_ns,0.301687
+vamos_mud_rev2,synth_cells,56105
+vamos_mud_rev2,timed_endpoints,30447
+vamos_mud_rev2,wire_length_um,3.40369e+06
