@@ -282,10 +282,11 @@ around the trellis control and the output buffer.
 Revision 2 of release 1.3 has 26 clock gates (section Power). Each one
 takes the place of a branch buffer: it stands at the centre of its
 registers, takes its clock from a trunk buffer and drives its own
-subtree, so no gate adds a stage or stands below another. Two more trunk
-buffers, at (700, 250) and (1200, 250), carry the clock to the
-estimator's small gates, so that no trunk buffer drives more than 8
-loads. A gate and the first buffer it drives are about 0.2 ns slower
+subtree, so no gate adds a stage or stands below another. The trunk's
+eight buffers keep release 1.2's places. Two more trunk buffers, at
+(700, 250) and (1200, 250), carry the clock to the estimator's small
+gates, so that no trunk buffer drives more than 8 loads (the kit's fanout
+limit, which a trial layout with all gates on the band's buffers broke). A gate and the first buffer it drives are about 0.2 ns slower
 than a branch buffer, so the gated branches set the tree's latest mean,
 and the SRAMs are planned 0.15 ns early rather than 0.25 to keep the skew
 within its limit. Revision 2 holds no spare cells of the known change,
