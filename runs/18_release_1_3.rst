@@ -6,8 +6,26 @@ commit 4c548ec, beside the shared folder so that the lock is compared. It
 built the base and the ECO revision from the RTL as in release 1.2 and
 revision 2 with its 26 clock gates, ran the sign-off command on revision
 2, then the base, then the ECO revision, one after the other, and every
-check of our own beside them. The base's and the ECO revision's sign-off
-runs were still running when this record was written.
+check of our own beside them. Revision 2's sign-off run took 64 minutes
+and the base's 55. The ECO revision's was still running when this record
+was written.
+
+The base
+--------
+
+The digest check found the base's and the ECO revision's synthesized
+netlists and final DEFs equal to release 1.2's table, and the base's
+sign-off run repeated run 15 figure for figure (setup +0.485 ns, hold
++0.111 ns, 35.52 mW), so its lines of ``runs/signoff.csv`` are unchanged::
+
+    PASS check-digests 3 s
+    PASS test-check-digests 5 s
+    PASS  drc          3 of 3 items passed, 3320 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS vamos_mud: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The eight SRAMs of revision 2 stand where release 1.2 put them, equal to
+the base's in the DEF's macro lines.
 
 Summary
 -------

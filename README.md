@@ -45,13 +45,13 @@ released in 1.2. Commit 4c548ec carries its design, flow and checks.
 Its figures come from run 18, one `make signoff SIGNOFF_FLAGS=--record
 THREADS=8` from a clean checkout of 4c548ec beside the shared folder,
 which signs off revision 2 first. Revision 2 gave SIGNOFF PASS (30 checks
-passed) with 18.84 mW against the goal of 30.0 mW. The digest check found
+passed) with 18.84 mW against the goal of 30.0 mW, and the base SIGNOFF
+PASS (29 passed) with every figure of run 15. The digest check found
 the base's and the ECO revision's synthesized netlists and final DEFs
 equal to release 1.2's. Every own check passed but the hold proof and the
 three model checks, which stand in `signoff/pending`, and `make handoff`
-built and read back every level's views. The base's and the ECO
-revision's sign-off runs of run 18 were still running when this README
-was written. Its record is runs/18_release_1_3.rst. The commits after
+built and read back every level's views. The ECO revision's sign-off
+run of run 18 was still running when this README was written. Its record is runs/18_release_1_3.rst. The commits after
 4c548ec change documents, run records and the pending list's text, and
 add two checks of revision 2 that run 18 did not run (`make
 rev2-hold-diff`, `make rev2-gate-timing`); the design and the flow are
@@ -196,10 +196,9 @@ and both port traces equal.
 
 Open, and listed in `signoff/pending` where a check fails:
 
-- Run 18's sign-off runs of the base and the ECO revision, which were
-  still running when this README was written; both levels are release
-  1.2's byte for byte (digest check), and release 1.2's check signed them
-  off.
+- Run 18's sign-off run of the ECO revision, which was still running
+  when this README was written. The level is release 1.2's byte for byte
+  (digest check), and run 15 and release 1.2's check signed it off.
 - Revision 2's hold proof: the equivalence tool takes the SRAMs as boxes
   whose outputs are free in every cycle, and cannot take them as
   memories, so the proof at the outputs from reset ends NOT-EQUIVALENT
