@@ -716,6 +716,13 @@ of the estimator's two passes. The survivor banks are written in the 3,660
 steps and read by the traceback. No read goes unused, so the SRAMs'
 enables are unchanged and only their pin flip-flops are gated.
 
+Release 1.3's revision 2 draws 18.84 mW on the workload (run 18): 7.09 mW
+of clock network, 8.09 sequential, 2.79 combinational and 0.88 in the
+SRAMs. The clock network fell by 6.8 mW, more than the leaf power that
+the table counts, since the tree buffers below the gates idle too, and
+the 114 delay cells that balance the gated branches take 0.51 mW of it.
+Run 17 gives the figures by unit and by gate.
+
 Sign-off
 --------
 
