@@ -6,23 +6,25 @@ commit 4c548ec, beside the shared folder so that the lock is compared. It
 built the base and the ECO revision from the RTL as in release 1.2 and
 revision 2 with its 26 clock gates, ran the sign-off command on revision
 2, then the base, then the ECO revision, one after the other, and every
-check of our own beside them. Revision 2's sign-off run took 64 minutes
-and the base's 55. The ECO revision's was still running when this record
-was written.
+check of our own beside them, and renewed revision 2's lines of
+``runs/signoff.csv``. Revision 2's sign-off run took 64 minutes, the
+base's 55 and the ECO revision's 57. All three gave SIGNOFF PASS.
 
-The base
---------
+The base and the ECO revision
+-----------------------------
 
 The digest check found the base's and the ECO revision's synthesized
-netlists and final DEFs equal to release 1.2's table, and the base's
-sign-off run repeated run 15 figure for figure (setup +0.485 ns, hold
-+0.111 ns, 35.52 mW), so its lines of ``runs/signoff.csv`` are unchanged::
+netlists and final DEFs equal to release 1.2's table, and both sign-off
+runs repeated run 15 figure for figure (base: setup +0.485 ns, hold
++0.111 ns, 35.52 mW; ECO revision: setup +0.216 ns, with base_layers kept),
+so their lines of ``runs/signoff.csv`` are unchanged::
 
     PASS check-digests 3 s
     PASS test-check-digests 5 s
     PASS  drc          3 of 3 items passed, 3320 s
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS vamos_mud: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS vamos_mud_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The eight SRAMs of revision 2 stand where release 1.2 put them, equal to
 the base's in the DEF's macro lines.
@@ -30,8 +32,8 @@ the base's in the DEF's macro lines.
 Summary
 -------
 
-The summary once every own check had ended, with revision 2's sign-off
-run done and the base's running::
+The whole run took 3 hours 22 minutes. Its summary, with the reasons of
+the pending rows cut short::
 
     PASS base-layout 402 s
     PASS eco-layout 633 s
@@ -92,6 +94,23 @@ run done and the base's running::
     PASS model-rev2-main-users 2 s
     PASS model-rev2-scale-halves 1 s
     PASS model-rev2-single-user 3 s
+    PASS signoff-base 3332 s
+    PASS signoff-eco 3414 s
+    PASS rev2-power-record 236 s
+    == summary
+    FAIL rev2-hold-proof, pending
+    FAIL model-single-path, pending
+    FAIL model-ber-typical, pending
+    FAIL model-rev2-ber-typical, pending
+    signoff-base: SIGNOFF PASS vamos_mud: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff-eco: SIGNOFF PASS vamos_mud_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff-rev2: SIGNOFF PASS vamos_mud_rev2: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF SUMMARY OPEN: 4 failures, all pending
+
+The hold proof's row in the run's copy of ``signoff/pending`` named
+``hrdata[13]``, the first difference of a development run; run 18's
+proof first differed at ``hrdata[0]`` in the same frame 42, and the row
+now says so.
 
 Revision 2
 ----------
@@ -113,6 +132,24 @@ record was also made by hand from this run's folder with
 the clock network by part and the gates' open cycles. Coverage is 98.66%
 of lines and 97.77% of branches, and the mutants 27 of 30 and 20 of 20
 (run 17 discusses the three survivors).
+
+======================= ============= ============= ========
+Power (mW)              Release 1.2   Release 1.3   Change
+======================= ============= ============= ========
+estimator               11.79         2.78          -9.01
+soft output             3.79          1.14          -2.64
+trellis                 4.63          3.29          -1.33
+SRAM pins and SRAMs     3.66          1.63          -2.03
+control and AHB         2.23          2.30          +0.07
+spares and others       0.58          0.60          +0.02
+clock tree              13.89         7.10          -6.80
+total                   40.56         18.84         -21.72
+======================= ============= ============= ========
+
+The estimator's and the soft output's registers idle between estimations
+and tracebacks, and the clock tree below their gates with them. The
+weight SRAMs' pins now load 1,680 times on the workload instead of in
+every cycle.
 
 Worst paths of revision 2 at the slow corner (setup, function mode) and
 the fast corner (hold), as the sign-off run reports them::

@@ -35,5 +35,6 @@ Run Record                   Stage        WNS (ns)   TNS (ns)  Hold    Overflow 
 16  16_power_analysis.rst    power        n/a        n/a       n/a     n/a        n/a   40.56 mW (rev. 2)   f629f52
 17  17_power_gating.rst      sign-off     +0.302     0         +0.108  0          0     951,517, 66,791     on ac565c7
 18  18_release_1_3.rst       sign-off     +0.485     0         +0.111  0          0     885,404, 65,208     4c548ec
+    (ECO revision)           sign-off     +0.216     0         +0.111  0          0     885,404, 65,208     4c548ec
     (revision 2)             sign-off     +0.302     0         +0.108  0          0     951,517, 66,791     4c548ec
 === ======================== ============ ========== ========= ======= ========== ===== =================== ===========

@@ -44,14 +44,16 @@ change of function, and leaves the base and the ECO revision exactly as
 released in 1.2. Commit 4c548ec carries its design, flow and checks.
 Its figures come from run 18, one `make signoff SIGNOFF_FLAGS=--record
 THREADS=8` from a clean checkout of 4c548ec beside the shared folder,
-which signs off revision 2 first. Revision 2 gave SIGNOFF PASS (30 checks
-passed) with 18.84 mW against the goal of 30.0 mW, and the base SIGNOFF
-PASS (29 passed) with every figure of run 15. The digest check found
+which signs off revision 2 first and took 3 h 22 min (summary SIGNOFF
+SUMMARY OPEN: 4 failures, all pending). Revision 2 gave SIGNOFF PASS (30 checks
+passed) with 18.84 mW against the goal of 30.0 mW, the base SIGNOFF PASS
+(29 passed) and the ECO revision SIGNOFF PASS (30 passed), both with
+every figure of run 15. The digest check found
 the base's and the ECO revision's synthesized netlists and final DEFs
 equal to release 1.2's. Every own check passed but the hold proof and the
 three model checks, which stand in `signoff/pending`, and `make handoff`
-built and read back every level's views. The ECO revision's sign-off
-run of run 18 was still running when this README was written. Its record is runs/18_release_1_3.rst. The commits after
+built and read back every level's views. The run renewed revision 2's
+lines of `runs/signoff.csv`; the base's and the ECO revision's stayed. Its record is runs/18_release_1_3.rst. The commits after
 4c548ec change documents, run records and the pending list's text, and
 add two checks of revision 2 that run 18 did not run (`make
 rev2-hold-diff`, `make rev2-gate-timing`); the design and the flow are
@@ -185,7 +187,9 @@ and every other target kept (run 17's whole sign-off of the same layout,
 29 checks passed, its two failures settled in the release commit); the
 gating step proved; the port traces of revision 2's RTL and final netlist;
 the power analysis and record; revision 2's own layout steps and checks;
-the digest check of the base and the ECO revision.
+the digest check of the base and the ECO revision; SIGNOFF PASS on all
+three levels from one clean checkout (run 18), with every own check
+passing but the pending hold proof and model checks.
 
 Closed in release 1.2 (run 15): the pin table and its check on every level; spare cells in every level with their map, ties, read-bit distance, count and clock branches held by the floorplan and clock tree checks; the ECO revision as a metal-only change on the base's spares, signed off with base_layers kept and its GDS equal to the base's below Metal1; flow stamps that hold every setting a stage reads; the port traces of both final netlists; SIGNOFF PASS on all three levels from one clean checkout.
 
@@ -196,9 +200,6 @@ and both port traces equal.
 
 Open, and listed in `signoff/pending` where a check fails:
 
-- Run 18's sign-off run of the ECO revision, which was still running
-  when this README was written. The level is release 1.2's byte for byte
-  (digest check), and run 15 and release 1.2's check signed it off.
 - Revision 2's hold proof: the equivalence tool takes the SRAMs as boxes
   whose outputs are free in every cycle, and cannot take them as
   memories, so the proof at the outputs from reset ends NOT-EQUIVALENT
