@@ -179,5 +179,6 @@ include gdscheck.mk
 include digests.mk
 include tracegl.mk
 include rev2.mk
+include rev2_156.mk
 include handoff.mk
 include ci.mk
