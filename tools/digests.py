@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Digests of the base's and the ECO revision's netlists and final DEFs against a release table."""
+"""Digests of every released level's netlist and final DEF against a release table."""
 
 import argparse
 import hashlib
@@ -9,21 +9,25 @@ import shlex
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TABLE = os.path.join(ROOT, "tools", "release_1_2_digests.txt")
+TABLE = os.path.join(ROOT, "tools", "release_1_3_digests.txt")
 BUILD = os.path.join(ROOT, "build")
 
-# The [files] synth and def of the base's and the ECO revision's sign-off configurations
+# The [files] synth and def of each released level's sign-off configuration
 FILES = [
     "vamos_mud/synth.v",
     "vamos_mud/10_fill.def",
     "vamos_mud_eco/synth.v",
     "vamos_mud_eco/e3_fill.def",
+    "vamos_mud_rev2/synth.v",
+    "vamos_mud_rev2/10_fill.def",
 ]
 
-# The ECO revision is synthesized and laid out under the base's settings stamps. Should it ever
-# get stamps of its own, they are held to the same settings.
+# The ECO revision is synthesized and laid out under the base's settings stamps, and revision 2
+# under its own. Should the ECO revision ever get stamps of its own, they are held to the same
+# settings.
 STAGES = ("synth", "layout")
-STAMP_FOLDERS = ("vamos_mud/stamps/settings", "vamos_mud_eco/stamps/settings")
+STAMP_FOLDERS = ("vamos_mud/stamps/settings", "vamos_mud_rev2/stamps/settings")
+OPTIONAL_STAMP_FOLDERS = ("vamos_mud_eco/stamps/settings",)
 
 
 class Unreadable(Exception):
@@ -70,16 +74,45 @@ def read_table(path):
     return settings, digests
 
 
+def build_settings(build, stage):
+    """The settings of one stage, which every level's stamp must agree on."""
+    found = {folder: stamp_settings(os.path.join(build, folder, stage + ".txt")) for folder in STAMP_FOLDERS}
+    for folder in OPTIONAL_STAMP_FOLDERS:
+        path = os.path.join(build, folder, stage + ".txt")
+        if os.path.exists(path):
+            found[folder] = stamp_settings(path)
+    if len(set(found.values())) != 1:
+        raise Unreadable(f"the {stage} stamps differ: " + "; ".join(f"{folder}: {value}" for folder, value in found.items()))
+    return found[STAMP_FOLDERS[0]]
+
+
+def compared(previous, settings, digests):
+    """Header lines that set each line of the new table beside an earlier table."""
+    old_settings, old_digests = read_table(previous)
+    lines = [f"# Compared with {shown(previous)}:"]
+    for stage in STAGES:
+        state = "equal" if settings[stage] == old_settings[stage] else "changed"
+        lines.append(f"#   {state:8} settings {stage}")
+    for name, digest in digests.items():
+        if name not in old_digests:
+            state = "new"
+        else:
+            state = "equal" if digest == old_digests[name] else "changed"
+        lines.append(f"#   {state:8} {name}")
+    return lines
+
+
 def write(arguments):
     build = arguments.build
-    lines = []
-    for stage in STAGES:
-        lines.append(f"settings {stage} {stamp_settings(os.path.join(build, STAMP_FOLDERS[0], stage + '.txt'))}")
+    settings = {stage: build_settings(build, stage) for stage in STAGES}
+    digests = {}
     for name in FILES:
         path = os.path.join(build, name)
         if not os.path.isfile(path):
             raise Unreadable(f"missing {path}")
-        lines.append(f"file {sha256(path)} {name}")
+        digests[name] = sha256(path)
+    lines = [f"settings {stage} {settings[stage]}" for stage in STAGES]
+    lines += [f"file {digest} {name}" for name, digest in digests.items()]
 
     command = shlex.join(["tools/digests.py"] + sys.argv[1:])
     header = [
@@ -89,6 +122,8 @@ def write(arguments):
         "# Each 'settings' line holds the thread count and tool version from the first line of the",
         "# build's settings stamp of that stage. Each 'file' line holds a sha256 and a path below build/.",
     ]
+    if arguments.previous:
+        header += compared(arguments.previous, settings, digests)
     with open(arguments.table, "w") as stream:
         stream.write("\n".join(header + lines) + "\n")
     print("\n".join(lines))
@@ -108,11 +143,11 @@ def check(arguments):
     checked = 0
 
     # Settings of the build
-    for folder in STAMP_FOLDERS:
+    for folder in STAMP_FOLDERS + OPTIONAL_STAMP_FOLDERS:
         for stage in STAGES:
             stamp = os.path.join(folder, stage + ".txt")
             path = os.path.join(build, stamp)
-            if folder != STAMP_FOLDERS[0] and not os.path.exists(path):
+            if folder in OPTIONAL_STAMP_FOLDERS and not os.path.exists(path):
                 continue
             checked += 1
             try:
@@ -129,6 +164,11 @@ def check(arguments):
                 failures += 1
 
     # Files
+    for name in FILES:
+        if name not in digests:
+            checked += 1
+            print(f"FAIL {name}: not in the table")
+            failures += 1
     for name, expected in digests.items():
         checked += 1
         path = os.path.join(build, name)
@@ -155,6 +195,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     writer = commands.add_parser("write", help="write the table from a build")
     writer.add_argument("--source", required=True, help="what the build was made from, for the header")
+    writer.add_argument("--previous", help="an earlier table, to mark each line equal, changed or new in the header")
     checker = commands.add_parser("check", help="compare a build with the table")
     for command in (writer, checker):
         command.add_argument("--build", default=BUILD, help="build folder (default: the project's build/)")
