@@ -1,5 +1,5 @@
-# The base's and the ECO revision's netlists and final DEFs against release 1.2's digests.
-# Both levels are read, never built from here.
+# Every released level's netlist and final DEF against release 1.3's digests.
+# The levels are read, never built from here.
 
 DIGESTS := python3 tools/digests.py
 DIGESTS_BUILD ?= build
@@ -10,11 +10,13 @@ DIGESTS_TEST ?= build/digests_test
 check-digests:
 	$(DIGESTS) check --build $(DIGESTS_BUILD)
 
-# The check must fail on the base's netlist with one byte changed, on a missing ECO DEF and on
-# a settings stamp with another thread count. Each case runs on a scratch build of links to the
-# real files, with one of them replaced.
+# The check must fail on the base's netlist or revision 2's DEF with one byte changed, on a
+# missing ECO DEF and on a settings stamp with another thread count. Each case runs on a scratch
+# build of links to the real files, with one of them replaced.
 DIGESTS_LINKS := vamos_mud/synth.v vamos_mud/10_fill.def vamos_mud/stamps/settings/synth.txt \
-	vamos_mud/stamps/settings/layout.txt vamos_mud_eco/synth.v vamos_mud_eco/e3_fill.def
+	vamos_mud/stamps/settings/layout.txt vamos_mud_eco/synth.v vamos_mud_eco/e3_fill.def \
+	vamos_mud_rev2/synth.v vamos_mud_rev2/10_fill.def vamos_mud_rev2/stamps/settings/synth.txt \
+	vamos_mud_rev2/stamps/settings/layout.txt
 define digests_scratch
 rm -rf $(DIGESTS_TEST)/$(1)
 for file in $(DIGESTS_LINKS); do \
@@ -36,6 +38,16 @@ test-check-digests:
 		$(DIGESTS_TEST)/changed.log
 	grep -q '^DIGESTS FAIL' $(DIGESTS_TEST)/changed.log
 
+	$(call digests_scratch,rev2)
+	rm $(DIGESTS_TEST)/rev2/vamos_mud_rev2/10_fill.def
+	cp $(DIGESTS_BUILD)/vamos_mud_rev2/10_fill.def $(DIGESTS_TEST)/rev2/vamos_mud_rev2/10_fill.def
+	printf '~' | dd of=$(DIGESTS_TEST)/rev2/vamos_mud_rev2/10_fill.def bs=1 seek=40000000 conv=notrunc status=none
+	! cmp -s $(DIGESTS_BUILD)/vamos_mud_rev2/10_fill.def $(DIGESTS_TEST)/rev2/vamos_mud_rev2/10_fill.def
+	! $(DIGESTS) check --build $(DIGESTS_TEST)/rev2 > $(DIGESTS_TEST)/rev2.log 2>&1
+	grep -q "^FAIL vamos_mud_rev2/10_fill.def sha256 $$(sha256sum < $(DIGESTS_TEST)/rev2/vamos_mud_rev2/10_fill.def | cut -c1-64), release table has " \
+		$(DIGESTS_TEST)/rev2.log
+	grep -q '^DIGESTS FAIL' $(DIGESTS_TEST)/rev2.log
+
 	$(call digests_scratch,missing)
 	rm $(DIGESTS_TEST)/missing/vamos_mud_eco/e3_fill.def
 	! $(DIGESTS) check --build $(DIGESTS_TEST)/missing > $(DIGESTS_TEST)/missing.log 2>&1
@@ -49,4 +61,4 @@ test-check-digests:
 	grep -q '^FAIL settings vamos_mud/stamps/settings/layout.txt: the build was made under other settings, threads 1 ' \
 		$(DIGESTS_TEST)/settings.log
 
-	@echo "test-check-digests: the check fails on the base's synth.v with byte 100000 changed, on a missing ECO DEF and on a layout stamp of threads 1"
+	@echo "test-check-digests: the check fails on the base's synth.v with byte 100000 changed, on revision 2's 10_fill.def with byte 40000000 changed, on a missing ECO DEF and on a layout stamp of threads 1"

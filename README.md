@@ -272,7 +272,7 @@ run side by side, so the whole stays near 20 minutes.
 | `make rev2-gds`, `make rev2-bench`, `make rev2-trace` | revision 2 to GDS, its bench, both its port traces |
 | `make rev2-trace-netlist`, `make rev2-gating-proof`, `make rev2-hold-proof` | revision 2's port traces on its final netlist; the proofs of its two power steps |
 | `make rev2-power-record`, `make rev2-gate-timing`, `make picture-gates-rev2` | revision 2's power by unit and gate from its sign-off run; slacks at its gates; a picture with its gates |
-| `make check-digests` | the base's and the ECO revision's netlists and DEFs against release 1.2's digests |
+| `make check-digests` | every released level's netlist and DEF against release 1.3's digests |
 | `make check-floorplan`, `make check-clock-tree`, `make check-eco` | the layout checks of our own, spares included |
 | `make check-pins`, `make check-base-layers` | pins of every level against the table; the ECO's GDS against the base's below Metal1 |
 | `make equivalence-final`, `make eco-equivalence` | each revision's final netlist against its RTL |
