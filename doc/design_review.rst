@@ -13,8 +13,9 @@ from the second. DR-20 was found when the ECO revision was built. DR-21 to
 DR-23 come from the review of revision 2's plan, and DR-24 and DR-25
 from the review of its specification and reference model, which ran
 beside the writing of its RTL. DR-26 to DR-29 were found while the spare
-cells of release 1.2 were planned, and DR-30 to DR-34 in the review of
-release 1.3's plan for revision 2's power.
+cells of release 1.2 were planned, DR-30 to DR-34 in the review of
+release 1.3's plan for revision 2's power, and DR-35 to DR-41 in the
+review of release 1.4's plan for the 156 MHz speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +196,38 @@ release 1.3's plan for revision 2's power.
      - A check that a gate opens no more often than its group loaded fails correct gating: the workload starts in reset, where a group with a clocked reset value has its gate open.
      - No pass or fail on counts. The power record gives each gate's open cycles outside reset and shift beside its group's load cycles in release 1.2, and the bench and the proofs catch a gate that opens wrongly.
      - The power record of run 17, the bench, the gating proof, and make test-rev2-trace-netlist, where the tap ring's gate held open changes the port trace.
+   * - DR-35
+     - high
+     - Release 1.3's revision 2 at 6.410 ns: u_sbuf0's B_DOUT into its pin flip-flops misses by 0.188 ns (run 19). The bank's clock pin (band_1, then the sram_nw delay chain) and its flip-flops (column_north) part at the trunk corner with about 1.66 ns of their own a side, so the 5% derate costs 0.166 ns, and even without derate the pin comes no earlier than its flip-flops. The skew limit leaves u_sbuf0 at most 0.18 ns to move.
+     - Each SRAM hangs on one branch with its pin flip-flops, its clock pin a stage earlier there, so its offset counts against its own flip-flops and the derate is shared. The specification's section Speed grade states the floor of 0.6 ns before the latest sink and the rule of at most 0.3 ns before the first register.
+     - The SRAM reads in the speed grade's sign-off timing, and make speed-check-clock-tree.
+   * - DR-36
+     - medium
+     - Each stage of the trellis loop is launched below u_cg_select or u_cg_even and captured below the other, each fed from the spine through its own buffers, about 1.23 ns unshared a side. The derate costs 0.125 and 0.123 ns a stage against the 0.10 ns of the loop budget, and the loop misses by 0.165 ns (tail to partial sums) and 0.095 ns (partial sums to rival) at 6.410 ns (run 19).
+     - The loop budget at 6.410 ns carries the derate as the report gives it. It is cut first, with both phase gates fed from one buffer beside the loop and the loop's registers on the shortest leaves, before any loop RTL.
+     - The loop's slack in the speed grade's sign-off timing, against the specification's loop budget at 6.410 ns.
+   * - DR-37
+     - medium
+     - The head-value failures start at the sample pin flip-flops, not at the bank select. u_sbuf0.b_dout to g_head goes from +0.449 ns at 6.993 ns to -0.135 ns at 6.410 ns, while u_seq.trl_bank to g_head misses by 0.031 ns (run 19). A registered bank select would speed up only the multiplexer's select, and a later clock on the pin flip-flops takes from the read what it gives here, so the chain from B_CLK to g_head is 0.32 ns short.
+     - The class is named by its real start point. Its levers are the SRAM clock of DR-35 and the bank multiplexer and head subtractors placed at the read pins. The pin flip-flops keep their clock.
+     - The b_dout to g_head paths in the speed grade's sign-off timing.
+   * - DR-38
+     - medium
+     - A sign-off run that builds a level at its own thread count. The sign-off command has no thread setting, and THREADS is in every stage's stamp and in the digest table (8), so a level built at THREADS=4 rebuilds the released levels and fails the release, or invites a new table that hides a real change (DR-33).
+     - Every level is built at THREADS=8. Only the sign-off command's runs go two at a time, where measured memory allows.
+     - make check-digests in the release run.
+   * - DR-39
+     - low
+     - rst_n to m_axis_tvalid and to s_axis_tready miss by 0.016 and 0.002 ns at 6.410 ns (run 19), over a 2.95 mm route from the southwest pin. The output budgets count from the mean register arrival, so a tighter clock spread that raises the mean takes from both paths one for one. The paths hold no register to retime.
+     - A class of its own, with strong drivers at the pins and rst_n on upper-metal repeaters. The clock schedule keeps the mean register arrival at or below release 1.3's 2.298 ns.
+     - The output port paths in the speed grade's sign-off timing.
+   * - DR-40
+     - low
+     - The trace harness has clk fixed at 6,993 ps. At 6.410 ns against the asynchronous 10 ns hclk the bridge's clk side takes 12.8 to 19.2 ns instead of 14.0 to 21.0 ns, so a core register access can finish one hclk cycle earlier and a CTRL write can take effect on another clk cycle. Cycle for cycle at every port cannot hold at 156 MHz.
+     - The traces at 6.993 ns show the speed grade's RTL and final netlist equal to revision 2's. The bench at 6.410 ns covers function at 156 MHz, and the interface document states that AHB wait states may differ by one hclk cycle.
+     - Both port traces of the speed grade's RTL and final netlist, and its bench in sign-off.
+   * - DR-41
+     - low
+     - The plan's starting figures came from the flow's own extraction (-0.34 ns over 263 endpoints), while sign-off's parasitics give -0.282 ns over 92 (run 19). Overstated classes push work into RTL, which is allowed only where a report shows that the layout cannot reach a path. The plan also gave negative setup for MEN, WEN and REN, which the kit's Liberty has at up to +0.974 ns at the slow corner.
+     - The plan gives sign-off's figures, the first run sets the flow against sign-off at 6.410 ns, and the specification states the SRAM inputs' setup as the Liberty gives it.
+     - Run 19, and the specification's section Speed grade.

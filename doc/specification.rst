@@ -10,7 +10,8 @@ for both users to the channel decoder. The modem holds two instances, one
 per receive branch, on one clock root with the decoder, and the decoder
 combines their soft values.
 
-The block is built in the IHP SG13G2 kit at 143 MHz. Three companion
+The block is built in the IHP SG13G2 kit at 143 MHz, and in a speed
+grade at 156 MHz (section Speed grade). Three companion
 documents complete this one: the interface document (ports, registers,
 resets), the detection algorithm document (the arithmetic, bit for bit)
 and the units document (the signals between units).
@@ -722,6 +723,206 @@ SRAMs. The clock network fell by 6.8 mW, more than the leaf power that
 the table counts, since the tree buffers below the gates idle too, and
 the 114 delay cells that balance the gated branches take 0.51 mW of it.
 Run 17 gives the figures by unit and by gate.
+
+Speed grade
+-----------
+
+The next modem chip runs its channel decoder at 156 MHz (12 x 13 MHz),
+and with it the clock root that both detector instances share. The speed
+grade ``vamos_mud_rev2_156`` serves that chip. It is revision 2 closed at
+a core clock of 6.410 ns. Its function, ports, outline, pins, SRAM
+placement, grid and reserve of spare cells are revision 2's, so it drops
+into the same slot of the chip. The base and the ECO revision remain the
+levels for the present modem chip, and revision 2 at 143 MHz the level
+for a chip that keeps the 143 MHz root. All three stay as release 1.3 gave
+them.
+
+Only the core clock changes, to 6.410 ns in func mode. Every other
+limit is revision 2's: hclk at 10 ns, both clocks at 40 ns in
+shift, the same uncertainties, the port budgets in nanoseconds, the
+ceiling of 62,000 cells, 3% IR drop, Metal5 and TopMetal1, at most 600
+cycles a burst pair, the frozen die area, and at most 30.0 mW on the
+workload, now measured at the signed-off period of 6.410 ns. The
+project's own targets stay as well: at most 2.7 ns of insertion delay
+and 0.6 ns of skew over every clk sink at the slow corner (gated leaves
+and SRAM clock pins included), and at least 0.1 ns of hold at every SRAM
+input.
+
+The port budgets stay in nanoseconds, so the block's own share of each
+port path shrinks by the whole 0.583 ns. A sample input now leaves
+6.410 - 3.1 - 0.2 = 3.11 ns before the first register's setup. Power
+grows with the clock. Release 1.3's revision 2 drew 18.84 mW on the
+workload, and the same activity per cycle at 6.410 ns comes to about
+18.84 x 6.993 / 6.410 = 20.6 mW, before the cells that setup repair adds.
+
+The speed grade starts from revision 2's RTL. Where a path's report shows
+that neither the clock tree nor the layout can close it, a patch that
+only this level applies may change the RTL, for example a registered
+decode of the trellis count a cycle ahead. Every port keeps its cycle
+behaviour, the trellis step stays two cycles and a burst pair 309. A
+multicycle or false path inside clk needs a proof or a testbench
+assertion, and none is added for timing alone.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.3's revision 2, timed at 6.410 ns on its sign-off parasitics at
+the slow corner in func mode (run 19, the analysis of release 1.3's
+revision 2 at 6.410 ns), has a worst setup slack of -0.282 ns, -4.52 ns
+in total over 92 failing endpoints, and 1,531 endpoints under +0.3 ns.
+The table groups the paths by their real start points. Its last column
+is the part of each worst slack that the 5% derate takes on the clock
+paths beyond their common point.
+
+=============================== ================ ========== ============
+Start                           End              Slack (ns) Derate (ns)
+=============================== ================ ========== ============
+trl_count                       tap_sum          -0.282     0.116
+trl_count                       tap_diff         -0.227     0.116
+u_sbuf0 B_DOUT                  b_dout           -0.188     0.166
+tail                            partial_sum      -0.165     0.125
+b_dout of u_sbuf0               g_head           -0.135     0.168
+partial_sum                     rival            -0.095     0.123
+weight SRAM A_DOUT              dout             -0.088     0.111
+partial_carry                   tail             -0.083     0.125
+rival                           vram_din         -0.078     0.123
+b_dout of u_sbuf1               g_head           -0.067     0.169
+winner                          trl_tail         -0.043
+trl_bank                        g_head           -0.031
+rst_n                           m_axis_tvalid    -0.016     0.114
+rst_n                           s_axis_tready    -0.002     0.114
+=============================== ================ ========== ============
+
+Clock derate is a large part of it. A sample bank's clock pin
+(trunk band_1, then the sram_nw delay chain) and its pin flip-flops
+(branch column_north) part at the trunk corner, 0.41 ns from the root,
+so each side has about 1.66 ns of its own (DR-35). Every stage of the
+trellis loop is launched below one of u_cg_select and u_cg_even and
+captured below the other, each fed from the spine through its own
+buffers, with about 1.23 ns of its own a side (DR-36). Hold does not
+move with the period.
+
+Trellis loop at 6.410 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop keeps its two register stages. Its budget at the slow corner,
+item for item as in the Detection section:
+
+==================================== ==========
+Item                                 ns
+==================================== ==========
+Two periods                          12.820
+Setup uncertainty, twice             -0.40
+Scan flip-flop clock-to-Q and setup  -1.50
+Derate of 5% on the rest             -0.55
+Clock derate, unshared paths, twice  -0.25
+Logic, both stages                   10.12
+Logic per stage                      5.06
+==================================== ==========
+
+The clock derate line takes the place of the 0.10 ns for clock variation
+below u_cg_trellis. Since release 1.3 the loop's registers hang below two
+gates beside u_cg_trellis, u_cg_even for the partial sums and candidate
+tails and u_cg_select for the head and rival registers, so the derate on
+their unshared clock paths is no longer small. The line takes it as run
+19 reports it, 0.125 and 0.123 ns a stage, and it is the first thing we
+cut (DR-36). Whatever the clock rules below save there goes to the
+logic. With this derate in it, release 1.3's loop misses by 0.165 ns in
+its first stage and by 0.095 ns in its second, so the rest has to come
+from a compact placement of the loop's registers and logic, with no loop
+wire across a macro channel.
+
+SRAM reads at 6.410 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+A sample bank's read is a chain of two register stages from its B_CLK.
+B_DOUT goes into the pin flip-flops (``b_dout``), and from those the
+bank multiplexer and the head subtractors feed the head values
+(``g_head``). Run 19 finds the chain 0.32 ns short (-0.188 and
+-0.135 ns). Its budget at the slow corner, with the speed grade's clock
+structure:
+
+======================================== ========== ============
+Item (ns)                                Read       Head values
+======================================== ========== ============
+Period                                   6.410      6.410
+Setup uncertainty                        -0.20      -0.20
+B_CLK to B_DOUT, or clock to Q           -5.31      -0.44
+Derate of 5% on it                       -0.27      -0.02
+Setup of the capturing flip-flop         -0.34      -0.34
+SRAM clock pin a stage ahead             +0.15
+Clock derate on the unshared path        -0.01      -0.17
+Left for logic and wires, derated        0.43       5.24
+======================================== ========== ============
+
+The cell figures come from the kit's Liberty at the slow corner (1.08 V,
+125 C). B_CLK to B_DOUT of RM_IHPSG13_2P_256x32_c2_bm_bist is its rising
+arc at 0.062 ns of clock slew and 10 fF, the table point nearest release
+1.3's 0.08 ns at B_CLK and 10.6 fF on B_DOUT. The falling arc gives
+5.19 ns there. For the flip-flops we take sg13g2_sdfrbpq_1, its clock to
+Q at 0.097 ns of clock slew and 23 fF, and its setup for falling data at
+the table's smallest slews (0.019 ns on D and CLK), the larger of the
+two edges.
+
+Each SRAM's clock pin comes a stage ahead of its own flip-flops, about
+the 0.15 ns of a leaf buffer, and shares the rest of their clock path,
+so the derate on the unshared part falls from 0.166 ns to about 0.01 ns.
+In release 1.3's sign-off timing the buffer, hold multiplexer and wires
+behind B_DOUT took 0.32 ns (u_sbuf0.b_dout[5], run 18), which leaves
+0.11 ns. The head values are a different matter. The pin flip-flops keep
+their clock, since a later clock there only moves time from the read to
+the head values, so this stage keeps release 1.3's derate of 0.17 ns,
+and release 1.3's multiplexer and subtractors need about 0.14 ns more
+than the budget leaves. Placing them at the read pins has to find it
+(DR-37). The weight SRAMs' reads (A_DOUT to dout) gain from the clock
+structure in the same way as the sample banks'.
+
+The macros' input setup at the slow corner is negative on the data and
+address inputs and positive on MEN, WEN and REN. The largest value of
+each of the kit's tables, found at the fastest clock slew (0.008 ns) and
+the slowest input slew (0.595 ns), is:
+
+============== ======================= =======================
+Input          2P 256x32, ports A, B   1P 256x64
+============== ======================= =======================
+ADDR           -0.073                  -0.073
+DIN, BM        -0.340                  -0.308
+MEN            +0.974                  +0.974
+WEN            +0.970                  +0.970
+REN            +0.646                  +0.646
+============== ======================= =======================
+
+Figures are in ns. At ordinary slews (0.06 ns at the clock, 0.11 ns at
+the input) MEN and WEN need about 0.49 ns. A clock pin that comes
+earlier takes from these setups what it gives the read, so an earlier
+SRAM clock is paid for on MEN, WEN and REN first.
+
+Clock rules
+~~~~~~~~~~~
+
+The speed grade's clock tree keeps these rules:
+
+* Every SRAM clock pin arrives no earlier than 0.6 ns before the tree's
+  latest sink (the skew limit) and at most 0.3 ns before the first
+  register (the project's own rule), both held by the clock tree check
+  on late arrivals with derate at the slow corner. In release 1.3 the
+  latest sink was u_vram0's dout below u_cg_survivor0 at 2.581 ns, which
+  puts the floor at 1.981 ns and left u_sbuf0 at most 0.18 ns to move.
+* Each SRAM hangs on one branch with its pin flip-flops, its clock pin
+  tapped a stage earlier on that branch. Its early offset is then taken
+  against its own flip-flops, and most of its clock path is theirs.
+  Release 1.3 planned the SRAM pins early against the tree's mean
+  through delay chains of their own, which put a sample bank's pin no
+  earlier than its own flip-flops even without derate (DR-35).
+* Both trellis phase gates, u_cg_select and u_cg_even, are fed from one
+  buffer beside the loop, and the loop's registers sit on the shortest
+  leaves.
+* The mean register arrival stays at or below release 1.3's 2.298 ns at
+  the slow corner (without derate, as the integration notes measure it),
+  since the port budgets count from it. The reset paths to the stream
+  handshakes have nothing to give. They run 2.95 mm from the southwest
+  pin, miss by 0.016 and 0.002 ns in run 19, and get strong drivers at
+  the pins and upper-metal repeaters on rst_n (DR-39).
 
 Sign-off
 --------
