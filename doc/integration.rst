@@ -6,8 +6,9 @@ These notes are for the chip team that places two instances of
 instances and the decoder share one clock root. Release 1.0 has two
 revisions with the same ports and the same layout plan, and revision 2
 keeps them too. Release 1.2 puts spare cells into every level and makes
-the ECO revision a change of the metal and via layers alone. The chip
-takes the revision that matches the decoder's stepping and the modem
+the ECO revision a change of the metal and via layers alone. Release 1.4
+adds a speed grade of revision 2 at 156 MHz for the next modem chip. The
+chip takes the revision that matches the decoder's stepping and the modem
 firmware.
 
 Revisions
@@ -24,6 +25,7 @@ rev2      either stepping                       as the ECO revision             
                                                                                                have the offsets chosen per burst; with
                                                                                                bit 8 at 0 it behaves as the ECO
                                                                                                revision
+rev2_156  either stepping                       as the ECO revision                            as revision 2
 ========= ===================================== ============================================== =======================================
 
 The port list is identical in both revisions, pin for pin, and so is the
@@ -40,6 +42,36 @@ wiring spare cells that the base already holds, so it adds, moves and
 removes no cell. Its outline, pins, cells, clock tree and supply grid
 therefore stay those of the base, and only its metal and via masks
 differ.
+
+Levels and chips
+----------------
+
+Each level is closed at one core clock. The two instances of a chip
+share the decoder's clock root, so both are of the level closed at that
+root's frequency.
+
+==================== ================== ================================ ==========================================
+Level                Core clock         Chip                             Masks
+==================== ================== ================================ ==========================================
+vamos_mud            143 MHz, 6.993 ns  the present modem chip, the      a full set
+                                        decoder's present stepping
+vamos_mud_eco        143 MHz, 6.993 ns  the present modem chip, the      metal and via masks over the base of the
+                                        decoder's next stepping          same release
+vamos_mud_rev2       143 MHz, 6.993 ns  a chip that keeps the 143 MHz    a full set of its own
+                                        root
+vamos_mud_rev2_156   156 MHz, 6.410 ns  the next modem chip, whose       a full set of its own, with revision 2's
+                                        decoder and clock root run at    outline, pins, SRAM placement and grid
+                                        156 MHz
+==================== ================== ================================ ==========================================
+
+The speed grade has revision 2's function, registers, ports, pins,
+outline, SRAM placement and grid, so it takes the same slot in the chip
+and the same firmware. Its cells and clock tree are its own, since it is
+laid out again for 6.410 ns. The fabric clock hclk stays at 100 MHz.
+Against that asynchronous 10 ns clock the bridge's clk side takes 12.8
+to 19.2 ns instead of 14.0 to 21.0 ns, so an AHB access to the core may
+finish one hclk cycle earlier than at 143 MHz, and a register write may
+take effect on another clk cycle, as the interface document allows.
 
 Tape-out and the decoder stepping
 ---------------------------------

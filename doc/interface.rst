@@ -11,7 +11,7 @@ Ports
 =================== ===== ====== ======= ==============================================
 Port                Dir   Width  Clock   Function
 =================== ===== ====== ======= ==============================================
-clk                 in    1              core clock, 143 MHz
+clk                 in    1              core clock, 143 MHz (speed grade 156 MHz)
 rst_n               in    1      async   core reset, active low
 s_axis_tvalid       in    1      clk     sample beat valid
 s_axis_tready       out   1      clk     sample beat accepted
@@ -161,7 +161,12 @@ The weight window and the registers marked ``clk`` live in the core
 domain. A transfer to them is passed over a request and acknowledge
 bridge and takes a variable number of wait states (5 to 11 hclk cycles, and
 at most one clk cycle more while the estimator reads the same weight
-SRAM). One
+SRAM). These counts are for clk at 143 MHz. In the speed grade, at
+156 MHz (6.410 ns), the bridge's clk side takes 12.8 to 19.2 ns instead
+of 14.0 to 21.0 ns, so against the asynchronous 10 ns hclk a transfer may
+finish one hclk cycle earlier, and a register write may take effect on
+another clk cycle. Software must not count on a fixed number of wait
+states at either clock. One
 transfer is in progress at a time, so a read after a write to the same
 address returns the written value. While the core is in reset, or has
 not yet been seen out of it by the fabric side, such a transfer completes
