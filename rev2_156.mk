@@ -75,34 +75,22 @@ speed-xcheck: $(SPEED_JSON)
 	tools/xcheck.sh $$(python3 -c 'import json, sys; print(" ".join(name for name in json.load(open(sys.argv[1]))["files"] \
 	    if "/rtl/vamos_" in name or "/rtl/sram_" in name))' $(SPEED_JSON))
 
-# Stages of the speed grade: the block's scripts under our settings, through flow/rev2_156/stage.tcl,
-# except where the speed grade has a script of its own
+# Stages of the speed grade: every script that the block's make rules run with $(LAYOUT) reads our
+# settings on top of the block's, so the stages, checks, pictures and hand-off views of the base's
+# rules serve the speed grade in its own folder. Each stage also depends on our settings.
 ifeq ($(RESULTS),$(SPEED_RESULTS))
-SPEED_COMMON := flow/rev2/config.tcl flow/rev2_156/config.tcl flow/rev2_156/stage.tcl
-define speed_stage
-$(RESULTS)/$(1).odb: $(call stamp,$(SPEED_COMMON) $(2))
+LAYOUT = RESULTS_DIR=$(RESULTS) THREADS=$(THREADS) tools/layout_overlay.sh
+SPEED_COMMON := flow/rev2/config.tcl flow/rev2_156/config.tcl flow/rev2_156/stage.tcl tools/layout_overlay.sh
+SPEED_STAGES := 1_floorplan 2_scan_swap 3_pdn 3_1_spares 4_1_global_place 4_2_scan_stitch placed 5_1_clock_tree \
+	5_2_cts_repair 6_global_route 7_detailed_route 8_antenna 9_eco 10_fill
+$(foreach stage,$(SPEED_STAGES),$(eval $(RESULTS)/$(stage).odb: $(call stamp,$(SPEED_COMMON))))
+
+# The speed grade's own clock tree: SRAM branches and the loop buffer
+$(RESULTS)/5_1_clock_tree.odb: $(call stamp,flow/rev2_156/clock_tree.tcl)
 	@mkdir -p $(LOGS)
-	STAGE_SCRIPT=$(2) $$(LAYOUT) flow/rev2_156/stage.tcl 2>&1 | tee $(LOGS)/$(1).log
-endef
-$(eval $(call speed_stage,1_floorplan,flow/floorplan.tcl))
-$(eval $(call speed_stage,2_scan_swap,flow/scan_swap.tcl))
-$(eval $(call speed_stage,3_pdn,flow/pdn.tcl))
-$(eval $(call speed_stage,3_1_spares,flow/spares.tcl))
-$(eval $(call speed_stage,4_1_global_place,flow/global_place.tcl))
-$(eval $(call speed_stage,4_2_scan_stitch,flow/scan_stitch.tcl))
-$(eval $(call speed_stage,placed,flow/place.tcl))
-$(eval $(call speed_stage,5_1_clock_tree,flow/rev2/clock_tree.tcl))
-$(eval $(call speed_stage,5_2_cts_repair,flow/cts_repair.tcl))
-$(eval $(call speed_stage,6_global_route,flow/global_route.tcl))
-$(eval $(call speed_stage,7_detailed_route,flow/detailed_route.tcl))
-$(eval $(call speed_stage,8_antenna,flow/antenna.tcl))
-$(eval $(call speed_stage,9_eco,flow/eco.tcl))
-$(eval $(call speed_stage,10_fill,flow/fill.tcl))
+	$(LAYOUT) flow/rev2_156/clock_tree.tcl 2>&1 | tee $(LOGS)/5_1_clock_tree.log
 
+# Revision 2's clock tree check, with the reserve's flip-flops on ungated leaves
 check-clock-tree: $(call stamp,$(RESULTS)/10_fill.odb flow/rev2/check_clock_tree.tcl $(SPEED_COMMON) $(LAYOUT_COMMON))
-	STAGE_SCRIPT=flow/rev2/check_clock_tree.tcl $(LAYOUT) flow/rev2_156/stage.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
-
-check-floorplan: $(call stamp,$(RESULTS)/placed.odb flow/check_floorplan.tcl $(SPEED_COMMON) $(LAYOUT_COMMON)) $(RESULTS)/placed.def
-	STAGE_SCRIPT=flow/check_floorplan.tcl $(LAYOUT) flow/rev2_156/stage.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-	python3 flow/check_pins.py $(PIN_TABLE) $(RESULTS)/placed.def 2>&1 | tee -a $(LOGS)/check_floorplan.log
+	$(LAYOUT) flow/rev2/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
 endif
