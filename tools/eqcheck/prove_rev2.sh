@@ -3,20 +3,41 @@
 set -Eeuo pipefail
 
 usage() {
-    echo "usage: $0 gating|hold GOLDEN CANDIDATE OUT" >&2
+    echo "usage: $0 gating|hold|paired|speed GOLDEN CANDIDATE OUT" >&2
     echo "  GOLDEN, CANDIDATE: a design.json, or a file that lists the RTL sources in order" >&2
     exit 2
 }
 [ $# -eq 4 ] || usage
 mode=$1
 case $mode in
-    gating | hold) ;;
+    gating | hold | paired | speed) ;;
     *) usage ;;
 esac
 # A step that fails is no answer, never a difference, so it exits 2
 trap 'echo "UNDECIDED $mode: the step at line $LINENO of $0 failed" >&2; exit 2' ERR
 
 here=$(cd "$(dirname "$0")" && pwd)
+
+# Speed grade: register by register first, and where the registers do not pair, at the outputs and
+# SRAM pins from reset with the SRAM read model
+if [ "$mode" = speed ]; then
+    out=$(realpath -m "$4")
+    mkdir -p "$out"
+    status=0
+    "$0" paired "$2" "$3" "$out/paired" || status=$?
+    if [ "$status" -eq 0 ]; then
+        echo "PASS speed: registers paired one to one, see $out/paired/summary.txt"
+        exit 0
+    fi
+    echo "speed: no proof with the registers paired (exit $status), so the outputs and SRAM pins from reset"
+    status=0
+    "$0" hold "$2" "$3" "$out/reset" || status=$?
+    word=$(case $status in 0) echo PASS ;; 1) echo FAIL ;; *) echo UNDECIDED ;; esac)
+    echo "$word speed: at the outputs and SRAM pins from reset with the SRAM read model (exit $status)," \
+        "see $out/reset/summary.txt"
+    exit "$status"
+fi
+
 threads=${THREADS:-8}
 if [ "$threads" -gt 8 ]; then
     threads=8
@@ -67,6 +88,15 @@ PYTHON
 }
 read_design "$2" "$out/golden"
 read_design "$3" "$out/candidate"
+
+# The hold proof reads the SRAMs through the read model, in copies of the sources of both designs
+if [ "$mode" = hold ]; then
+    for side in golden candidate; do
+        python3 "$here/read_model.py" "$here/sram_read_model.sv" "$out/$side/files" "$out/$side/src" \
+            > "$out/$side/read_model"
+    done
+fi
+
 top=$(cat "$out/golden/top")
 if [ "$(cat "$out/candidate/top")" != "$top" ]; then
     echo "prove_rev2: the golden's top $top is not the candidate's" >&2
@@ -95,9 +125,9 @@ gatesyn ref --top "$top" "${lib_options[@]}" "${include_options[@]}" --remove-po
 # The golden's register cells by name, for the summary
 python3 "$here/register_list.py" --cells "$out/in/ref.v" > "$out/golden/registers"
 
-# Candidate netlist. The gating proof pairs registers, so the netlist keeps every register of the golden.
+# Candidate netlist. Where the proof pairs registers, the netlist keeps every register of the golden.
 like=""
-if [ "$mode" = gating ]; then
+if [ "$mode" = gating ] || [ "$mode" = paired ]; then
     like=$out/synth/golden_registers.txt
     python3 "$here/register_list.py" "$out/in/ref.v" > "$like"
 fi
@@ -149,6 +179,12 @@ if registers:
 opened = report.get("opened")
 if opened:
     print(f"  clock gates taken as enables (golden, candidate): {len(opened[0])}, {len(opened[1])}")
+try:
+    modelled = [open(f"{out}/{side}/read_model").read().strip() for side in ("golden", "candidate")]
+    print(f"  macro instances in the sources read through the SRAM read model (golden, candidate): "
+          f"{modelled[0]}, {modelled[1]}")
+except OSError:
+    pass
 counted = report.get("counted") or {}
 if counted:
     print(f"  compared: {counted['outputs_compared']} outputs, {counted['box_pins_compared']} box pins")
