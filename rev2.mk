@@ -159,8 +159,17 @@ REV2_PROOFS := $(REV2_RESULTS)/proofs
 rev2-gating-proof: $(REV2_RESULTS)/step_r12/design.json $(REV2_RESULTS)/step_gating/design.json
 	THREADS=$(THREADS) $(PROVE_REV2) gating $^ $(REV2_PROOFS)/gating
 
+# The hold proof reads each SRAM through a model of its read register, so that a word read stays
+# at the macro's output until the next read. It stops after 50 minutes without an answer.
+REV2_HOLD_BUDGET := 3000
 rev2-hold-proof: $(REV2_RESULTS)/step_gating/design.json $(REV2_JSON)
-	THREADS=$(THREADS) $(PROVE_REV2) hold $^ $(REV2_PROOFS)/hold
+	THREADS=$(THREADS) BUDGET=$(REV2_HOLD_BUDGET) $(PROVE_REV2) hold $^ $(REV2_PROOFS)/hold
+
+# The hold proof must end NOT-EQUIVALENT on weight SRAM 0's pin flip-flops loaded at the read's own
+# edge, where the macro still gives the word of the read before
+.PHONY: test-rev2-hold-proof
+test-rev2-hold-proof: $(REV2_RESULTS)/step_gating/design.json $(REV2_JSON)
+	THREADS=$(THREADS) BUDGET=$(REV2_HOLD_BUDGET) $(TEST_PROVE_REV2) hold $^ $(REV2_PROOFS)/hold_test
 
 # The gating proof must not pass the tap ring's gate opened in more cycles than its enable: it must
 # end without a proof and name the ring's registers among the points that differ
