@@ -94,3 +94,17 @@ $(RESULTS)/5_1_clock_tree.odb: $(call stamp,flow/rev2_156/clock_tree.tcl)
 check-clock-tree: $(call stamp,$(RESULTS)/10_fill.odb flow/rev2/check_clock_tree.tcl $(SPEED_COMMON) $(LAYOUT_COMMON))
 	$(LAYOUT) flow/rev2/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
 endif
+
+# Proof of the speed grade's RTL against revision 2's: register by register where the registers
+# pair, else at the outputs and SRAM pins from reset with the SRAM read model. Each of the two
+# stops after 25 minutes without an answer, and only a proof passes.
+SPEED_PROOFS := $(SPEED_RESULTS)/proofs
+SPEED_PROOF_BUDGET := 1500
+.PHONY: speed-proof test-speed-proof
+speed-proof: $(REV2_JSON) $(SPEED_JSON)
+	THREADS=$(THREADS) BUDGET=$(SPEED_PROOF_BUDGET) $(PROVE_REV2) speed $^ $(SPEED_PROOFS)/speed
+
+# The proof must end NOT-EQUIVALENT on bit 0 of the sample banks' read address inverted
+test-speed-proof: $(REV2_JSON) $(SPEED_JSON)
+	THREADS=$(THREADS) BUDGET=$(SPEED_PROOF_BUDGET) $(TEST_PROVE_REV2) speed $^ $(SPEED_PROOFS)/test
+include rev2_156_checks.mk
