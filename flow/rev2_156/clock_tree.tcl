@@ -368,6 +368,35 @@ dict for {branch pins} $branch_sinks {
         [llength $pins] [dict get $branch_early $branch]]
 }
 
+# SRAM leads: each SRAM's clock pins get delay cells of their own until they arrive no more than
+# the planned lead ahead of their pin flip-flops' mean, since the skew limit counts the SRAM pins
+# and the gate and leaves below a branch can put its flip-flops far behind them
+dict for {sram pins} $sram_pins {
+    set macro [[lindex $pins 0] getInst]
+    set clock_pins [lmap iterm $pins { get_pins "[$macro getName]/[[$iterm getMTerm] getName]" }]
+    for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+        set lag [expr {[mean_arrival [dict get $branch_sinks sram_$sram]] - $clock_sram_lead \
+            - [mean_arrival $clock_pins]}]
+        if {$lag <= $clock_sram_lead_tolerance} break
+        set cell [lindex $clock_balance_cells end-1]
+        foreach {candidate delay} $clock_balance_cells {
+            if {$delay <= $lag} {
+                set cell $candidate
+                break
+            }
+        }
+        set box [$macro getBBox]
+        set pin_box [[lindex $pins 0] getBBox]
+        insert_buffer -buffer_cell $cell -load_pins $clock_pins \
+            -location [list [um [$pin_box xMin]] [um [$pin_box yMin]]] \
+            -buffer_name clock_pad_sram_${sram}_$round -net_name clknet_pad_sram_${sram}_$round
+        estimate_parasitics -placement
+    }
+    puts [format "clock_tree: SRAM %s clock pins at %.3f ns, %.3f ns ahead of its %d pin flip-flops" [plain_name $macro] \
+        [mean_arrival $clock_pins] [expr {[mean_arrival [dict get $branch_sinks sram_$sram]] - [mean_arrival $clock_pins]}] \
+        [llength [dict get $branch_sinks sram_$sram]]]
+}
+
 # Repair keeps the cells that we placed by hand
 detailed_placement
 foreach inst [$block getInsts] {

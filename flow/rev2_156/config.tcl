@@ -50,3 +50,23 @@ foreach {branch name from leaf early} $clock_gate_branches {
     lappend adjusted $branch $name $from $leaf $early
 }
 set clock_gate_branches $adjusted
+
+# Each SRAM's clock pins are planned this far ahead of the mean of their own pin flip-flops, as
+# revision 2 planned its SRAMs against the tree's mean, within the tolerance
+set clock_sram_lead 0.15
+set clock_sram_lead_tolerance 0.05
+
+# Clock schedule check. The port budgets count from the mean register arrival, so it stays at or
+# below release 1.3's, which the integration notes give at the slow corner without derate.
+set clock_register_mean_limit 2.298
+set clock_phase_gates {u_cg_select.u_cell u_cg_even.u_cell}
+set clock_sram_registers {
+    sbuf0 u_sbuf0.b_dout*
+    sbuf1 u_sbuf1.b_dout*
+    vram0 u_vram0.dout*
+    vram1 u_vram1.dout*
+    wram0 g_wram?0?.u_wram.dout*
+    wram1 g_wram?1?.u_wram.dout*
+    wram2 g_wram?2?.u_wram.dout*
+    wram3 g_wram?3?.u_wram.dout*
+}
