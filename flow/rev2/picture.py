@@ -141,7 +141,7 @@ def main():
     if spares:
         entries.append(("spare", f"spares ({len(spares)})"))
     if eco_cells:
-        entries.append(("eco", f"ECO cells ({len(eco_cells)})"))
+        entries.append(("eco", "12-beat hold"))
     entries.append(("gate", f"clock gates ({len(gates)})"))
     if pins:
         entries.append(("pin", "pins"))
