@@ -1,6 +1,6 @@
 # Landing checks, run by .ci/run. Each step fails the target when it fails.
 
-.PHONY: ci ci-side ci-function ci-trace ci-eco ci-rev2 ci-model ci-layout ci-xcheck
+.PHONY: ci ci-side ci-function ci-trace ci-eco ci-rev2 ci-speed ci-model ci-layout ci-xcheck
 
 # The mutant runs repeat the 150-second burst_count run, so they get more jobs than the flow
 CI_JOBS := 8
@@ -14,6 +14,7 @@ ci-side:
 	$(MAKE) ci-trace
 	$(MAKE) ci-eco
 	$(MAKE) ci-rev2
+	$(MAKE) ci-speed
 	$(MAKE) ci-model
 	$(MAKE) ci-xcheck
 
@@ -35,6 +36,11 @@ ci-eco:
 ci-rev2:
 	$(MAKE) rev2-bench
 	$(MAKE) rev2-trace
+
+# The speed grade: its bench at 6.410 ns and both port traces of its RTL
+ci-speed:
+	$(MAKE) speed-bench
+	$(MAKE) speed-trace
 
 # The reference model against its case files and its own claims, at release 1.0's offsets and with
 # revision 2's choice, and revision 2's bench cases against their generator

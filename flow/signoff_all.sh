@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of every level: the base and ECO revisions and revision 2, each layout to
-# GDS, the sign-off command on each configuration, then every check of our own. Each step runs whatever the others gave; the summary lists each
+# Sign-off of every level: the base and ECO revisions, revision 2 and its 156 MHz speed grade, each
+# layout to GDS, the sign-off command on each configuration, then every check of our own. Each step runs whatever the others gave; the summary lists each
 # failure and whether signoff/pending lists it.
 # Usage: flow/signoff_all.sh [SIGNOFF_FLAGS ...]   (--record renews runs/signoff.csv)
 set -u -o pipefail
@@ -43,15 +43,20 @@ script() {
 step base-layout make $make_flags gds build/vamos_mud/final.v build/vamos_mud/placed.odb
 step eco-layout make $make_flags eco-layout
 step rev2-layout make $make_flags rev2-gds
+step speed-layout make $make_flags speed-gds
 
-# The sign-off command, one whole run at a time, beside our own checks; revision 2 first, since
-# the digest check holds the base and the ECO revision to release 1.2's databases
+# The sign-off command, two whole runs at a time beside our own checks, since one run's main
+# process holds about 6.5 GB and its DRC jobs up to 2.7 GB each; the speed grade and revision 2 first
+{
+    step signoff-speed signoff_run signoff/vamos_mud_rev2_156.toml "$@"
+    step signoff-base signoff_run signoff/vamos_mud.toml "$@"
+} &
+signoff_runs_first=$!
 {
     step signoff-rev2 signoff_run signoff/vamos_mud_rev2.toml "$@"
-    step signoff-base signoff_run signoff/vamos_mud.toml "$@"
     step signoff-eco signoff_run signoff/vamos_mud_eco.toml "$@"
 } &
-signoff_runs=$!
+signoff_runs_second=$!
 
 # Checks of our own on the base
 step check-floorplan make $make_flags check-floorplan
@@ -95,12 +100,32 @@ step rev2-trace-netlist make $make_flags rev2-trace-netlist
 step test-rev2-trace-netlist make $make_flags test-rev2-trace-netlist
 step rev2-clock-latency make $make_flags clock-latency-rev2
 
+# Checks of our own on the speed grade
+step speed-check-floorplan make $make_flags speed-check-floorplan
+step speed-check-clock-tree make $make_flags speed-check-clock-tree
+step speed-check-clock-schedule make $make_flags speed-check-clock-schedule
+step test-speed-clock-schedule make $make_flags test-speed-clock-schedule
+step test-speed-reserve-clock make $make_flags test-speed-reserve-clock
+step speed-equivalence make $make_flags speed-equivalence-final
+step speed-proof make $make_flags speed-proof
+step test-speed-proof make $make_flags test-speed-proof
+step speed-scan make $make_flags speed-scan
+step speed-xcheck make $make_flags speed-xcheck
+step speed-bench make $make_flags speed-bench
+step speed-trace make $make_flags speed-trace
+step speed-trace-netlist make $make_flags speed-trace-netlist
+step test-speed-trace-netlist make $make_flags test-speed-trace-netlist
+step speed-clock-latency make $make_flags speed-clock-latency
+step picture-gates-speed make $make_flags picture-gates-speed
+
 # Hand-off views of every level, each read back
 step handoff make $make_flags handoff
+step speed-handoff make $make_flags speed-handoff
 step test-handoff-checks make $make_flags test-handoff-checks
 
 # Pins of every level's final layout and hand-off view against the pin table
 step check-pins make $make_flags check-pins
+step check-pins-speed make $make_flags check-pins-speed
 step test-check-pins make $make_flags test-check-pins
 
 # Port traces of the base against the first passing RTL
@@ -119,10 +144,12 @@ for check in single_path ber_typical pairs main_users scale_halves single_user; 
     step model-rev2-${check//_/-} python3 model/checks.py --offsets choice "$check"
 done
 
-wait "$signoff_runs"
+wait "$signoff_runs_first" "$signoff_runs_second"
 
-# Revision 2's power record, from its sign-off run
+# Power records and gate timing, from the sign-off runs
 step rev2-power-record make $make_flags rev2-power-record
+step speed-power-record make $make_flags speed-power-record
+step speed-gate-timing make $make_flags speed-gate-timing
 
 # Summary: a failed step is open if signoff/pending has a row of its name, or, for the sign-off
 # command, if that run ended SIGNOFF OPEN
@@ -147,7 +174,7 @@ while read -r verdict name rest; do
         failed=$((failed + 1))
     fi
 done < <(grep -E '^(PASS|FAIL) ' "$summary.new")
-for name in signoff-base signoff-eco signoff-rev2; do
+for name in signoff-base signoff-eco signoff-rev2 signoff-speed; do
     verdict_line=$(grep -E '^SIGNOFF ' "$logs/$name.log" 2>/dev/null | tail -1)
     echo "$name: ${verdict_line:-no verdict line}" | tee -a "$summary.new"
 done
