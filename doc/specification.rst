@@ -296,6 +296,22 @@ hang on ungated leaves, which its clock tree check holds. These settings
 live in revision 2's own layout scripts, so the base and the ECO
 revision are built as in release 1.2.
 
+The speed grade keeps revision 2's trunk, branches and gates, with two
+changes (section Speed grade, Clock rules). Each SRAM has a branch buffer
+of its own (``clock_branch_sram_*``), fed from the trunk buffer that fed
+its SRAM branch in revision 2. Below it hang the SRAM's pin flip-flops,
+through a leaf tree for the sample banks' 24 ungated ones and through
+their gate for the survivor and weight SRAMs. The SRAM's clock pins join
+the branch's net above them through delay cells of their own
+(``clock_pad_sram_*``), sized so that the pins lead the mean of their own
+flip-flops by 0.15 ns within 0.05 ns. The trellis gates u_cg_trellis,
+u_cg_rename, u_cg_select and u_cg_even and the control branch take their
+clock from one buffer, ``clock_trunk_loop``, which is fed from band_2 at
+the spine's depth and stands at the mean of the four gates. The balancing
+pads the loop's four gates as one unit ahead of that buffer, and each SRAM
+branch ahead of its branch buffer, so that these cells are shared by the
+paths that they serve.
+
 Size
 ----
 
@@ -828,9 +844,9 @@ their unshared clock paths is no longer small. The line takes it as run
 19 reports it, 0.125 and 0.123 ns a stage, and it is the first thing we
 cut (DR-36). Whatever the clock rules below save there goes to the
 logic. With this derate in it, release 1.3's loop misses by 0.165 ns in
-its first stage and by 0.095 ns in its second, so the rest has to come
-from a compact placement of the loop's registers and logic, with no loop
-wire across a macro channel.
+its first stage and by 0.095 ns in its second. A compact placement of
+the loop's registers and logic, with no loop wire across a macro
+channel, was held in reserve for the rest, and run 20 did not need it.
 
 SRAM reads at 6.410 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -873,8 +889,8 @@ behind B_DOUT took 0.32 ns (u_sbuf0.b_dout[5], run 18), which leaves
 their clock, since a later clock there only moves time from the read to
 the head values, so this stage keeps release 1.3's derate of 0.17 ns,
 and release 1.3's multiplexer and subtractors need about 0.14 ns more
-than the budget leaves. Placing them at the read pins has to find it
-(DR-37). The weight SRAMs' reads (A_DOUT to dout) gain from the clock
+than the budget leaves. Placing them at the read pins was the lever
+held for it (DR-37), and run 20 did not need it. The weight SRAMs' reads (A_DOUT to dout) gain from the clock
 structure in the same way as the sample banks'.
 
 The macros' input setup at the slow corner is negative on the data and
@@ -915,20 +931,41 @@ The speed grade's clock tree keeps these rules:
   through delay chains of their own, which put a sample bank's pin no
   earlier than its own flip-flops even without derate (DR-35).
 * Both trellis phase gates, u_cg_select and u_cg_even, are fed from one
-  buffer beside the loop, and the loop's registers sit on the shortest
-  leaves.
+  buffer beside the loop, together with u_cg_trellis, u_cg_rename and
+  the control branch, whose registers start and end the trellis count's
+  paths.
 * The mean register arrival stays at or below release 1.3's 2.298 ns at
   the slow corner (without derate, as the integration notes measure it),
   since the port budgets count from it. The reset paths to the stream
   handshakes have nothing to give. They run 2.95 mm from the southwest
-  pin, miss by 0.016 and 0.002 ns in run 19, and get strong drivers at
-  the pins and upper-metal repeaters on rst_n (DR-39).
+  pin and miss by 0.016 and 0.002 ns in run 19 (DR-39).
+
+These rules are checked on every layout of the speed grade by the clock
+tree check and the clock schedule check (``make
+speed-check-clock-schedule``), which also requires that no gate stands
+below another.
+
+Run 20 laid the speed grade out with these rules and nothing else beyond
+the period. With them, sign-off read the loop's stages at +0.187 ns or
+more (0.102 ns of derate a stage), the sample bank's read at +0.164 ns
+(0.009 ns of derate), its head values at +0.204 ns, the trellis count
+above +0.3 ns, and the reset paths at +0.124 and +0.125 ns with the mean
+register arrival at 2.240 ns. The placement levers that the plan held in
+reserve (the loop compact, the sample pin flip-flops and head subtractors
+at the read pins, strong drivers and upper-metal repeaters on the reset
+paths) were therefore not used, and no RTL patch was needed.
 
 Sign-off
 --------
 
-The block is one flat level, ``vamos_mud``, signed off with the sign-off
-command against the specification's limits (signoff/vamos_mud.limits.toml).
+The block is one flat level, signed off with the sign-off command against
+the specification's limits in each of its four levels: the base
+(``vamos_mud``), the ECO revision (``vamos_mud_eco``), revision 2
+(``vamos_mud_rev2``) and its speed grade (``vamos_mud_rev2_156``), each
+with its own configuration and locked limits (signoff/NAME.limits.toml,
+which the ECO revision shares with the base). ``make signoff`` builds all
+four from a clean checkout, runs the sign-off command on each, two runs
+at a time, and every check of our own.
 The project's own scripts measure what that command does not: the scan
 shift through every chain, the four-state check that no control output is
 unknown after reset, utilization and pin sides, the pins against the pin
