@@ -117,6 +117,7 @@ def main():
     macros = []
     wires = {"trunk": [], "branch": []}
     eco_cells = []
+    hold_cells = []
     spares = []
     pins = []
     die = None
@@ -140,6 +141,8 @@ def main():
                 colours.add(colour)
             elif kind == "eco":
                 eco_cells.append(box)
+            elif kind == "hold":
+                hold_cells.append(box)
             elif kind == "spare":
                 spares.append(box)
             elif kind == "strap" and group == "TopMetal1":
@@ -167,10 +170,10 @@ def main():
         for box in spares:
             centre = box.center()
             picture.box("spare", db.DBox(centre, centre).enlarged(SPARE_MARK / 2, SPARE_MARK / 2))
-    if eco_cells:
+    if eco_cells or hold_cells:
         picture.layer("eco_ring", 0xffffff, ECO_RING_COLOUR, 1, 3)
         picture.layer("eco", ECO_COLOUR, 0x000000, 0, 2)
-        for box in eco_cells:
+        for box in eco_cells + hold_cells:
             centre = box.center()
             picture.box("eco_ring", db.DBox(centre, centre).enlarged(ECO_RING / 2, ECO_RING / 2))
             picture.box("eco", db.DBox(centre, centre).enlarged(ECO_CELL / 2, ECO_CELL / 2))
@@ -202,6 +205,8 @@ def main():
         entries.append(("spare", f"spares ({len(spares)})"))
     if eco_cells:
         entries.append(("eco", f"ECO cells ({len(eco_cells)})"))
+    if hold_cells:
+        entries.append(("eco", f"12-beat hold ({len(hold_cells)})"))
     if pins:
         entries.append(("pin", "pins"))
     row_height = 1.7 * TEXT_SIZE

@@ -19,10 +19,15 @@ proc box_line {kind group box} {
     format "%s %s %.2f %.2f %.2f %.2f" $kind $group [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
-# Cells of release 1.0's ECO revision, named eco_*, and its two hold flip-flops with whatever
-# register suffix synthesis gave them
+# Cells of release 1.0's ECO revision, named eco_*
 proc eco_cell {name} {
-    expr {[string match eco_* $name] || [string match u_soft.buffer_high* $name] || [string match u_soft.trellis_hold* $name]}
+    string match eco_* $name
+}
+
+# The 12-beat hold's two flip-flops with whatever register suffix synthesis gave them. Revision 2
+# and its speed grade hold them in their own RTL; the ECO revision wires spares instead.
+proc hold_cell {name} {
+    expr {[string match u_soft.buffer_high* $name] || [string match u_soft.trellis_hold* $name]}
 }
 
 # Spare cells: put to use where a logic spare drives a net or a flip-flop's D has left its tie
@@ -73,6 +78,10 @@ foreach inst [$block getInsts] {
     }
     if {[$master getName] in $filler_cells} continue
     set spare [spare_state $inst]
+    if {[hold_cell $name]} {
+        puts $out [box_line hold $name [$inst getBBox]]
+        continue
+    }
     if {[eco_cell $name] || $spare eq "used"} {
         puts $out [box_line eco $name [$inst getBBox]]
         incr eco_cells

@@ -11,6 +11,25 @@ THREADS=8 in the level's own folder, each from synthesis or from the
 stage that changed, and judged first on the flow's extraction, then on
 the sign-off command's slack, electrical and clocks checks.
 
+The speed grade's constraints are the block's with one line changed and
+two that name the file. ``diff constraints/vamos_mud.sdc
+constraints/vamos_mud_rev2_156.sdc``::
+
+    0a1
+    > # Speed grade at 156 MHz: the block's constraints with clk at 6.410 ns in func mode
+    9c10
+    <     error "vamos_mud.sdc: mode '$mode' is neither func nor shift"
+    ---
+    >     error "vamos_mud_rev2_156.sdc: mode '$mode' is neither func nor shift"
+    14c15
+    <     set clk_period 6.993
+    ---
+    >     set clk_period 6.410
+
+Everything that follows from clk_period follows with it: the bound on
+rst_n, the crossing bound (min of clk and hclk) and the test ports' 25%
+budgets.
+
 Layouts
 -------
 
