@@ -67,7 +67,7 @@ def main():
                 picture.layer(name, colour, colour)
                 picture.box(name, box)
                 colours.add(colour)
-            elif kind == "eco":
+            elif kind in ("eco", "hold"):
                 eco_cells.append(box)
             elif kind == "spare":
                 spares.append(box)
