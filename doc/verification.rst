@@ -645,6 +645,35 @@ runs offsets_timing, held_taps and choice_gain; all passed with each:
   mutant, so no test can tell them apart. This is reasoning from the RTL,
   not a proof.
 
+In release 1.3 we tried to prove the first two survivors invisible with
+the SRAM read model of the hold proof (see Revision 2's clock gates
+below). Each mutant was written into a copy of revision 2's RTL, as the
+sign-off command's mutant list gives it, and compared with revision 2's
+RTL at the ports and at every SRAM pin from reset, with registers free
+and a budget of 50 minutes. As a check of the set-up, revision 2's RTL
+against itself is proved in 20 s.
+
+=================================== ==================================================== ===========
+Mutant                              Outcome                                              Tool time
+=================================== ==================================================== ===========
+``u_seq.est_cancel`` stuck at 0     NOT-EQUIVALENT at ``A_ADDR[0]`` of weight SRAM 0     126 s
+(``vamos_seq.sv``, line 137)        (``g_wram[0].u_wram``) in frame 636
+``trl_run`` stuck at 1 in the       undecided, no relation between the registers         2,193 s
+bank-1 copy of ``sb_ren``           found within the budget
+(``vamos_mud.sv``, line 431)
+=================================== ==================================================== ===========
+
+The first mutant is visible at the weight SRAMs' pins. The points that
+differ are the estimator's running flag and its read selects, so the
+estimation that revision 2 cancels runs on and reads weight SRAM 0. This
+agrees with the extra reads argued under Mutants. Neither the bench nor
+the port traces have shown it at a port. The second is out of the tool's
+reach. Its extra reads of bank 1 begin only after a trellis has used
+bank 1, which takes two bursts and lies far deeper than the frames the
+tool searched, so it stays a survivor argued from the RTL. By that
+argument it would also show at bank 1's read-enable pins, so a proof at
+the pins could not pass.
+
 Release 1.2: spares, pins and the metal-only ECO
 ------------------------------------------------
 
@@ -775,22 +804,71 @@ proof, the ring's registers among the differences and the gate among the
 suspects. It is weaker than a proof of a difference. Small units
 (``vamos_est``, ``vamos_ahb``) alone do give a difference (exit 1).
 
-The holds (``rev2/rtl_hold.patch``) cannot be proved with the tool.
-``make rev2-hold-proof`` compares the two RTLs at the outputs from reset,
-with registers free, and ends NOT-EQUIVALENT at an ``hrdata`` bit in frame
-42 (``hrdata[13]`` in a development run, ``hrdata[0]`` in run 18).
-The tool takes the SRAMs as boxes compared at their pins in every cycle,
-with outputs free in every cycle, and cannot take them as memories. The
-weight SRAMs' pin flip-flops now load only in the cycle after a read, and
-the trellis's head registers rely on the sample bank's pins holding
-through a step, which boxes with free outputs do not. With the weight
-SRAMs' change left out the proof still ends NOT-EQUIVALENT, at
-``u_vram0.u_macro.A_DIN[51]`` in frame 1456; whether that frame writes
-the bank was not read from the trace. With the datapath gate alone
-(neither the weight SRAMs' nor the trellis's holds) the proof found no
-relation between the registers within its budget and ended undecided
-after 2,926 s. The item stands in ``signoff/pending``, and a simulation
-names the registers that differ (below).
+The holds (``rev2/rtl_hold.patch``) are not proved. ``make
+rev2-hold-proof`` compares the gating step's RTL with the final RTL at the
+outputs and at every SRAM pin from reset, with registers free. The
+equivalence tool takes each SRAM macro as a box whose pins are compared
+in every cycle and whose outputs are free in every cycle. A real macro
+holds its output from one read to the next, and the weight SRAMs' pin
+flip-flops now rely on that, since they load only in the cycle after a
+read. The trellis's head registers likewise rely on the sample banks'
+pins holding through a step. There have been four attempts:
+
+=============================== ==================================================
+Attempt                         End
+=============================== ==================================================
+SRAMs as boxes                  NOT-EQUIVALENT at an ``hrdata`` bit in frame 42
+                                (``hrdata[13]`` in a development run,
+                                ``hrdata[0]`` in run 18)
+SRAMs as boxes, without the     NOT-EQUIVALENT at ``u_vram0.u_macro.A_DIN[51]``
+weight SRAMs' change            in frame 1456
+SRAMs as boxes, datapath gate   undecided after 2,926 s, no relation found
+alone                           between the registers
+SRAM read model                 NOT-EQUIVALENT at
+                                ``u_vram0.u_macro.u_cell.A_DIN[41]`` in frame
+                                1844, after 294 s (5 min 21 s in all)
+=============================== ==================================================
+
+The fourth attempt reads every SRAM through a model that only the proofs
+use (synthesis, layout and sign-off never see it). As in the kit's
+simulation model, the macro's read data is a register that loads at a
+clock edge with MEN and REN high, a write with REN included, and holds
+in every other cycle. The word it loads is a free value that both
+designs share, and the macro's pins are still compared in every cycle.
+This is sound for the claim. While an SRAM's pins are equal in both
+designs, both memories have taken the same writes, so every read returns
+the same word in both, which is one choice of the shared value. The first
+cycle in which the real designs differ at an output or an SRAM pin is
+therefore also a difference with the model.
+
+With the model the difference at ``hrdata`` is gone. The proof now ends
+at a data input of the first survivor bank in a cycle in which neither
+design enables that bank (the trellis and the soft output both leave it
+idle), and the trace shows the data pin at 1 in the gating step and at 0
+in the final RTL. The tool names ``u_cg_even`` as a suspect. So the pins
+really differ while the bank is idle, which no memory model can hide,
+and a proof of the holds would have to compare SRAM accesses (address
+with the enable, data and mask only in write cycles) rather than pins.
+The item stays in ``signoff/pending``, and a simulation names the
+registers that differ (below).
+
+``make test-rev2-hold-proof`` opens the gate of weight SRAM 0's pin
+flip-flops in the read cycle instead of the cycle after, in a copy of the
+final RTL, so that the flip-flops take the word of the read before. The
+proof must end NOT-EQUIVALENT with its first difference at an output,
+since the good candidate already differs at a survivor bank's pin. It
+ends at ``hrdata[0]`` in frame 39, after 1 min 34 s.
+
+The same model serves the speed grade. ``make speed-proof`` proves the
+speed grade's RTL against revision 2's register by register, and where
+the registers do not pair, at the outputs and SRAM pins from reset with
+the model. With no speed patch yet it passes register by register, with
+5,744 registers paired (twelve unread bits on each side without a
+partner, seven stored as the complement), in 2 min 18 s. ``make
+test-speed-proof`` inverts bit 0 of the sample banks' read address. The
+paired proof ends without an answer (exit 2), and the proof from reset
+ends NOT-EQUIVALENT at ``u_sbuf0.u_macro.u_cell.B_ADDR[0]`` in frame 546,
+after 5 min 49 s in all.
 
 ``make rev2-hold-diff`` stands in for the hold proof. It simulates the
 bench's workload, stalls and AHB runs on the gating step's RTL and on the
