@@ -91,6 +91,7 @@ step rev2-equivalence make $make_flags rev2-equivalence-final
 step rev2-gating-proof make $make_flags rev2-gating-proof
 step test-rev2-gating-proof make $make_flags test-rev2-gating-proof
 step rev2-hold-proof make $make_flags rev2-hold-proof
+step test-rev2-hold-proof make $make_flags test-rev2-hold-proof
 step rev2-hold-diff make $make_flags rev2-hold-diff
 step test-rev2-hold-diff make $make_flags test-rev2-hold-diff
 step rev2-scan make $make_flags rev2-scan
