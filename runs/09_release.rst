@@ -2,7 +2,7 @@ Run 09: release 1.0, both revisions from a clean checkout
 =========================================================
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of
-commit a29c492, beside the shared folder so that the lock is compared.
+commit a29c492, where the sign-off command finds the lock and compares it.
 It built the base from the RTL to GDS, the ECO revision on the base's
 final database, ran the sign-off command on both configurations one after
 the other, and every check of our own beside them. The record check was

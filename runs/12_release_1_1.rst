@@ -2,7 +2,7 @@ Run 12: release 1.1, all three levels from a clean checkout
 ===========================================================
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of
-commit 46691da, beside the shared folder so that the lock is compared. It
+commit 46691da, where the sign-off command finds the lock and compares it. It
 built the base from the RTL to GDS, the ECO revision on the base's final
 database and revision 2 from its patched RTL with the base's pins, ran the
 sign-off command on the three configurations one after the other, and

@@ -2,7 +2,7 @@ Run 14: release 1.1 from a clean checkout of eba0357
 ====================================================
 
 One ``make signoff THREADS=8`` (without ``--record``) in a fresh clone of
-commit eba0357 beside the shared folder: release 1.1's design, with the
+commit eba0357, where the sign-off command finds the lock: release 1.1's design, with the
 three newer revision 2 runs (offsets_timing, held_taps, choice_gain) in
 the sign-off configuration's extra bench. It was meant to repeat run 12
 on all three levels. Its sign-off run of revision 2 was stopped a few

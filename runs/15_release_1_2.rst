@@ -2,7 +2,7 @@ Run 15: release 1.2, all three levels from a clean checkout
 ===========================================================
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of
-commit 53a531e, beside the shared folder so that the lock is compared.
+commit 53a531e, where the sign-off command finds the lock and compares it.
 It built the base with its spares from the RTL to GDS, the ECO revision
 as a metal-only change on the base's final database, and revision 2 with
 its reserve, ran the sign-off command on the three configurations one

@@ -260,8 +260,19 @@ the gate then runs in every cycle, as release 1.2's registers did, and
 only power changes. The bench did not catch the other two,
 ``u_seq.est_cancel`` stuck at 0 (the cancel of an estimation whose frame
 is dropped) and ``trl_run`` stuck at 1 in the select of the sample banks'
-read enables. Whether they are visible at the ports was not worked out.
-The bench is locked, so they stand as listed weaknesses. Own checks on the same layout: the floorplan and clock tree
+read enables. They are release 1.0's two survivors of the same logic,
+and the verification notes (section Mutants) argue from the RTL that
+neither shows at the ports: a dropped burst's estimation runs on, but the
+sequencer never starts a trellis on its result, and bank 1's stale read
+enable only reloads that bank's output register while nothing reads it.
+With each fault written into a copy of the RTL, the bench and both port
+traces passed. That is reasoning and simulation, not a proof. Release
+1.4 tried both as proofs with the SRAM read model against revision 2's
+RTL: the cancel stuck at 0 differs at weight SRAM 0's address pin in
+frame 636 (the cancelled estimation goes on reading the SRAM), a test gap
+at an SRAM pin that no run or trace shows at the ports, and the trl_run
+fault ended undecided after 2,193 s. The bench is locked, so they stand
+as listed weaknesses. Own checks on the same layout: the floorplan and clock tree
 checks, the port traces of RTL and final netlist with their failure test,
 the four-state check with the SRAM wrappers, equivalence of the final
 netlist with the RTL, the scan shift through all eight chains and

@@ -2,7 +2,7 @@ Run 18: release 1.3 from a clean checkout
 =========================================
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of
-commit 4c548ec, beside the shared folder so that the lock is compared. It
+commit 4c548ec, where the sign-off command finds the lock and compares it. It
 built the base and the ECO revision from the RTL as in release 1.2 and
 revision 2 with its 26 clock gates, ran the sign-off command on revision
 2, then the base, then the ECO revision, one after the other, and every
