@@ -291,6 +291,7 @@ Revision   Total  Internal Switching Clock  Sequential Combinational SRAMs  Sour
 base       35.52  27.68    7.82      11.90  19.60      3.14          0.88   run 15, release 1.2
 ECO        35.52  27.68    7.83      11.90  19.59      3.14          0.88   run 15, release 1.2
 revision 2 18.84  13.61    5.22      7.09   8.09       2.79          0.88   run 17, release 1.3
+speed      20.61  14.78    5.82      7.76   8.71       3.18          0.95   run 21, release 1.4
 ========== ====== ======== ========= ====== ========== ============= ====== ==========================
 
 Figures are in mW at the typical corner, leakage (0.01 mW) included in
@@ -316,6 +317,12 @@ rate, the saving is larger than on the workload. Its reserve of 90 spare
 flip-flops stays on ungated leaves and costs about 1.2 mW of clock. Its
 static drop was 0.051%. Revision 2 runs the workload at OFFSET_MODE 0;
 the choice's own activity at OFFSET_MODE 1 was not measured.
+
+The speed grade (row speed) runs the same workload at 6.410 ns, so it
+does the same work in 9% less time and draws 20.61 mW, 9.4% more than
+revision 2, against the same goal of 30.0 mW. Its static drop was 0.047%
+on VDD and 0.046% on VSS. runs/21_release_1_4.rst gives its power by
+unit and by part of the clock network.
 
 Resets and test
 ---------------
@@ -477,3 +484,38 @@ is in the Power section. Release 1.3's views of every level were built
 and read back (``make handoff``, every check passed, run 18). Further
 figures are in runs/17_power_gating.rst, runs/18_release_1_3.rst and the
 README.
+
+Speed grade
+-----------
+
+The speed grade ``vamos_mud_rev2_156`` is revision 2 laid out again at
+6.410 ns (specification, Speed grade). Its clock tree keeps revision 2's
+trunk, branches and 26 gates. Each SRAM hangs on a branch of its own with
+its pin flip-flops, and the trellis's gates take their clock from one
+buffer beside the loop. Its clock insertion delay, measured as in the
+Clock section on the release run's final layout (run 21, whose final DEF
+equals run 20's layout c byte for byte):
+
+======== ==================== ================================
+Corner   Clock pins           Min, mean and max (ns)
+======== ==================== ================================
+slow     5,676 clk registers  1.984, 2.240, 2.394
+slow     10 SRAM clock pins   1.993, 2.074, 2.176
+slow     100 hclk registers   0.299, 0.301, 0.304
+typical  5,676 clk registers  1.265, 1.421, 1.545
+typical  10 SRAM clock pins   1.252, 1.319, 1.374
+typical  100 hclk registers   0.190, 0.193, 0.196
+fast     5,676 clk registers  0.861, 0.966, 1.072
+fast     10 SRAM clock pins   0.851, 0.909, 0.955
+fast     100 hclk registers   0.129, 0.132, 0.136
+======== ==================== ================================
+
+The mean at the slow corner is 0.058 ns earlier than revision 2's
+(2.298 ns), so the port budgets, which count from it, lose nothing to
+the new tree. A chip that balances two speed grade instances against the
+decoder takes these figures, not revision 2's. The SRAM clock pins come
+0.166 ns before the registers' mean at the slow corner, against 0.203 ns
+in revision 2. Its views (GDS, LEF, Liberty at three corners, netlist,
+SPEF at two, one SDC a mode) are in build/handoff/vamos_mud_rev2_156
+after ``make speed-handoff``, and run 21 built and read back the views
+of all four levels.

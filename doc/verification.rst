@@ -931,3 +931,50 @@ the power record from a sign-off folder. Its failure tests cover a signal
 that does not exist, a wrong gate for a group, a flip-flop in no group,
 counts given twice, a missing sign-off folder and RTL that differs from
 the sign-off's digests.
+
+Release 1.4: the speed grade
+----------------------------
+
+The speed grade has revision 2's RTL, so its bench, coverage and mutants
+are revision 2's, run at its own period. Its design description gives
+clk at 6.410 ns, and the sign-off command runs the twelve runs of the
+description at that period on the RTL, on the synthesized netlist and on
+the final netlist (run 21: bench 16 of 16 and gatesim 24 of 24 items
+passed). ``make speed-bench`` runs the description's runs and the ten
+extra runs on the RTL at 6.410 ns; all pass, with 309 cycles a burst
+pair. Coverage is 98.66% of lines and 97.77% of branches, and the mutant
+check caught 27 of 30 and 20 of 20, as for revision 2.
+
+The trace harness keeps its 6.993 ns clock, since the bridge's handshake
+to the 10 ns hclk takes another number of clk cycles at 6.410 ns and the
+reference traces were recorded at 6.993 ns. ``make speed-trace`` and
+``make speed-trace-netlist`` compare the speed grade's RTL and final
+netlist with TREADY high against the reference and under stalls against
+the ECO revision's trace, and all four match. ``make
+test-speed-trace-netlist`` holds the tap ring's gate open in a copy of
+the final netlist and requires a TRACE MISMATCH (it appears at line
+7,914). The equivalence tool proves the final netlist equal to the
+speed grade's RTL (``make speed-equivalence-final``), and ``make
+speed-proof`` proves that RTL equal to revision 2's (section Release
+1.3 above).
+
+``make speed-check-clock-schedule`` holds the clock rules of the
+specification's Speed grade section on the final layout: the mean
+register arrival (2.240 ns against 2.298 ns), the earliest SRAM clock pin
+within 0.6 ns of the latest sink (0.422 ns), each SRAM's clock pins and
+pin flip-flops on its own branch, the loop's gates on the loop buffer,
+and no gate below another. ``make test-speed-clock-schedule`` shows it
+failing on a mean limit of 1.5 ns and on a copy of the database with
+u_sbuf0's B_CLK moved to the other bank's branch, u_cg_survivor0 moved
+to the other survivor bank's branch and u_cg_even put below u_cg_select.
+``make test-speed-reserve-clock`` moves a reserve flip-flop below
+u_cg_trellis and requires the clock tree check's spare-reserve line to
+fail.
+
+Release 1.4 also tried the two older revision 2 survivors as proofs with
+the SRAM read model (section Coverage and mutants). The estimator's
+cancel stuck at 0 differs from revision 2 at weight SRAM 0's address pin
+in frame 636: the cancelled estimation goes on reading the weight SRAM.
+No run of the bench or trace shows it at the ports, so it is a gap of
+the locked bench at an SRAM pin. trl_run stuck at 1 in bank 1's read
+enable ended undecided after 2,193 s.

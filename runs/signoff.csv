@@ -42,3 +42,17 @@ vamos_mud_rev2,setup_slack_ns,0.301687
 vamos_mud_rev2,synth_cells,56105
 vamos_mud_rev2,timed_endpoints,30447
 vamos_mud_rev2,wire_length_um,3.40369e+06
+vamos_mud_rev2_156,bench_burst_pair_cycles,309
+vamos_mud_rev2_156,cell_area_um2,969058
+vamos_mud_rev2_156,core_area_um2,2.94847e+06
+vamos_mud_rev2_156,die_area_um2,3.0255e+06
+vamos_mud_rev2_156,excepted_endpoints,12440
+vamos_mud_rev2_156,exceptions,9
+vamos_mud_rev2_156,hold_slack_ns,0.103773
+vamos_mud_rev2_156,max_delays_ns,46.41
+vamos_mud_rev2_156,period_ns,6.41
+vamos_mud_rev2_156,power_mw,20.6134
+vamos_mud_rev2_156,setup_slack_ns,0.205555
+vamos_mud_rev2_156,synth_cells,57483
+vamos_mud_rev2_156,timed_endpoints,30447
+vamos_mud_rev2_156,wire_length_um,3.64004e+06

@@ -24,7 +24,10 @@ removes most of release 1.0's detection limit; it includes the 12-beat
 hold in its RTL, is a full implementation of its own and carries a
 general reserve of spares. From release 1.3 revision 2 clocks its
 registers through 26 clock gates and draws 18.8 mW on the workload,
-against 40.6 mW in release 1.2.
+against 40.6 mW in release 1.2. Release 1.4 adds a speed grade of
+revision 2 (`vamos_mud_rev2_156`) for the next modem chip, whose channel
+decoder and shared clock root run at 156 MHz: revision 2's RTL, closed at
+a 6.410 ns core clock with every other target kept.
 
 ![Routed layout, base revision](runs/layout.png)
 
@@ -34,8 +37,79 @@ branches (blue) from the southwest corner, and the spare groups as dark
 marks, four along each sample bank's read pins, five at the control and
 output logic and the reserve on a 160 um grid. Signal wires are left
 out. `runs/layout_eco.png` shows the ECO revision with the 83
-spares that it puts to use ringed, and `runs/layout_rev2.png` release
-1.3's revision 2 with its 26 clock gates ringed in yellow.
+spares that it puts to use ringed, `runs/layout_rev2.png` release
+1.3's revision 2 with its 26 clock gates ringed in yellow, and
+`runs/layout_rev2_156.png` the speed grade with its gates and its eight
+SRAM branches (cyan).
+
+## Release 1.4
+
+Release 1.4 adds the speed grade `vamos_mud_rev2_156`, revision 2 closed
+at 156 MHz (6.410 ns) for the next modem chip, and leaves the base, the
+ECO revision and revision 2 at 143 MHz exactly as released in 1.3.
+Commit 46049fa carries its design, flow and checks. Its figures
+come from run 21, one `make signoff SIGNOFF_FLAGS=--record THREADS=8`
+from a clean checkout of 46049fa where the sign-off command
+finds the lock, which built all four levels and ran the sign-off command
+two runs at a time. It took 2 h 59 min (summary SIGNOFF SUMMARY OPEN: 4 failures, all pending). The speed grade gave
+SIGNOFF PASS (30 checks passed) with setup +0.206 ns and hold +0.104 ns
+at 6.410 ns and 20.61 mW against the goal of 30.0 mW. Revision 2 (30
+passed), the base (29 passed) and the ECO revision (30 passed)
+gave SIGNOFF PASS with every figure of run 18, and the digest check found
+all three released levels' synthesized netlists and final DEFs equal to
+release 1.3's. Every own check passed but the hold proof and the three model checks, which stand in `signoff/pending`, and the hand-off views of every level were built and read back. The run renewed `runs/signoff.csv`. Its
+record is runs/21_release_1_4.rst. The commits after 46049fa change
+documents, run records, the pending list's text and the pictures' labels
+(the 12-beat hold named for what it is), and add test-rev2-hold-proof to
+`make signoff`, which run 21 did not run; the design, the flow and the
+databases are those of 46049fa.
+
+What release 1.4 adds:
+
+- The speed grade: its constraints (the block's with clk at 6.410 ns,
+  `constraints/vamos_mud_rev2_156.sdc`), its sign-off configuration with
+  its own locked limits, and its layout by the block's stage scripts with
+  its own settings laid over them (`flow/rev2_156/`,
+  `tools/layout_overlay.sh`), in files that only its level reads. Its RTL
+  is revision 2's: no path needed an RTL change, and `make speed-proof`
+  proves the two equal register by register.
+- Its clock tree (specification, Speed grade): each SRAM on a branch of
+  its own with its pin flip-flops and its clock pins a stage above them,
+  0.15 ns ahead of them through delay cells of their own, and the
+  trellis's four gates with the control branch on one buffer beside the
+  loop. This took the read paths' clock derate from 0.166 to 0.009 ns and
+  the loop's from 0.125 to 0.102 ns a stage (runs 19 and 20), and closed
+  every class without the placement levers or an RTL patch. The clock
+  schedule check holds the mean register arrival (2.240 ns, at most
+  release 1.3's 2.298 ns), the SRAM floor, the SRAM branches, the loop
+  buffer and no gate below another.
+- Run 19 timed release 1.3's revision 2 at 6.410 ns (-0.282 ns over 92
+  endpoints at sign-off, -0.336 ns over 263 on the flow's extraction) and
+  split every failing class into its clock derate share.
+- The digest check holds revision 2's netlist and DEF as well, against
+  release 1.3's table (`tools/release_1_3_digests.txt`).
+- The hold proof's fourth attempt, with an SRAM read model for the proofs
+  (a macro's output loads only on an enabled read and holds), which also
+  serves the speed proof; it ends NOT-EQUIVALENT at a survivor bank's
+  data pin in a cycle where that bank is idle (pending).
+- `make signoff` signs off four levels, two sign-off runs at a time, and
+  runs every own check of the speed grade. CI also runs its bench at
+  6.410 ns and both port traces of its RTL.
+
+Files that the released levels also read and that release 1.4 changed:
+the Makefile gained one line (`include rev2_156.mk`); the pictures name
+the 12-beat hold's flip-flops of revision 2 for what they are (the base's
+and the ECO revision's pictures are equal byte for byte before and
+after); `flow/signoff_all.sh`, `ci.mk`, the hold proof's target and tools.
+None of them is an input of a released level's netlist or layout, which
+the digest check confirms.
+
+Release 1.3's check: one `make signoff` from a clean checkout of 61eb0ab
+repeated run 18 figure for figure, in 2 h 04 min on a 15-core machine,
+with SIGNOFF PASS on the base (30 checks passed), the ECO revision (31)
+and revision 2 (31), one more each than run 18 because the record check
+applies in a run that does not write the record. The release 1.3 section
+below gives run 18's counts.
 
 ## Release 1.3
 
@@ -43,7 +117,7 @@ Release 1.3 lowers revision 2's power on the same workload, with no
 change of function, and leaves the base and the ECO revision exactly as
 released in 1.2. Commit 4c548ec carries its design, flow and checks.
 Its figures come from run 18, one `make signoff SIGNOFF_FLAGS=--record
-THREADS=8` from a clean checkout of 4c548ec beside the shared folder,
+THREADS=8` from a clean checkout of 4c548ec where the sign-off command finds the lock,
 which signs off revision 2 first and took 3 h 22 min (summary SIGNOFF
 SUMMARY OPEN: 4 failures, all pending). Revision 2 gave SIGNOFF PASS (30 checks
 passed) with 18.84 mW against the goal of 30.0 mW, the base SIGNOFF PASS
@@ -96,7 +170,7 @@ run 15's counts.
 ## Release 1.2
 
 Release 1.2 is commit f629f52. Its figures come from run 15, one `make signoff SIGNOFF_FLAGS=--record THREADS=8`
-from a clean checkout of commit 53a531e, beside the shared folder, which
+from a clean checkout of commit 53a531e, where the sign-off command finds the lock, which
 built all three levels from the RTL to GDS and gave SIGNOFF PASS on `vamos_mud` (29 checks passed),
 `vamos_mud_eco` (30) and `vamos_mud_rev2` (30). Every check of our own passed except the three model checks of detection on random channels and of release 1.0's single paths, which stand in `signoff/pending` (summary SIGNOFF SUMMARY OPEN: 3 failures, all pending). The run renewed
 `runs/signoff.csv`. Its record is runs/15_release_1_2.rst. The commits
@@ -140,36 +214,38 @@ netlist were equal byte for byte to run 12's, and its own checks passed.
 ## Targets and results
 
 The base's and the ECO revision's figures are run 15's (release 1.2,
-commit 53a531e); release 1.3 leaves both levels byte for byte as they
-were. Revision 2's are release 1.3's, from run 18 (commit 4c548ec), whose
-revision 2 equals run 17's layout e byte for byte. Release 1.2's
-revision 2 is in runs/15_release_1_2.rst.
+commit 53a531e); releases 1.3 and 1.4 leave both levels byte for byte as
+they were. Revision 2's are release 1.3's, from run 18 (commit 4c548ec),
+whose revision 2 equals run 17's layout e byte for byte, and run 21
+repeated them. The speed grade's are run 21's (release 1.4, commit
+46049fa), whose speed grade equals run 20's layout c byte for
+byte. Release 1.2's revision 2 is in runs/15_release_1_2.rst.
 
-| Target | Specification | Base revision | ECO revision | Revision 2 (release 1.3) |
-|---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) |
-| Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.84 mW (release 1.2: 40.56 mW) |
-| Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL |
-| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.66% and 97.77% (release 1.2: 98.67% and 97.97%) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (release 1.2: 28 of 30, 19 of 20) |
-| Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high, on RTL and final netlist | equal with TREADY high | equal with TREADY high and equal to the ECO revision's under stalls, on RTL and final netlist |
-| Throughput | at most 600 cycles a burst pair | 309 | 309 | 309 |
-| Detection of a single path on every tap (model single_path, 25 dB) | under 1% symbol errors per half | fails, about 50% on the taps each half cannot see (pending) | same as base | passes, 0.00% on every tap and half |
-| Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) |
-| Size at synthesis, with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,190; 1,491 spares and 520 ties at layout (24,304 um2) | 55,193; the base's spares, 83 of them in use | 56,105; 1,260 spares and 450 ties at layout |
-| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.485 ns | +0.216 ns | +0.302 ns |
-| Hold, every corner and mode | slack >= 0 | +0.111 ns | +0.111 ns | +0.108 ns |
-| Hold at every SRAM input | at least 0.1 ns | +0.208 ns fast, +0.541 ns slow | +0.208 ns fast, +0.541 ns slow | +0.221 ns fast, +0.669 ns slow |
-| Clock gates' enables, setup and hold | slack >= 0 | (the trellis gate, within setup and hold) | as base | setup +1.076 ns slow, hold +0.285 ns fast, over 26 gates |
-| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.472 ns, 0.561 ns | 2.474 ns, 0.563 ns | 2.581 ns, 0.478 ns |
-| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.051% | 0.045% and 0.051% | 0.048% and 0.051% |
-| Outline and pins | die 2186.88 x 1383.48 um; release 1.0's pins | as frozen; pins equal the table | as frozen; pins, pin order and base layers equal the base's | as frozen; pins equal the table |
-| Utilization after placement | near 52% | 54.4% | same cells as base | 57.8% |
-| Routing, DRC, LVS, antenna | clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean; only Metal1 to Metal5 and vias changed, every layer below Metal1 equal to the base's | 0 opens, shorts, DRC and antenna; LVS clean |
-| Scan | every chain shifts | 8 chains, 5,016 flip-flops (96 spares), 1,423 shift cycles | 8 chains, the base's, 1,423 shift cycles | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift |
-| ECO | at most 250 cells added or moved | | 0 cells added, moved, resized or removed, fill unchanged (sign-off frozen and goal); 83 spares put to use, counted as added (own check, limit 250); 268 nets rerouted | n/a (full implementation) |
-| Equivalence of the final netlist | proved | sign-off equiv and rtl; the equivalence tool | sign-off equiv and rtl; the equivalence tool against the patched RTL | sign-off equiv and rtl; the equivalence tool; the gating step proved against release 1.2's RTL, the holds not (pending) |
-| Power, typical, workload (see below) | (reported) | 35.5 mW (clock 11.9) | 35.5 mW (clock 11.9) | 18.8 mW (clock 7.1, OFFSET_MODE 0) |
+| Target | Specification | Base revision | ECO revision | Revision 2 (release 1.3) | Speed grade (release 1.4) |
+|---|---|---|---|---|---|
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) | SIGNOFF PASS, 30 passed, power goal met (run 21) |
+| Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.84 mW (release 1.2: 40.56 mW) | 20.61 mW at 6.410 ns |
+| Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL | 12 runs of the description pass at 6.410 ns on RTL and both netlists; 10 more pass on RTL at 6.410 ns |
+| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.66% and 97.77% (release 1.2: 98.67% and 97.97%) | 98.66% and 97.77% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (release 1.2: 28 of 30, 19 of 20) | 27 of 30, 20 of 20 |
+| Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high, on RTL and final netlist | equal with TREADY high | equal with TREADY high and equal to the ECO revision's under stalls, on RTL and final netlist | as revision 2, at the harness's 6.993 ns, on RTL and final netlist |
+| Throughput | at most 600 cycles a burst pair | 309 | 309 | 309 | 309 |
+| Detection of a single path on every tap (model single_path, 25 dB) | under 1% symbol errors per half | fails, about 50% on the taps each half cannot see (pending) | same as base | passes, 0.00% on every tap and half | as revision 2 |
+| Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) | as revision 2 (pending) |
+| Size at synthesis, with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,190; 1,491 spares and 520 ties at layout (24,304 um2) | 55,193; the base's spares, 83 of them in use | 56,105; 1,260 spares and 450 ties at layout | 57,483; revision 2's spares |
+| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.485 ns | +0.216 ns | +0.302 ns | +0.206 ns at 156 MHz (6.410 ns) |
+| Hold, every corner and mode | slack >= 0 | +0.111 ns | +0.111 ns | +0.108 ns | +0.104 ns |
+| Hold at every SRAM input | at least 0.1 ns | +0.208 ns fast, +0.541 ns slow | +0.208 ns fast, +0.541 ns slow | +0.221 ns fast, +0.669 ns slow | +0.222 ns fast, +0.591 ns slow |
+| Clock gates' enables, setup and hold | slack >= 0 | (the trellis gate, within setup and hold) | as base | setup +1.076 ns slow, hold +0.285 ns fast, over 26 gates | setup +0.883 ns slow, hold +0.292 ns fast, over 26 gates |
+| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.472 ns, 0.561 ns | 2.474 ns, 0.563 ns | 2.581 ns, 0.478 ns | 2.514 ns, 0.431 ns |
+| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.051% | 0.045% and 0.051% | 0.048% and 0.051% | 0.047% and 0.046% |
+| Outline and pins | die 2186.88 x 1383.48 um; release 1.0's pins | as frozen; pins equal the table | as frozen; pins, pin order and base layers equal the base's | as frozen; pins equal the table | as frozen; pins equal the table |
+| Utilization after placement | near 52% | 54.4% | same cells as base | 57.8% | 58.4% |
+| Routing, DRC, LVS, antenna | clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean; only Metal1 to Metal5 and vias changed, every layer below Metal1 equal to the base's | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean |
+| Scan | every chain shifts | 8 chains, 5,016 flip-flops (96 spares), 1,423 shift cycles | 8 chains, the base's, 1,423 shift cycles | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift |
+| ECO | at most 250 cells added or moved | | 0 cells added, moved, resized or removed, fill unchanged (sign-off frozen and goal); 83 spares put to use, counted as added (own check, limit 250); 268 nets rerouted | n/a (full implementation) | n/a (full implementation) |
+| Equivalence of the final netlist | proved | sign-off equiv and rtl; the equivalence tool | sign-off equiv and rtl; the equivalence tool against the patched RTL | sign-off equiv and rtl; the equivalence tool; the gating step proved against release 1.2's RTL, the holds not (pending) | sign-off equiv and rtl; the equivalence tool; its RTL proved equal to revision 2's register by register |
+| Power, typical, workload (see below) | (reported) | 35.5 mW (clock 11.9) | 35.5 mW (clock 11.9) | 18.8 mW (clock 7.1, OFFSET_MODE 0) | 20.6 mW (clock 7.8) |
 
 Timing and power rest on the kit's SRAM Liberty at each corner. IR drop is
 fed at assumed crossings of the chip's TopMetal2 straps (doc/integration.rst).
@@ -180,6 +256,16 @@ own traffic. Every figure includes the level's spare cells, whose
 flip-flops are clocked.
 
 ## Status
+
+Closed in release 1.4: the speed grade `vamos_mud_rev2_156` at 6.410 ns
+with every target of the block and revision 2's power goal (SIGNOFF PASS,
+run 21), its clock structure (each SRAM on a branch with its pin
+flip-flops, the loop buffer) and its clock schedule check, its bench at
+6.410 ns, its port traces of RTL and final netlist at the harness's
+6.993 ns, the proof of its RTL against revision 2's, its hand-off views;
+the analysis of release 1.3's revision 2 at 6.410 ns; the digest check
+of all three released levels against release 1.3; SIGNOFF PASS on all
+four levels from one clean checkout (run 21).
 
 Closed in release 1.3: revision 2's power, 18.84 mW against the goal of
 30.0 mW, with its 26 clock gates, its clock tree within 2.7 ns and 0.6 ns
@@ -200,17 +286,22 @@ and both port traces equal.
 
 Open, and listed in `signoff/pending` where a check fails:
 
-- Revision 2's hold proof: the equivalence tool takes the SRAMs as boxes
-  whose outputs are free in every cycle, and cannot take them as
-  memories, so the proof at the outputs from reset ends NOT-EQUIVALENT
-  (at an hrdata bit in frame 42, and with the weight SRAMs' change left out
-  at a survivor bank's data input). `make rev2-hold-diff` stands in: in
-  the workload, stalls and AHB runs every SRAM access and every output is
-  equal to the gating step's in every cycle, and it names the held
-  registers that differ with their cycles. The bench, its extra runs and
-  the port traces of RTL and final netlist also pass.
+- Revision 2's hold proof. Four attempts ended without a proof. With the
+  SRAMs as boxes whose outputs are free in every cycle it ends
+  NOT-EQUIVALENT at an hrdata bit in frame 42; with the weight SRAMs'
+  change left out, at a survivor bank's data input; with the datapath
+  gate alone, undecided. The fourth, with the SRAM read model of release
+  1.4, removes the false difference at hrdata and ends NOT-EQUIVALENT at
+  u_vram0's A_DIN[41] in frame 1844, in a cycle where neither design
+  enables that bank: the holds change an idle SRAM's data pins, so a proof
+  would have to compare SRAM accesses rather than pins (tried once in
+  development, undecided after 35 minutes). `make rev2-hold-diff` stands
+  in: in the workload, stalls and AHB runs every SRAM access and every
+  output is equal to the gating step's in every cycle, and it names the
+  held registers that differ with their cycles. The bench, its extra
+  runs and the port traces of RTL and final netlist also pass.
 - Size: 55,190 cells at synthesis against the estimate of 31,000 (56,105
-  for revision 2 in release 1.3), with 1,491 and 1,260 spare cells at
+  for revision 2 in release 1.3 and 57,483 for its speed grade), with 1,491 and 1,260 spare cells at
   layout beside them. The trellis that the method needs holds about
   30,000 alone (specification, Size); nothing was cut.
 - Detection limit (design review DR-15) in release 1.0's revisions: each
@@ -225,14 +316,27 @@ Open, and listed in `signoff/pending` where a check fails:
   figures were not measured again.
 - Revision 2's coverage and mutants are a little below release 1.2's:
   98.66% of lines and 97.77% of branches against 98.67% and 97.97%, and
-  27 of 30 mutants against 28 (control 20 of 20 against 19). The mutants
-  are drawn from the changed RTL. Of the three survivors, the datapath
-  gate's enable stuck at 1 is invisible at the ports by design; the other
-  two (an estimation's cancel stuck at 0, and the trellis's run flag stuck
-  at 1 in the sample banks' read-enable select) were not worked out, and
-  the bench is locked.
+  27 of 30 mutants against 28 (control 20 of 20 against 19). The speed
+  grade, with the same RTL, has the same figures. The mutants are drawn
+  from the changed RTL. Of the three survivors, the datapath gate's
+  enable stuck at 1 is invisible at the ports by design. The other two,
+  an estimation's cancel stuck at 0 and the trellis's run flag stuck at 1
+  in bank 1's read-enable select, are release 1.0's two survivors of the
+  same logic. The verification notes (section Mutants) argue from the RTL
+  that neither shows at the ports, and with each written into a copy of
+  the RTL the bench and both port traces passed. Release 1.4 tried both
+  as proofs with the SRAM read model: the cancel stuck at 0 differs at
+  weight SRAM 0's address pin in frame 636, since the cancelled
+  estimation goes on reading, which is a test gap at an SRAM pin that no
+  run shows at the ports; the run flag's fault ended undecided after
+  2,193 s. The bench is locked, so no better test could be added.
 
-Weaknesses that stand without a failing check: the gating proof's
+Weaknesses that stand without a failing check: the speed grade's
+placement levers (the loop compact, the sample pin flip-flops and head
+subtractors at the read pins, strong drivers on the reset paths to the
+stream handshakes) were not built, since no class needed them; its
+reset paths keep +0.12 ns at sign-off. The SRAM read model leaves the
+macros' BIST mode out, whose pins the wrappers tie off. The gating proof's
 failure test shows the tool ending without a proof on a bad gate, not
 with a difference. The datapath gate opens for the whole estimation,
 where its groups' values are used in fewer cycles. The four gates beside
@@ -255,7 +359,8 @@ count an extra bench at a release.
 `make ci` is the test command, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, both port
 traces, the ECO revision's bench and trace on the patched RTL, revision
-2's bench and both its traces, the model checks at release 1.0's offsets
+2's bench and both its traces, the speed grade's bench at 6.410 ns and
+both its traces, the model checks at release 1.0's offsets
 and with revision 2's choice, the flow through placement with the spare
 cells and its floorplan checks (spare map and pins among them),
 equivalence of the placed netlist with the RTL, the early sign-off run on
@@ -272,13 +377,16 @@ run side by side, so the whole stays near 20 minutes.
 | `make rev2-gds`, `make rev2-bench`, `make rev2-trace` | revision 2 to GDS, its bench, both its port traces |
 | `make rev2-trace-netlist`, `make rev2-gating-proof`, `make rev2-hold-proof` | revision 2's port traces on its final netlist; the proofs of its two power steps |
 | `make rev2-power-record`, `make rev2-gate-timing`, `make picture-gates-rev2` | revision 2's power by unit and gate from its sign-off run; slacks at its gates; a picture with its gates |
+| `make speed-gds`, `make speed-bench`, `make speed-trace` | the speed grade to GDS, its bench at 6.410 ns, both port traces of its RTL |
+| `make speed-check-clock-schedule`, `make speed-proof`, `make speed-trace-netlist`, `make speed-handoff` | the speed grade's clock schedule, the proof of its RTL against revision 2's, its final netlist's traces, its views |
+| `make speed-gate-timing`, `make speed-power-record`, `make picture-gates-speed` | the speed grade's slacks at its gates, its power by unit and gate, a picture with its gates and SRAM branches |
 | `make check-digests` | every released level's netlist and DEF against release 1.3's digests |
 | `make check-floorplan`, `make check-clock-tree`, `make check-eco` | the layout checks of our own, spares included |
 | `make check-pins`, `make check-base-layers` | pins of every level against the table; the ECO's GDS against the base's below Metal1 |
 | `make equivalence-final`, `make eco-equivalence` | each revision's final netlist against its RTL |
-| `make handoff` | every level's views in build/handoff/vamos_mud, vamos_mud_eco and vamos_mud_rev2 |
+| `make handoff` | the released levels' views in build/handoff/vamos_mud, vamos_mud_eco and vamos_mud_rev2 (the speed grade's: `make speed-handoff`) |
 | `make signoff` | every level from a clean checkout, the sign-off command on each, every own check, one summary |
-| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks`, `make test-check-digests`, `make test-rev2-trace-netlist`, `make test-rev2-reserve-clock`, `make test-rev2-gating-proof` | the own checks failing on bad inputs |
+| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks`, `make test-check-digests`, `make test-rev2-trace-netlist`, `make test-rev2-reserve-clock`, `make test-rev2-gating-proof`, `make test-rev2-hold-proof`, `make test-speed-clock-schedule`, `make test-speed-reserve-clock`, `make test-speed-proof`, `make test-speed-trace-netlist` | the own checks failing on bad inputs |
 | `tb/run.sh [run ...]` | the testbench in Verilator |
 | `tests/trace/run.sh compare [LANES]` | the port trace against the reference (`TREADY=high` for the second, `NETLIST=` for a netlist) |
 | `python3 model/checks.py [check ...]` | the reference model's checks |
@@ -296,11 +404,11 @@ tools and the step each one runs are listed in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with sizes, budgets, floorplan, clocking, spare cells, the ECO and revision 2's power
+- `doc/specification.rst`: the plan, with sizes, budgets, floorplan, clocking, spare cells, the ECO, revision 2's power and the speed grade
 - `doc/interface.rst`: ports, registers, streams and resets, every revision
 - `doc/algorithm.rst`: the detection arithmetic, bit for bit
 - `doc/units.rst`: the units and the signals between them
 - `doc/verification.rst`: the testbench runs, the ECO bench, the mutants and the checks of releases 1.2 and 1.3
 - `doc/design_review.rst`: the review cases with their fixes and tests
-- `doc/integration.rst`: notes for chip integration: pins, clocks, power, spares, which revision to tape out
+- `doc/integration.rst`: notes for chip integration: pins, clocks, power, spares, which level serves which chip
 - `runs/`: the run table and the records of runs that decided something
