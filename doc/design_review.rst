@@ -200,16 +200,16 @@ review of release 1.4's plan for the 156 MHz speed grade.
      - high
      - Release 1.3's revision 2 at 6.410 ns: u_sbuf0's B_DOUT into its pin flip-flops misses by 0.188 ns (run 19). The bank's clock pin (band_1, then the sram_nw delay chain) and its flip-flops (column_north) part at the trunk corner with about 1.66 ns of their own a side, so the 5% derate costs 0.166 ns, and even without derate the pin comes no earlier than its flip-flops. The skew limit leaves u_sbuf0 at most 0.18 ns to move.
      - Each SRAM hangs on one branch with its pin flip-flops, its clock pin a stage earlier there, so its offset counts against its own flip-flops and the derate is shared. The specification's section Speed grade states the floor of 0.6 ns before the latest sink and the rule of at most 0.3 ns before the first register.
-     - The SRAM reads in the speed grade's sign-off timing, and make speed-check-clock-tree.
+     - The SRAM reads in the speed grade's sign-off timing, make speed-check-clock-tree and make speed-check-clock-schedule.
    * - DR-36
      - medium
      - Each stage of the trellis loop is launched below u_cg_select or u_cg_even and captured below the other, each fed from the spine through its own buffers, about 1.23 ns unshared a side. The derate costs 0.125 and 0.123 ns a stage against the 0.10 ns of the loop budget, and the loop misses by 0.165 ns (tail to partial sums) and 0.095 ns (partial sums to rival) at 6.410 ns (run 19).
-     - The loop budget at 6.410 ns carries the derate as the report gives it. It is cut first, with both phase gates fed from one buffer beside the loop and the loop's registers on the shortest leaves, before any loop RTL.
+     - The loop budget at 6.410 ns carries the derate as the report gives it. It is cut first, before any loop RTL: the trellis's four gates, both phase gates among them, are fed from one buffer beside the loop and balanced as one unit ahead of it. Run 20 read 0.102 ns of derate a stage and the loop at +0.187 ns or more at sign-off.
      - The loop's slack in the speed grade's sign-off timing, against the specification's loop budget at 6.410 ns.
    * - DR-37
      - medium
      - The head-value failures start at the sample pin flip-flops, not at the bank select. u_sbuf0.b_dout to g_head goes from +0.449 ns at 6.993 ns to -0.135 ns at 6.410 ns, while u_seq.trl_bank to g_head misses by 0.031 ns (run 19). A registered bank select would speed up only the multiplexer's select, and a later clock on the pin flip-flops takes from the read what it gives here, so the chain from B_CLK to g_head is 0.32 ns short.
-     - The class is named by its real start point. Its levers are the SRAM clock of DR-35 and the bank multiplexer and head subtractors placed at the read pins. The pin flip-flops keep their clock.
+     - The class is named by its real start point. Its levers are the SRAM clock of DR-35 and the bank multiplexer and head subtractors placed at the read pins. The pin flip-flops keep their clock. The first lever was enough: run 20 read the class at +0.204 ns at sign-off, so the placement was left as it was.
      - The b_dout to g_head paths in the speed grade's sign-off timing.
    * - DR-38
      - medium
@@ -219,8 +219,8 @@ review of release 1.4's plan for the 156 MHz speed grade.
    * - DR-39
      - low
      - rst_n to m_axis_tvalid and to s_axis_tready miss by 0.016 and 0.002 ns at 6.410 ns (run 19), over a 2.95 mm route from the southwest pin. The output budgets count from the mean register arrival, so a tighter clock spread that raises the mean takes from both paths one for one. The paths hold no register to retime.
-     - A class of its own, with strong drivers at the pins and rst_n on upper-metal repeaters. The clock schedule keeps the mean register arrival at or below release 1.3's 2.298 ns.
-     - The output port paths in the speed grade's sign-off timing.
+     - A class of its own. The clock schedule keeps the mean register arrival at or below release 1.3's 2.298 ns (2.240 ns in run 21), which left both paths at +0.12 ns at sign-off, so the strong drivers at the pins and upper-metal repeaters on rst_n held for them were not needed.
+     - The output port paths in the speed grade's sign-off timing, and make speed-check-clock-schedule.
    * - DR-40
      - low
      - The trace harness has clk fixed at 6,993 ps. At 6.410 ns against the asynchronous 10 ns hclk the bridge's clk side takes 12.8 to 19.2 ns instead of 14.0 to 21.0 ns, so a core register access can finish one hclk cycle earlier and a CTRL write can take effect on another clk cycle. Cycle for cycle at every port cannot hold at 156 MHz.
