@@ -38,7 +38,7 @@ Run Change                                       Insertion  Skew     Setup      
 === ============================================ ========== ======== ============ ============ ===================
 a   revision 2's flow, clk at 6.410 ns           n/m        n/m      -0.035 flow  +0.10 flow   n/m
 b   SRAM branches, loop buffer (DR-35, DR-36)    2.553      0.883    +0.165       +0.109       n/m
-c   SRAM clock pins 0.15 ns ahead of their       2.514      0.431    +0.206       +0.104       see below
+c   SRAM clock pins 0.15 ns ahead of their       2.514      0.431    +0.206       +0.104       20.61 (run 21)
     pin flip-flops
 === ============================================ ========== ======== ============ ============ ===================
 

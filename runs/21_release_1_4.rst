@@ -114,6 +114,46 @@ network draws 7.77 mW against 7.09 mW. Its 126 balance pads, the SRAM
 lead cells among them, take 0.62 mW, and its 11 trunk buffers, the loop
 buffer among them, another 0.62 mW.
 
+Classes before and after
+------------------------
+
+Run 19's classes on release 1.3's revision 2 (before) and on the speed
+grade's final layout (after), both at 6.410 ns on sign-off's parasitics
+at the slow corner, with the share of each worst slack that the clock
+paths' derate takes (``flow/rev2_156/analysis.tcl``, window 1.2 ns):
+
+================================== =============== ===============
+Class, by real start and end       Before (derate) After (derate)
+================================== =============== ===============
+trl_count to tap_sum               -0.282 (0.116)  +0.342 (0.086)
+trl_count to tap_diff              -0.227 (0.116)  +0.335 (0.086)
+u_sbuf0 B_DOUT to b_dout           -0.188 (0.166)  +0.208 (0.009)
+tail_im to partial_sum             -0.165 (0.125)  +0.318 (0.101)
+u_sbuf0 b_dout to g_head           -0.135 (0.168)  +0.538 (0.157)
+partial_sum to rival               -0.095 (0.123)  +0.344 (0.102)
+weight SRAM A_DOUT to dout         -0.088 (0.111)  +0.321 (0.057)
+partial_carry to tail_re           -0.083 (0.125)  +0.230 (0.102)
+rival to vram_din                  -0.078 (0.123)  +0.347 (0.095)
+u_sbuf1 b_dout to g_head           -0.067 (0.169)  +0.205 (0.162)
+winner to trl_tail                 -0.043 (0.124)  +0.618 (0.101)
+trl_bank to g_head                 -0.031 (0.122)  +0.413 (0.096)
+rst_n to m_axis_tvalid             -0.016 (0.114)  +0.172 (0.113)
+rst_n to s_axis_tready             -0.002 (0.114)  +0.155 (0.113)
+================================== =============== ===============
+
+Every class now passes. The SRAM reads lost almost all of their clock
+derate, the loop a fifth of it; the head values from the sample pin
+flip-flops kept theirs, as planned, and passed through setup repair at
+6.410 ns alone. The worst of all endpoints reads +0.155 ns, on the reset
+path to s_axis_tready, which sign-off times as a path delay beside the
+clock groups (sign-off's setup figure, +0.206 ns, is that of the clock
+groups).
+
+Flow against sign-off at 6.410 ns, on the same final layout: the flow's
+extraction reads +0.097 ns at its worst endpoint against sign-off's
++0.155 ns, 0.058 ns worse, as in run 19 (0.054 ns), with 136 and 66
+endpoints under +0.3 ns.
+
 The released levels
 -------------------
 
