@@ -1,7 +1,8 @@
 # Carnac-MUD
 
 Carnac-MUD (`vamos_mud`) is the uplink VAMOS joint two-user detector of a
-GSM base-station modem, in the IHP SG13G2 kit at 143 MHz. Each burst carries
+GSM base-station modem, in the IHP SG13G2 kit at 143 MHz and, as a speed
+grade, at 156 MHz. Each burst carries
 two co-channel GMSK users with paired training sequences. The block takes
 one derotated sample per symbol on AXI4-Stream, estimates both users' five-tap
 channels by least squares over the midamble, runs a four-state joint trellis
@@ -10,7 +11,7 @@ max-log soft values for both users on AXI4-Stream. Weights and registers are
 loaded over AHB-Lite. Eight SRAMs hold the samples, the weights and the
 survivors.
 
-The block has three levels with the same ports, outline and pins. The
+The block has four levels with the same ports, outline and pins. The
 base revision (`vamos_mud`) suits a channel decoder that holds TREADY low
 only between bursts. The ECO revision (`vamos_mud_eco`) holds the
 traceback and the trellis while 12 or more soft beats wait, for the
