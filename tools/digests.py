@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Digests of every released level's netlist and final DEF against a release table."""
+"""Digests of every released level's netlist and final DEF, and the speed grade's settings stamps,
+against a release table."""
 
 import argparse
 import hashlib
@@ -9,7 +10,7 @@ import shlex
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TABLE = os.path.join(ROOT, "tools", "release_1_3_digests.txt")
+TABLE = os.path.join(ROOT, "tools", "release_1_4_digests.txt")
 BUILD = os.path.join(ROOT, "build")
 
 # The [files] synth and def of each released level's sign-off configuration
@@ -20,13 +21,23 @@ FILES = [
     "vamos_mud_eco/e3_fill.def",
     "vamos_mud_rev2/synth.v",
     "vamos_mud_rev2/10_fill.def",
+    "vamos_mud_rev2_156/synth.v",
+    "vamos_mud_rev2_156/10_fill.def",
+    # The speed grade's settings as its layout stages stamped them: its settings, stage file,
+    # clock tree script, the overlay and its constraints
+    "vamos_mud_rev2_156/stamps/flow/rev2_156/config.tcl.sha",
+    "vamos_mud_rev2_156/stamps/flow/rev2_156/stage.tcl.sha",
+    "vamos_mud_rev2_156/stamps/flow/rev2_156/clock_tree.tcl.sha",
+    "vamos_mud_rev2_156/stamps/tools/layout_overlay.sh.sha",
+    "vamos_mud_rev2_156/stamps/constraints/vamos_mud_rev2_156.sdc.sha",
 ]
 
-# The ECO revision is synthesized and laid out under the base's settings stamps, and revision 2
-# under its own. Should the ECO revision ever get stamps of its own, they are held to the same
-# settings.
+# The ECO revision is synthesized and laid out under the base's settings stamps, revision 2 and
+# the speed grade under their own. Should the ECO revision ever get stamps of its own, they are
+# held to the same settings.
 STAGES = ("synth", "layout")
-STAMP_FOLDERS = ("vamos_mud/stamps/settings", "vamos_mud_rev2/stamps/settings")
+STAMP_FOLDERS = ("vamos_mud/stamps/settings", "vamos_mud_rev2/stamps/settings",
+                 "vamos_mud_rev2_156/stamps/settings")
 OPTIONAL_STAMP_FOLDERS = ("vamos_mud_eco/stamps/settings",)
 
 
