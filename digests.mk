@@ -1,4 +1,5 @@
-# Every released level's netlist and final DEF against release 1.3's digests.
+# Every released level's netlist and final DEF, and the speed grade's settings stamps, against
+# release 1.4's digests.
 # The levels are read, never built from here.
 
 DIGESTS := python3 tools/digests.py
@@ -10,13 +11,18 @@ DIGESTS_TEST ?= build/digests_test
 check-digests:
 	$(DIGESTS) check --build $(DIGESTS_BUILD)
 
-# The check must fail on the base's netlist or revision 2's DEF with one byte changed, on a
-# missing ECO DEF and on a settings stamp with another thread count. Each case runs on a scratch
+# The check must fail on the base's netlist, revision 2's DEF or the speed grade's DEF with one
+# byte changed, on a missing ECO DEF, on a settings stamp with another thread count and on the
+# speed grade's settings file stamped with other content. Each case runs on a scratch
 # build of links to the real files, with one of them replaced.
 DIGESTS_LINKS := vamos_mud/synth.v vamos_mud/10_fill.def vamos_mud/stamps/settings/synth.txt \
 	vamos_mud/stamps/settings/layout.txt vamos_mud_eco/synth.v vamos_mud_eco/e3_fill.def \
 	vamos_mud_rev2/synth.v vamos_mud_rev2/10_fill.def vamos_mud_rev2/stamps/settings/synth.txt \
-	vamos_mud_rev2/stamps/settings/layout.txt
+	vamos_mud_rev2/stamps/settings/layout.txt vamos_mud_rev2_156/synth.v vamos_mud_rev2_156/10_fill.def \
+	vamos_mud_rev2_156/stamps/settings/synth.txt vamos_mud_rev2_156/stamps/settings/layout.txt \
+	vamos_mud_rev2_156/stamps/flow/rev2_156/config.tcl.sha vamos_mud_rev2_156/stamps/flow/rev2_156/stage.tcl.sha \
+	vamos_mud_rev2_156/stamps/flow/rev2_156/clock_tree.tcl.sha vamos_mud_rev2_156/stamps/tools/layout_overlay.sh.sha \
+	vamos_mud_rev2_156/stamps/constraints/vamos_mud_rev2_156.sdc.sha
 define digests_scratch
 rm -rf $(DIGESTS_TEST)/$(1)
 for file in $(DIGESTS_LINKS); do \
@@ -48,6 +54,23 @@ test-check-digests:
 		$(DIGESTS_TEST)/rev2.log
 	grep -q '^DIGESTS FAIL' $(DIGESTS_TEST)/rev2.log
 
+	$(call digests_scratch,speed)
+	rm $(DIGESTS_TEST)/speed/vamos_mud_rev2_156/10_fill.def
+	cp $(DIGESTS_BUILD)/vamos_mud_rev2_156/10_fill.def $(DIGESTS_TEST)/speed/vamos_mud_rev2_156/10_fill.def
+	printf '~' | dd of=$(DIGESTS_TEST)/speed/vamos_mud_rev2_156/10_fill.def bs=1 seek=40000000 conv=notrunc status=none
+	! cmp -s $(DIGESTS_BUILD)/vamos_mud_rev2_156/10_fill.def $(DIGESTS_TEST)/speed/vamos_mud_rev2_156/10_fill.def
+	! $(DIGESTS) check --build $(DIGESTS_TEST)/speed > $(DIGESTS_TEST)/speed.log 2>&1
+	grep -q "^FAIL vamos_mud_rev2_156/10_fill.def sha256 $$(sha256sum < $(DIGESTS_TEST)/speed/vamos_mud_rev2_156/10_fill.def | cut -c1-64), release table has " \
+		$(DIGESTS_TEST)/speed.log
+	grep -q '^DIGESTS FAIL' $(DIGESTS_TEST)/speed.log
+
+	$(call digests_scratch,overlay)
+	rm $(DIGESTS_TEST)/overlay/vamos_mud_rev2_156/stamps/flow/rev2_156/config.tcl.sha
+	{ printf '# changed\n'; cat flow/rev2_156/config.tcl; } | sha256sum | sed 's|-$$|flow/rev2_156/config.tcl|' \
+		> $(DIGESTS_TEST)/overlay/vamos_mud_rev2_156/stamps/flow/rev2_156/config.tcl.sha
+	! $(DIGESTS) check --build $(DIGESTS_TEST)/overlay > $(DIGESTS_TEST)/overlay.log 2>&1
+	grep -q '^FAIL vamos_mud_rev2_156/stamps/flow/rev2_156/config.tcl.sha sha256 ' $(DIGESTS_TEST)/overlay.log
+
 	$(call digests_scratch,missing)
 	rm $(DIGESTS_TEST)/missing/vamos_mud_eco/e3_fill.def
 	! $(DIGESTS) check --build $(DIGESTS_TEST)/missing > $(DIGESTS_TEST)/missing.log 2>&1
@@ -61,4 +84,4 @@ test-check-digests:
 	grep -q '^FAIL settings vamos_mud/stamps/settings/layout.txt: the build was made under other settings, threads 1 ' \
 		$(DIGESTS_TEST)/settings.log
 
-	@echo "test-check-digests: the check fails on the base's synth.v with byte 100000 changed, on revision 2's 10_fill.def with byte 40000000 changed, on a missing ECO DEF and on a layout stamp of threads 1"
+	@echo "test-check-digests: the check fails on the base's synth.v with byte 100000 changed, on revision 2's and the speed grade's 10_fill.def with byte 40000000 changed, on the speed grade's settings stamped with other content, on a missing ECO DEF and on a layout stamp of threads 1"
