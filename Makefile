@@ -180,5 +180,6 @@ include digests.mk
 include tracegl.mk
 include rev2.mk
 include rev2_156.mk
+include compact.mk
 include handoff.mk
 include ci.mk
