@@ -1,14 +1,15 @@
 # Landing checks, run by .ci/run. Each step fails the target when it fails.
 
-.PHONY: ci ci-side ci-function ci-trace ci-eco ci-rev2 ci-speed ci-model ci-layout ci-xcheck
+.PHONY: ci ci-side ci-function ci-trace ci-eco ci-rev2 ci-speed ci-model ci-layout ci-compact ci-xcheck
 
 # The mutant runs repeat the 150-second burst_count run, so they get more jobs than the flow
 CI_JOBS := 8
 
-# Three lines side by side, each in its own folders: the sign-off command's function checks,
-# the flow through placement, and the simulations and model checks one after another
+# Four lines side by side, each in its own folders: the sign-off command's function checks,
+# the base's flow through placement, the compact level's through placement, and the simulations
+# and model checks one after another
 ci:
-	$(MAKE) -j3 ci-function ci-layout ci-side
+	$(MAKE) -j4 ci-function ci-layout ci-compact ci-side
 
 ci-side:
 	$(MAKE) ci-trace
@@ -55,6 +56,14 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def --out build/signoff/ci-early
+
+# The compact level, whose floorplan is new: its flow through placement, its floorplan check and its
+# test, and the early sign-off run on its placed DEF
+ci-compact:
+	$(MAKE) compact-place
+	$(MAKE) compact-check-floorplan
+	$(MAKE) test-compact-check-floorplan
+	signoff run signoff/$(COMPACT_DESIGN).toml --early $(COMPACT_RESULTS)/placed.def --out build/signoff/ci-compact-early
 
 # Four-state check that no control output is unknown after reset
 ci-xcheck:

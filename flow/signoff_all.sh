@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of every level: the base and ECO revisions, revision 2 and its 156 MHz speed grade, each
-# layout to GDS, the sign-off command on each configuration, then every check of our own. Each step runs whatever the others gave; the summary lists each
+# Sign-off of every level: the base and ECO revisions, revision 2, its 156 MHz speed grade and the
+# speed grade's compact level, each layout to GDS, the sign-off command on each configuration, then every check of our own. Each step runs whatever the others gave; the summary lists each
 # failure and whether signoff/pending lists it.
 # Usage: flow/signoff_all.sh [SIGNOFF_FLAGS ...]   (--record renews runs/signoff.csv)
 set -u -o pipefail
@@ -44,10 +44,13 @@ step base-layout make $make_flags gds build/vamos_mud/final.v build/vamos_mud/pl
 step eco-layout make $make_flags eco-layout
 step rev2-layout make $make_flags rev2-gds
 step speed-layout make $make_flags speed-gds
+step compact-layout make $make_flags compact-gds
 
 # The sign-off command, two whole runs at a time beside our own checks, since one run's main
-# process holds about 6.5 GB and its DRC jobs up to 2.7 GB each; the speed grade and revision 2 first
+# process holds about 6.5 GB and its DRC jobs up to 2.7 GB each; the compact level and revision 2
+# first, three runs in one line and two in the other
 {
+    step signoff-compact signoff_run signoff/vamos_mud_rev2_156_compact.toml "$@"
     step signoff-speed signoff_run signoff/vamos_mud_rev2_156.toml "$@"
     step signoff-base signoff_run signoff/vamos_mud.toml "$@"
 } &
@@ -119,14 +122,33 @@ step test-speed-trace-netlist make $make_flags test-speed-trace-netlist
 step speed-clock-latency make $make_flags speed-clock-latency
 step picture-gates-speed make $make_flags picture-gates-speed
 
+# Checks of our own on the compact level
+step compact-synth-same cmp build/vamos_mud_rev2_156_compact/synth.v build/vamos_mud_rev2_156/synth.v
+step compact-pins-table make $make_flags compact-pins-table
+step compact-check-floorplan make $make_flags compact-check-floorplan
+step test-compact-check-floorplan make $make_flags test-compact-check-floorplan
+step compact-check-clock-tree make $make_flags compact-check-clock-tree
+step test-compact-clock-places make $make_flags test-compact-clock-places
+step compact-check-clock-schedule make $make_flags compact-check-clock-schedule
+step test-compact-clock-schedule make $make_flags test-compact-clock-schedule
+step test-compact-reserve-clock make $make_flags test-compact-reserve-clock
+step compact-equivalence make $make_flags compact-equivalence-final
+step compact-scan make $make_flags compact-scan
+step compact-trace-netlist make $make_flags compact-trace-netlist
+step test-compact-trace-netlist make $make_flags test-compact-trace-netlist
+step compact-clock-latency make $make_flags compact-clock-latency
+step picture-gates-compact make $make_flags picture-gates-compact
+
 # Hand-off views of every level, each read back
 step handoff make $make_flags handoff
 step speed-handoff make $make_flags speed-handoff
+step compact-handoff make $make_flags compact-handoff
 step test-handoff-checks make $make_flags test-handoff-checks
 
 # Pins of every level's final layout and hand-off view against the pin table
 step check-pins make $make_flags check-pins
 step check-pins-speed make $make_flags check-pins-speed
+step check-pins-compact make $make_flags check-pins-compact
 step test-check-pins make $make_flags test-check-pins
 
 # Port traces of the base against the first passing RTL
@@ -151,6 +173,9 @@ wait "$signoff_runs_first" "$signoff_runs_second"
 step rev2-power-record make $make_flags rev2-power-record
 step speed-power-record make $make_flags speed-power-record
 step speed-gate-timing make $make_flags speed-gate-timing
+step compact-power-record make $make_flags compact-power-record
+step compact-gate-timing make $make_flags compact-gate-timing
+step compact-analysis make $make_flags compact-analysis
 
 # Summary: a failed step is open if signoff/pending has a row of its name, or, for the sign-off
 # command, if that run ended SIGNOFF OPEN
@@ -175,7 +200,7 @@ while read -r verdict name rest; do
         failed=$((failed + 1))
     fi
 done < <(grep -E '^(PASS|FAIL) ' "$summary.new")
-for name in signoff-base signoff-eco signoff-rev2 signoff-speed; do
+for name in signoff-base signoff-eco signoff-rev2 signoff-speed signoff-compact; do
     verdict_line=$(grep -E '^SIGNOFF ' "$logs/$name.log" 2>/dev/null | tail -1)
     echo "$name: ${verdict_line:-no verdict line}" | tee -a "$summary.new"
 done
