@@ -31,15 +31,19 @@ set pin_table constraints/vamos_mud_rev2_156_compact_pins.csv
 # every other point
 set spare_trellis_region {761 650 1273 1099}
 
-# Clock trunk: from the southwest corner north along the west column to the band, then east along
-# the band at its middle (y 479); the two southern buffers serve the estimator's gates
+# Clock trunk: from the southwest corner north along the west column to the band. The corner
+# buffer feeds band_1, band_2 and the spine side by side along the band's middle (y 479), and the
+# spine feeds the east, so that no branch lies more than six trunk stages deep: the speed grade's
+# chain of eight along the band put the latest branch at 2.235 ns and the final mean register
+# arrival at 2.312 ns, over the limit (run records, compact floorplan attempts). The two southern
+# buffers serve the estimator's gates.
 set clock_trunk {
     root        12   40 clk
     column      12  280 root
     corner      12  479 column
     band_1     331  479 corner
-    band_2     701  479 band_1
-    spine     1020  479 band_2
+    band_2     701  479 corner
+    spine     1020  479 corner
     band_3    1363  479 spine
     band_4    1763  479 band_3
     offset     581  245 band_1
