@@ -185,3 +185,17 @@ picture-congestion-compact: $(COMPACT_JSON)
 	$(COMPACT_MAKE) $(COMPACT_RESULTS)/placed.png $(COMPACT_RESULTS)/6_global_route.odb
 	$(PYTHON) flow/compact/congestion.py $(COMPACT_RESULTS)/placed_shapes.txt \
 		$(COMPACT_RESULTS)/global_route_congestion.rpt $(COMPACT_CONGESTION_PICTURE)
+
+# Power with revision 2's per-burst choice of the offsets on (OFFSET_MODE 1): the sign-off
+# command's power check alone, on the locked bench's workload run at +offsets=choice, then the
+# project's power record on that run. A measurement beside the release run; each has its own folder.
+.PHONY: compact-choice-power speed-choice-power
+compact-choice-power: $(REV2_RESULTS)/step_r12/design.json $(COMPACT_JSON)
+	signoff run tests/power/compact_choice.toml --only power --out build/signoff/compact_choice
+	DESIGN=$(COMPACT_JSON) DESIGN_R12=$(REV2_RESULTS)/step_r12/design.json \
+		tests/power/record.sh build/signoff/compact_choice $(COMPACT_NETLIST) build/signoff/compact_choice_power
+
+speed-choice-power: $(REV2_RESULTS)/step_r12/design.json $(SPEED_JSON)
+	signoff run tests/power/speed_choice.toml --only power --out build/signoff/speed_choice
+	DESIGN=$(SPEED_JSON) DESIGN_R12=$(REV2_RESULTS)/step_r12/design.json \
+		tests/power/record.sh build/signoff/speed_choice $(SPEED_NETLIST) build/signoff/speed_choice_power

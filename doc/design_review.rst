@@ -14,8 +14,9 @@ DR-23 come from the review of revision 2's plan, and DR-24 and DR-25
 from the review of its specification and reference model, which ran
 beside the writing of its RTL. DR-26 to DR-29 were found while the spare
 cells of release 1.2 were planned, DR-30 to DR-34 in the review of
-release 1.3's plan for revision 2's power, and DR-35 to DR-41 in the
-review of release 1.4's plan for the 156 MHz speed grade.
+release 1.3's plan for revision 2's power, DR-35 to DR-41 in the
+review of release 1.4's plan for the 156 MHz speed grade, and DR-42 to
+DR-46 in the review of release 1.5's plan for the compact level.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,28 @@ review of release 1.4's plan for the 156 MHz speed grade.
      - The plan's starting figures came from the flow's own extraction (-0.34 ns over 263 endpoints), while sign-off's parasitics give -0.282 ns over 92 (run 19). Overstated classes push work into RTL, which is allowed only where a report shows that the layout cannot reach a path. The plan also gave negative setup for MEN, WEN and REN, which the kit's Liberty has at up to +0.974 ns at the slow corner.
      - The plan gives sign-off's figures, the first run sets the flow against sign-off at 6.410 ns, and the specification states the SRAM inputs' setup as the Liberty gives it.
      - Run 19, and the specification's section Speed grade.
+   * - DR-42
+     - high
+     - The slot cannot keep the block's 52% starting utilization. A core of about 1980 x 1225 um takes at most 509,000 um2 of cells at 52%, two thirds of the base's 774,223 um2 after the scan swap, and the floorplan check holds the planned 0.52 within -0.02 and +0.10, so it would fail and the requirement would be missed with no record.
+     - The level's planned utilization and its check window come from its first floorplan: 0.657 measured, 0.66 planned, checked within -0.02 and +0.10. The four released levels keep 52%. The README's targets table and the specification's section Compact level state the departure, with the slot as its reason.
+     - The compact level's floorplan check and its test (make compact-check-floorplan, test-compact-check-floorplan), and the README's targets table.
+   * - DR-43
+     - medium
+     - Channel S has no height to give. Revision 2's estimator has 1,822 flip-flops and at least 7,870 other cells, and the 256 weight pin flip-flops add more, so channel S needs at least 189,000 um2, and both channels need at least 63% whatever the shares.
+     - The shares come from each unit's placed area by region in release 1.4's speed grade (flow/compact/measure.py): channel N 0.64, band 0.085, channel S 0.275 of the height beside the macro rows. The spine beside the macro rows takes logic of either side by placement region.
+     - The density by region at the first placement of each floorplan, in run 22.
+   * - DR-44
+     - medium
+     - No digest table held the speed grade. A table written from release 1.5's own run would compare the build with itself, while the settings overlay and stage file that the new level would reuse are stamped inputs of all the speed grade's layout stages.
+     - Before any shared file changed, a clean build of release 1.4 (bbcdf1a) at THREADS=8 wrote release 1.4's table with the speed grade's netlist, final DEF and settings stamps (its settings, stage file, clock tree script, overlay and constraints), the three older levels marked equal to release 1.3's. The compact level has a stage file, overlay and settings of its own.
+     - make check-digests and test-check-digests (which fails on a changed speed grade DEF and on its settings stamped with other content) in the release run.
+   * - DR-45
+     - medium
+     - Both fallback arrangements of the plan were already the first proposal: rows S1 and S2 with channel S between them, and the sample banks facing the intake at channel N's west end. Three "attempts" could be one arrangement.
+     - Attempts count as different only where they differ in macro places or regions. Floorplan 1 kept the block's arrangement without regions; floorplan 2 moved the macro columns 9.6 um east for a wider west column and put the trellis side and the estimator side in placement regions for the first placement. The trunk change that followed is a clock change within floorplan 2.
+     - The floorplan table of run 22.
+   * - DR-46
+     - low
+     - The speed grade's clock tree, clock schedule and analysis scripts source flow/rev2_156/config.tcl directly, so an overlay built like the speed grade's would leave them on its coordinates, with branch buffers on the new u_vram1.
+     - The compact level's stage file reads its own settings after the speed grade's whenever a script has read the block's, revision 2's or the speed grade's settings, so every script of the level, the speed grade's clock scripts included, runs in the level's coordinates. Its clock tree check also fails on a trunk, branch or lead cell inside a macro or its keep-out.
+     - make compact-check-clock-tree (clock places) and its test test-compact-clock-places.

@@ -955,6 +955,138 @@ reserve (the loop compact, the sample pin flip-flops and head subtractors
 at the read pins, strong drivers and upper-metal repeaters on the reset
 paths) were therefore not used, and no RTL patch was needed.
 
+Compact level
+-------------
+
+The next modem chip carries two detector instances at 156 MHz, and its
+floorplan gives each a slot of at most 2,500,000 um2, against the
+3,025,600 um2 of the block's outline. The compact level
+``vamos_mud_rev2_156_compact`` serves that chip: the speed grade's RTL and
+constraints, unchanged, in a smaller outline with its own floorplan,
+pins, grid feed points, clock tree and spares. The speed grade stays the
+level for a slot of the present size. The compact level's limits are the
+speed grade's, with the outline goal die_area_um2 at most 2,500,000.
+
+Its synthesized netlist equals the speed grade's byte for byte (the same
+RTL, constraints, settings and tool versions), which the sign-off run
+holds as ``compact-synth-same``. Its layout reads the speed grade's
+settings and then its own (``flow/compact/config.tcl``) through a stage
+file of its own (``flow/compact/stage.tcl``), in every script of the
+level, the speed grade's clock tree, clock schedule and analysis scripts
+included. No released script, setting or overlay changed for it.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The block's outline was set at 52% starting utilization, and the four
+released levels keep it. The slot cannot: the cells after the scan swap
+(840,962 um2 at the floorplan) and the macros (751,616 um2) fill 65.7% of
+the compact core, and 52% would need the present outline. The level's
+planned utilization is therefore 0.66, its first floorplan's measured
+0.657, and its floorplan check holds it to 0.66 within -0.02 and +0.10
+(DR-42).
+
+Outline
+~~~~~~~
+
+The outline follows from the slot, the grid and the macro array:
+
+* Die 1999.68 x 1247.40 um (2,494,401 um2, under the slot's 2,500,000),
+  aspect 1.60. The core is 1979.52 x 1224.72 um (4,124 sites of 0.48 um,
+  324 rows of 3.78 um) inside the block's ring margin of 10.08 and
+  11.34 um, so its tracks stay on the cells' grid; core aspect 1.62.
+* The macro array keeps the block's arrangement, two columns of 784.48 um
+  in four rows paired face to face, 1568.96 x 511.50 um, every SRAM pin
+  edge facing a channel: N1 (u_sbuf0, u_vram0) at the north edge facing
+  channel N, N2 (u_sbuf1, u_vram1) mirrored below it, S1 (u_wram0,
+  u_wram2) facing channel S and S2 (u_wram1, u_wram3) mirrored on the
+  south edge. The east column stands flush with the east edge.
+* The width left beside the array, 410.56 um, goes to a west logic column
+  of 40.32 um and a spine of 369.92 um between the macro columns. The west
+  column holds the clock entry and the trunk's first buffers, the sample
+  input flip-flops beside channel N, and on the south edge the clock
+  corner and the 18 test ports below it (the floorplan check holds the
+  test ports to the column's width).
+* The height left beside the array, 713.22 um, is shared 0.64, 0.085 and
+  0.275 between channel N (448.93 um), the band (62.66 um, the trunk's
+  corridor and the sample and tap buses) and channel S (198.74 um).
+
+The shares come from each unit's placed area by region in the speed
+grade's final layout (``flow/compact/measure.py`` on release 1.4's final
+DEF, run 22). The trellis side (u_acs 375,153 um2, u_bmu 149,080, u_soft
+85,631, the survivor and sample banks' wrappers and the intake, about
+650,000 um2 in all) needs channel N, the spine beside rows N1 and N2 and
+the band's east part; the estimator side (u_est 228,689 um2, the weight
+banks' wrappers, u_regs, u_ahb, about 300,000 um2) needs channel S, the
+spine beside rows S1 and S2 and the band's west part. Both come to about
+64% in the compact core once the tree and repairs have added their
+cells, against 47% in the speed grade's.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Left alone, the placer spread the trellis and the output buffer into
+channel S's east half, so that loop and output wires crossed the macro
+rows, setup at placement read -0.40 ns and global route left 397 gcell
+edges over the adjusted capacity (run 22, floorplan 1). The level's global
+placement (``flow/compact/global_place.tcl``) therefore puts each side in
+a placement region for the first placement: registers and clock gates by
+unit (the trellis side with u_seq and the bank gate, the estimator side
+with the weight banks, u_regs and u_ahb), combinational cells with the
+side that all their registered loads lie on, and the rest with the side
+of most of their neighbours. The regions go once the first placement
+stands, since the detailed placer keeps a region's rows for its members
+and the repairs' and the tree's buffers join none; later placements start
+from these places. With them, setup at placement read -0.16 ns and
+global route left 113 gcell edges over the adjusted capacity, every one
+with free tracks (floorplan 2).
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The level's pin table (``constraints/vamos_mud_rev2_156_compact_pins.csv``)
+was written once by ``flow/compact/write_pins.py`` from release 1.0's and
+is committed; every build of the level reads it, and ``make
+compact-pins-table`` writes it again and compares. Every pin keeps its
+layer, shape, edge and order along the edge. The sample pins (west) and
+the soft pins (east) stand beside channel N, from y = 656.46 um; clk and
+rst_n stand at the southwest corner (x = 10.56 and 12.48 um) with the
+scan and test ports after them at 4 tracks below the west column, and the
+AHB-Lite pins stand on the south edge below the spine, from x = 840.00 to
+1194.72 um.
+
+The grid keeps the block's rules: Metal1 rails, Metal5 straps mid-row and
+across the SRAMs, TopMetal1 straps at 75 um (VSS at x = 28.83 + 75 k um,
+VDD at x = 66.33 + 75 k um) as the block's supply pins. The chip's
+TopMetal2 straps are taken to run east-west at a pitch of 100 um from the
+block's origin, VDD at y = 100 + 200 k um and VSS at y = 200 + 200 k um,
+and the sign-off configuration feeds at their crossings over the new
+outline: 156 VDD and 162 VSS points.
+
+Revision 2's reserve of spare cells stays on its 160 um grid, every other
+point inside the trellis region of channel N (x 761 to 1273 um, y 650 to
+1099 um): 51 groups, 714 spare cells and 255 ties (11,659 um2), against
+90 groups in the speed grade's outline. The floorplan check reports the
+count.
+
+Clock tree
+~~~~~~~~~~
+
+The level keeps the speed grade's clock structure in its own
+coordinates: each SRAM on a branch of its own with its pin flip-flops and
+its clock pins a stage above them, the trellis loop's four gates and the
+control branch on one loop buffer beside the loop, no gate below another,
+the reserve's flip-flops on ungated leaves. The trunk is the block's, from
+the southwest corner north along the west column to the band, but its
+corner buffer feeds band_1, band_2 and the spine side by side, and the
+spine feeds the east, so that no branch is more than six trunk stages
+deep. The speed grade's chain of eight along the band, moved into the new
+coordinates, put the latest branch at 2.235 ns and the final mean
+register arrival at 2.312 ns, over the limit of 2.298 ns (run 22); with
+the shorter trunk the mean fell to 1.971 ns. The level's clock tree check
+also fails on any trunk, branch or lead cell of the tree inside a macro
+or its keep-out (``make compact-check-clock-places``, DR-46).
+
 Sign-off
 --------
 
