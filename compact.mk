@@ -81,3 +81,16 @@ check-clock-tree: $(call stamp,$(RESULTS)/10_fill.odb flow/rev2/check_clock_tree
 endif
 
 include compact_checks.mk
+
+# The comparison must fail on a table written from release 1.0's with htrans[0] moved by two tracks
+COMPACT_PINS_TEST := $(COMPACT_RESULTS)/test_pins_table
+.PHONY: test-compact-pins-table
+test-compact-pins-table:
+	rm -rf $(COMPACT_PINS_TEST)
+	mkdir -p $(COMPACT_PINS_TEST)
+	awk -F, -v OFS=, '$$1 == "htrans[0]" {$$3 = $$3 + 0.96} {print}' $(PIN_TABLE) > $(COMPACT_PINS_TEST)/old_moved.csv
+	! cmp -s $(PIN_TABLE) $(COMPACT_PINS_TEST)/old_moved.csv
+	python3 flow/compact/write_pins.py $(COMPACT_PINS_TEST)/old_moved.csv $(COMPACT_PINS_TEST)/pins.csv
+	! cmp $(COMPACT_PINS) $(COMPACT_PINS_TEST)/pins.csv > $(COMPACT_PINS_TEST)/cmp.log 2>&1
+	grep -q 'differ' $(COMPACT_PINS_TEST)/cmp.log
+	@echo "test-compact-pins-table: a table written from release 1.0's with htrans[0] two tracks east differs from the committed one"

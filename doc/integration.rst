@@ -7,9 +7,10 @@ instances and the decoder share one clock root. Release 1.0 has two
 revisions with the same ports and the same layout plan, and revision 2
 keeps them too. Release 1.2 puts spare cells into every level and makes
 the ECO revision a change of the metal and via layers alone. Release 1.4
-adds a speed grade of revision 2 at 156 MHz for the next modem chip. The
-chip takes the revision that matches the decoder's stepping and the modem
-firmware.
+adds a speed grade of revision 2 at 156 MHz for the next modem chip, and
+release 1.5 the same speed grade in a smaller outline for that chip's
+slot of at most 2,500,000 um2 per instance. The chip takes the revision
+that matches the decoder's stepping and the modem firmware.
 
 Revisions
 ---------
@@ -26,6 +27,7 @@ rev2      either stepping                       as the ECO revision             
                                                                                                bit 8 at 0 it behaves as the ECO
                                                                                                revision
 rev2_156  either stepping                       as the ECO revision                            as revision 2
+compact   either stepping                       as the ECO revision                            as revision 2
 ========= ===================================== ============================================== =======================================
 
 The port list is identical in both revisions, pin for pin, and so is the
@@ -61,7 +63,11 @@ vamos_mud_rev2       143 MHz, 6.993 ns  a chip that keeps the 143 MHz    a full 
                                         root
 vamos_mud_rev2_156   156 MHz, 6.410 ns  the next modem chip, whose       a full set of its own, with revision 2's
                                         decoder and clock root run at    outline, pins, SRAM placement and grid
-                                        156 MHz
+                                        156 MHz, in a slot of the
+                                        present size
+vamos_mud_rev2_156_  156 MHz, 6.410 ns  the next modem chip, in its      a full set of its own, with an outline of
+compact                                 slot of at most 2,500,000 um2    1999.68 x 1247.40 um, its own pins, grid
+                                        per instance                     feed points, clock tree and spares
 ==================== ================== ================================ ==========================================
 
 The speed grade has revision 2's function, registers, ports, pins,
@@ -273,6 +279,82 @@ keeps the base's clock tree and sinks, so its arrivals are the base's.
 The SRAM clock pins are A_CLK of the six single-port SRAMs and A_CLK and
 B_CLK of the two two-port ones. Release 1.1's base had a mean of 2.196 ns
 at the slow corner.
+
+Compact level
+-------------
+
+The compact level ``vamos_mud_rev2_156_compact`` is the speed grade's
+function, registers, ports and firmware in an outline of 1999.68 x
+1247.40 um (2,494,401 um2), for the next modem chip's slot of at most
+2,500,000 um2 per instance (specification, Compact level). Both
+instances of that chip are this level. Its pins, feed points and clock
+latency are its own, so a chip cannot take the speed grade's views for it.
+
+Pins
+~~~~
+
+The 204 signal pins keep release 1.0's edges, layers, shapes and order
+along each edge, at places of the level's own
+(``constraints/vamos_mud_rev2_156_compact_pins.csv``), four tracks apart
+as before:
+
+====== ==================== ==========================================================
+Edge   Span (um)            Pins
+====== ==================== ==========================================================
+west   656.46 to 683.34     s_axis_tready, s_axis_tuser, s_axis_tlast, s_axis_tvalid
+west   685.02 to 690.06     s_axis_tdata[31:28], which the block ignores
+west   853.44 to 895.44     s_axis_tdata, the 24 bits that carry I and Q
+west   1082.34 to 1087.38   s_axis_tdata[15:12], which the block ignores
+south  10.56 to 12.48       rst_n and clk, at the southwest corner
+south  14.40 to 27.84       scan_in
+south  29.76 to 47.04       scan_out, test_mode, scan_en
+south  840.00               htrans[0], which the block never reads
+south  1025.76 to 1194.72   the other AHB-Lite pins, hclk among them
+east   656.46 to 730.38     every m_axis pin (east edge at x = 1999.68)
+====== ==================== ==========================================================
+
+``make check-pins-compact`` compares the final layout and the hand-off
+abstract with the table.
+
+Supply feed
+~~~~~~~~~~~
+
+The TopMetal1 straps keep the block's places from the die's west edge:
+27 VSS straps at x = 28.83 + 75 k um and 26 VDD straps at x = 66.33 +
+75 k um. The chip's TopMetal2 straps are taken, as for the other levels,
+to run east-west 100 um apart from the block's origin, VDD at y = 100 +
+200 k um (six, to y = 1100) and VSS at y = 200 + 200 k um (six, to
+y = 1200). The sign-off configuration feeds the block at their 156 VDD
+and 162 VSS crossings; a chip that places the instance off that pitch
+must feed it at crossings of its own and check the drop again.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The compact level's trunk is shorter than the speed grade's (the corner
+buffer feeds the band's three buffers side by side), so its clock comes
+about 0.27 ns earlier at the slow corner. Measured as in the Clock
+section on the release run's final layout:
+
+======== ==================== ================================
+Corner   Clock pins           Min, mean and max (ns)
+======== ==================== ================================
+slow     5,637 clk registers  1.679, 1.971, 2.125
+slow     10 SRAM clock pins   1.730, 1.777, 1.828
+slow     100 hclk registers   0.297, 0.302, 0.305
+typical  5,637 clk registers  1.070, 1.266, 1.394
+typical  10 SRAM clock pins   1.105, 1.143, 1.171
+typical  100 hclk registers   0.188, 0.192, 0.194
+fast     5,637 clk registers  0.719, 0.865, 0.970
+fast     10 SRAM clock pins   0.756, 0.789, 0.814
+fast     100 hclk registers   0.127, 0.131, 0.133
+======== ==================== ================================
+
+The port budgets count from the mean register arrival, so they stand as
+for every level, now from 1.971 ns at the slow corner; the chip's root
+balances both instances and the decoder against these figures. Its views
+are in build/handoff/vamos_mud_rev2_156_compact after ``make
+compact-handoff``.
 
 Power
 -----

@@ -978,3 +978,48 @@ in frame 636: the cancelled estimation goes on reading the weight SRAM.
 No run of the bench or trace shows it at the ports, so it is a gap of
 the locked bench at an SRAM pin. trl_run stuck at 1 in bank 1's read
 enable ended undecided after 2,193 s.
+
+Release 1.5: the compact level
+------------------------------
+
+The compact level has the speed grade's RTL byte for byte, and its
+synthesized netlist equals the speed grade's (``compact-synth-same`` in
+``make signoff``), so its bench, coverage and mutants are the speed
+grade's, run by the sign-off command at 6.410 ns on its own RTL copy and
+on its synthesized and final netlists. No proof of its RTL beyond the
+speed grade's is needed; the equivalence tool proves its final netlist
+equal to that RTL (``make compact-equivalence-final``).
+
+``make compact-trace-netlist`` compares the level's final netlist at the
+harness's 6.993 ns with TREADY high against the reference (21,973 lines
+equal) and under stalls against the ECO revision's trace (22,702 lines
+equal). ``make test-compact-trace-netlist`` holds the tap ring's gate
+open in a copy of the final netlist and requires a TRACE MISMATCH, which
+appears at line 7,914 as for the speed grade. ``make compact-scan``
+shifts every chain of the final netlist (8 chains, 5,737 flip-flops with
+the reserve's 51, 1,629 shift cycles, every gate open in shift).
+
+The level's own checks and the tests that show each failing:
+
+============================== ================================= ==========================================
+Check                          What it holds                     Failure test
+============================== ================================= ==========================================
+compact-check-floorplan        the level's outline (1979.52 x    test-compact-check-floorplan: the speed
+                               1224.72 um core), utilization     grade's core and die fail frozen_core and
+                               0.66 within -0.02 and +0.10,      frozen_die
+                               pins on their edges, spares
+compact-check-clock-tree       insertion and skew, the           test-compact-reserve-clock: a reserve
+                               reserve's flip-flops on ungated   flip-flop below u_cg_trellis fails
+                               leaves, and no trunk, branch or   spare-reserve; test-compact-clock-places:
+                               lead cell inside a macro or its   the column's trunk buffer moved into
+                               keep-out (clock places)           u_wram1's keep-out fails clock-places
+compact-check-clock-schedule   mean arrival, SRAM floor, SRAM    test-compact-clock-schedule: the speed
+                               branches, loop buffer, no gate    grade's mutations and a mean limit of
+                               below another                     1.5 ns
+check-pins-compact             final DEF and abstract against    (the pin check's own test, test-check-pins)
+                               the level's pin table
+compact-pins-table             the committed table against its   test-compact-pins-table: a table written
+                               generator's output                from release 1.0's with htrans[0] two
+                                                                 tracks east differs (run here after the
+                                                                 release run, which did not run it)
+============================== ================================= ==========================================
