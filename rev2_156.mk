@@ -1,6 +1,8 @@
-# The 156 MHz speed grade (vamos_mud_rev2_156): revision 2's RTL with the patches of rev2_156/ on
-# top, in a copy of its own, laid out by the block's stage scripts under the speed grade's settings
-# (flow/rev2_156/config.tcl) and constraints. Nothing here changes what the released levels read.
+# The 156 MHz speed grade (vamos_mud_rev2_156): revision 2's RTL, unchanged, in a copy of its own,
+# laid out by the block's stage scripts under the speed grade's settings (flow/rev2_156/config.tcl)
+# and constraints. The copy takes revision 2's patches; SPEED_PATCHES would add any patch in a
+# folder rev2_156/ on top, but the speed grade needed none, so no such folder exists. Nothing here
+# changes what the released levels read.
 
 SPEED_DESIGN := $(DESIGN)_rev2_156
 SPEED_RESULTS := build/$(SPEED_DESIGN)

@@ -1,7 +1,7 @@
 include = "signoff/vamos_mud_rev2_156.limits.toml"
 design = "build/vamos_mud_rev2_156/design.json"
 
-# The 156 MHz speed grade: revision 2 with the patches of rev2_156/, a full implementation of its own
+# The 156 MHz speed grade: revision 2's RTL unchanged (no patch of its own), a full implementation of its own
 [files]
 synth = "build/vamos_mud_rev2_156/synth.v"
 def = "build/vamos_mud_rev2_156/10_fill.def"
