@@ -1091,13 +1091,15 @@ Sign-off
 --------
 
 The block is one flat level, signed off with the sign-off command against
-the specification's limits in each of its four levels: the base
+the specification's limits in each of its five levels: the base
 (``vamos_mud``), the ECO revision (``vamos_mud_eco``), revision 2
-(``vamos_mud_rev2``) and its speed grade (``vamos_mud_rev2_156``), each
-with its own configuration and locked limits (signoff/NAME.limits.toml,
-which the ECO revision shares with the base). ``make signoff`` builds all
-four from a clean checkout, runs the sign-off command on each, two runs
-at a time, and every check of our own.
+(``vamos_mud_rev2``), its speed grade (``vamos_mud_rev2_156``) and the
+speed grade's compact level (``vamos_mud_rev2_156_compact``), each with
+its own configuration and locked limits (signoff/NAME.limits.toml, which
+the ECO revision shares with the base). ``make signoff`` builds all five
+from a clean checkout at THREADS=8, runs the sign-off command on each, two
+runs at a time, and every check of our own; five levels take two to about
+4.5 hours by machine.
 The project's own scripts measure what that command does not: the scan
 shift through every chain, the four-state check that no control output is
 unknown after reset, utilization and pin sides, the pins against the pin

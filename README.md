@@ -11,7 +11,7 @@ max-log soft values for both users on AXI4-Stream. Weights and registers are
 loaded over AHB-Lite. Eight SRAMs hold the samples, the weights and the
 survivors.
 
-The block has four levels with the same ports, outline and pins. The
+The block has five levels with the same ports. The
 base revision (`vamos_mud`) suits a channel decoder that holds TREADY low
 only between bursts. The ECO revision (`vamos_mud_eco`) holds the
 traceback and the trellis while 12 or more soft beats wait, for the
@@ -28,7 +28,13 @@ registers through 26 clock gates and draws 18.8 mW on the workload,
 against 40.6 mW in release 1.2. Release 1.4 adds a speed grade of
 revision 2 (`vamos_mud_rev2_156`) for the next modem chip, whose channel
 decoder and shared clock root run at 156 MHz: revision 2's RTL, closed at
-a 6.410 ns core clock with every other target kept.
+a 6.410 ns core clock with every other target kept. Release 1.5 puts the
+same speed grade into that chip's smaller slot as a fifth level
+(`vamos_mud_rev2_156_compact`): its RTL and constraints unchanged, in an
+outline of 1999.68 x 1247.40 um (2,494,401 um2, against the slot's
+2,500,000 and the block's 3,025,600) with its own floorplan, pins, grid
+feed points, clock tree and spares. The first four levels share the
+block's outline and pins.
 
 ![Routed layout, base revision](runs/layout.png)
 
@@ -41,7 +47,10 @@ out. `runs/layout_eco.png` shows the ECO revision with the 83
 spares that it puts to use ringed, `runs/layout_rev2.png` release
 1.3's revision 2 with its 26 clock gates ringed in yellow, and
 `runs/layout_rev2_156.png` the speed grade with its gates and its eight
-SRAM branches (cyan).
+SRAM branches (cyan), and `runs/layout_rev2_156_compact.png` the compact
+level in the same way; `runs/placed_compact.png` and
+`runs/congestion_compact.png` show its placement and its global route's
+congestion.
 
 ## Release 1.4
 
@@ -220,33 +229,37 @@ they were. Revision 2's are release 1.3's, from run 18 (commit 4c548ec),
 whose revision 2 equals run 17's layout e byte for byte, and run 21
 repeated them. The speed grade's are run 21's (release 1.4, commit
 46049fa), whose speed grade equals run 20's layout c byte for
-byte. Release 1.2's revision 2 is in runs/15_release_1_2.rst.
+byte, and run 23 repeated them. The compact level's are run 23's (release
+1.5, commit 883077e), whose compact final DEF equals run 22's last layout
+byte for byte; its gate and SRAM input slacks are `make
+compact-gate-timing` on run 23's parasitics, its OFFSET_MODE 1 power run
+22's. Release 1.2's revision 2 is in runs/15_release_1_2.rst.
 
-| Target | Specification | Base revision | ECO revision | Revision 2 (release 1.3) | Speed grade (release 1.4) |
-|---|---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) | SIGNOFF PASS, 30 passed, power goal met (run 21) |
-| Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.84 mW (release 1.2: 40.56 mW) | 20.61 mW at 6.410 ns |
-| Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL | 12 runs of the description pass at 6.410 ns on RTL and both netlists; 10 more pass on RTL at 6.410 ns |
-| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.66% and 97.77% (release 1.2: 98.67% and 97.97%) | 98.66% and 97.77% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (release 1.2: 28 of 30, 19 of 20) | 27 of 30, 20 of 20 |
-| Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high, on RTL and final netlist | equal with TREADY high | equal with TREADY high and equal to the ECO revision's under stalls, on RTL and final netlist | as revision 2, at the harness's 6.993 ns, on RTL and final netlist |
-| Throughput | at most 600 cycles a burst pair | 309 | 309 | 309 | 309 |
-| Detection of a single path on every tap (model single_path, 25 dB) | under 1% symbol errors per half | fails, about 50% on the taps each half cannot see (pending) | same as base | passes, 0.00% on every tap and half | as revision 2 |
-| Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) | as revision 2 (pending) |
-| Size at synthesis, with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,190; 1,491 spares and 520 ties at layout (24,304 um2) | 55,193; the base's spares, 83 of them in use | 56,105; 1,260 spares and 450 ties at layout | 57,483; revision 2's spares |
-| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.485 ns | +0.216 ns | +0.302 ns | +0.206 ns at 156 MHz (6.410 ns) |
-| Hold, every corner and mode | slack >= 0 | +0.111 ns | +0.111 ns | +0.108 ns | +0.104 ns |
-| Hold at every SRAM input | at least 0.1 ns | +0.208 ns fast, +0.541 ns slow | +0.208 ns fast, +0.541 ns slow | +0.221 ns fast, +0.669 ns slow | +0.222 ns fast, +0.591 ns slow |
-| Clock gates' enables, setup and hold | slack >= 0 | (the trellis gate, within setup and hold) | as base | setup +1.076 ns slow, hold +0.285 ns fast, over 26 gates | setup +0.883 ns slow, hold +0.292 ns fast, over 26 gates |
-| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.472 ns, 0.561 ns | 2.474 ns, 0.563 ns | 2.581 ns, 0.478 ns | 2.514 ns, 0.431 ns |
-| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.051% | 0.045% and 0.051% | 0.048% and 0.051% | 0.047% and 0.046% |
-| Outline and pins | die 2186.88 x 1383.48 um; release 1.0's pins | as frozen; pins equal the table | as frozen; pins, pin order and base layers equal the base's | as frozen; pins equal the table | as frozen; pins equal the table |
-| Utilization after placement | near 52% | 54.4% | same cells as base | 57.8% | 58.4% |
-| Routing, DRC, LVS, antenna | clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean; only Metal1 to Metal5 and vias changed, every layer below Metal1 equal to the base's | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean |
-| Scan | every chain shifts | 8 chains, 5,016 flip-flops (96 spares), 1,423 shift cycles | 8 chains, the base's, 1,423 shift cycles | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift |
-| ECO | at most 250 cells added or moved | | 0 cells added, moved, resized or removed, fill unchanged (sign-off frozen and goal); 83 spares put to use, counted as added (own check, limit 250); 268 nets rerouted | n/a (full implementation) | n/a (full implementation) |
-| Equivalence of the final netlist | proved | sign-off equiv and rtl; the equivalence tool | sign-off equiv and rtl; the equivalence tool against the patched RTL | sign-off equiv and rtl; the equivalence tool; the gating step proved against release 1.2's RTL, the holds not (pending) | sign-off equiv and rtl; the equivalence tool; its RTL proved equal to revision 2's register by register |
-| Power, typical, workload (see below) | (reported) | 35.5 mW (clock 11.9) | 35.5 mW (clock 11.9) | 18.8 mW (clock 7.1, OFFSET_MODE 0) | 20.6 mW (clock 7.8) |
+| Target | Specification | Base revision | ECO revision | Revision 2 (release 1.3) | Speed grade (release 1.4) | Compact level (release 1.5) |
+|---|---|---|---|---|---|---|
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) | SIGNOFF PASS, 30 passed, power goal met (run 21) | SIGNOFF PASS, @COMPACT_PASSED@ passed, power and outline goals met (run 23) |
+| Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.84 mW (release 1.2: 40.56 mW) | 20.61 mW at 6.410 ns | 19.34 mW at 6.410 ns (19.32 mW with OFFSET_MODE 1) |
+| Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL | 12 runs of the description pass at 6.410 ns on RTL and both netlists; 10 more pass on RTL at 6.410 ns | 12 runs of the description pass at 6.410 ns on RTL and both netlists; the RTL is the speed grade's |
+| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.66% and 97.77% (release 1.2: 98.67% and 97.97%) | 98.66% and 97.77% | 98.66% and 97.77% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (release 1.2: 28 of 30, 19 of 20) | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high, on RTL and final netlist | equal with TREADY high | equal with TREADY high and equal to the ECO revision's under stalls, on RTL and final netlist | as revision 2, at the harness's 6.993 ns, on RTL and final netlist | as revision 2, at the harness's 6.993 ns, on the final netlist |
+| Throughput | at most 600 cycles a burst pair | 309 | 309 | 309 | 309 | 309 |
+| Detection of a single path on every tap (model single_path, 25 dB) | under 1% symbol errors per half | fails, about 50% on the taps each half cannot see (pending) | same as base | passes, 0.00% on every tap and half | as revision 2 | as revision 2 |
+| Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) | as revision 2 (pending) | as revision 2 (pending) |
+| Size at synthesis, with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,190; 1,491 spares and 520 ties at layout (24,304 um2) | 55,193; the base's spares, 83 of them in use | 56,105; 1,260 spares and 450 ties at layout | 57,483; revision 2's spares | 57,483, the speed grade's netlist byte for byte; 714 spares and 255 ties at layout (51 reserve groups) |
+| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.485 ns | +0.216 ns | +0.302 ns | +0.206 ns at 156 MHz (6.410 ns) | +0.099 ns at 156 MHz (6.410 ns) |
+| Hold, every corner and mode | slack >= 0 | +0.111 ns | +0.111 ns | +0.108 ns | +0.104 ns | +0.103 ns |
+| Hold at every SRAM input | at least 0.1 ns | +0.208 ns fast, +0.541 ns slow | +0.208 ns fast, +0.541 ns slow | +0.221 ns fast, +0.669 ns slow | +0.222 ns fast, +0.591 ns slow | +0.222 ns fast, +0.617 ns slow |
+| Clock gates' enables, setup and hold | slack >= 0 | (the trellis gate, within setup and hold) | as base | setup +1.076 ns slow, hold +0.285 ns fast, over 26 gates | setup +0.883 ns slow, hold +0.292 ns fast, over 26 gates | setup +0.666 ns slow, hold +0.232 ns fast, over 26 gates |
+| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.472 ns, 0.561 ns | 2.474 ns, 0.563 ns | 2.581 ns, 0.478 ns | 2.514 ns, 0.431 ns | 2.231 ns, 0.468 ns (mean register arrival 1.971 ns) |
+| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.051% | 0.045% and 0.051% | 0.048% and 0.051% | 0.047% and 0.046% | 0.20% and 0.05% |
+| Outline and pins | die 2186.88 x 1383.48 um; release 1.0's pins | as frozen; pins equal the table | as frozen; pins, pin order and base layers equal the base's | as frozen; pins equal the table | as frozen; pins equal the table | die 1999.68 x 1247.40 um, 2,494,401 um2 (goal at most 2,500,000), aspect 1.60; pins equal the level's table, release 1.0's edges and order |
+| Utilization after placement | near 52% | 54.4% | same cells as base | 57.8% | 58.4% | 68.4% (70.3% final); planned 66%, since the slot leaves no room for 52% (DR-42) |
+| Routing, DRC, LVS, antenna | clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean; only Metal1 to Metal5 and vias changed, every layer below Metal1 equal to the base's | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean |
+| Scan | every chain shifts | 8 chains, 5,016 flip-flops (96 spares), 1,423 shift cycles | 8 chains, the base's, 1,423 shift cycles | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift | 8 chains, 5,737 flip-flops (51 spares), 1,629 shift cycles, every gate open in shift |
+| ECO | at most 250 cells added or moved | | 0 cells added, moved, resized or removed, fill unchanged (sign-off frozen and goal); 83 spares put to use, counted as added (own check, limit 250); 268 nets rerouted | n/a (full implementation) | n/a (full implementation) | n/a (full implementation) |
+| Equivalence of the final netlist | proved | sign-off equiv and rtl; the equivalence tool | sign-off equiv and rtl; the equivalence tool against the patched RTL | sign-off equiv and rtl; the equivalence tool; the gating step proved against release 1.2's RTL, the holds not (pending) | sign-off equiv and rtl; the equivalence tool; its RTL proved equal to revision 2's register by register | sign-off equiv and rtl; the equivalence tool; its synthesized netlist equals the speed grade's |
+| Power, typical, workload (see below) | (reported) | 35.5 mW (clock 11.9) | 35.5 mW (clock 11.9) | 18.8 mW (clock 7.1, OFFSET_MODE 0) | 20.6 mW (clock 7.8) | 19.3 mW (clock 6.7) |
 
 Timing and power rest on the kit's SRAM Liberty at each corner. IR drop is
 fed at assumed crossings of the chip's TopMetal2 straps (doc/integration.rst).
@@ -257,6 +270,17 @@ own traffic. Every figure includes the level's spare cells, whose
 flip-flops are clocked.
 
 ## Status
+
+Closed in release 1.5: the compact level `vamos_mud_rev2_156_compact` in
+the slot (die 2,494,401 um2 against at most 2,500,000) with every target
+of the speed grade (SIGNOFF PASS, run 23): its outline derived from the
+speed grade's area by region, its placement regions, its pin table, feed
+points, clock tree with the shorter trunk and clock places check, its
+floorplan check on its own outline and utilization, its final netlist's
+traces, scan, equivalence, hand-off views and pins; release 1.4's digest
+table and the check of all four released levels against it; the power of
+the compact level and the speed grade with OFFSET_MODE 1 (run 22);
+SIGNOFF PASS on all five levels from one clean checkout (run 23).
 
 Closed in release 1.4: the speed grade `vamos_mud_rev2_156` at 6.410 ns
 with every target of the block and revision 2's power goal (SIGNOFF PASS,
@@ -302,7 +326,8 @@ Open, and listed in `signoff/pending` where a check fails:
   held registers that differ with their cycles. The bench, its extra
   runs and the port traces of RTL and final netlist also pass.
 - Size: 55,190 cells at synthesis against the estimate of 31,000 (56,105
-  for revision 2 in release 1.3 and 57,483 for its speed grade), with 1,491 and 1,260 spare cells at
+  for revision 2 in release 1.3 and 57,483 for its speed grade and the
+  compact level, whose netlists are equal), with 1,491 and 1,260 spare cells at
   layout beside them. The trellis that the method needs holds about
   30,000 alone (specification, Size); nothing was cut.
 - Detection limit (design review DR-15) in release 1.0's revisions: each
@@ -332,7 +357,16 @@ Open, and listed in `signoff/pending` where a check fails:
   run shows at the ports; the run flag's fault ended undecided after
   2,193 s. The bench is locked, so no better test could be added.
 
-Weaknesses that stand without a failing check: the speed grade's
+Weaknesses that stand without a failing check: the compact level's
+channels end at 62.1% (N) and 62.6% (S), a little under the plan's 63 to
+67%, and its fallback arrangements (the east column inset, trellis
+regions in the spine, another aspect) were not built, since floorplan 2
+closed; its placement regions hold for the first placement only, so
+later repairs may move cells across the sides; its static drop on VDD
+(0.20%) is four times the speed grade's, at the west column beside u_sbuf1,
+which holds no VDD strap of TopMetal1; its mean register arrival is
+0.27 ns earlier than the speed grade's, so a chip cannot take the speed
+grade's clock figures for it. The speed grade's
 placement levers (the loop compact, the sample pin flip-flops and head
 subtractors at the read pins, strong drivers on the reset paths to the
 stream handshakes) were not built, since no class needed them; its
@@ -350,7 +384,8 @@ cells are exercised only by the scan shift until a change uses them.
 Revision 2's choice does not serve users whose energy lies two or more
 taps apart with strong taps on both sides; OFFSET_MODE 1 is not run with
 the residual-power bursts, another LANES or in the port traces, and its
-power was not measured; no stimulus is known that stops a trellis in its
+power was measured for the speed grade and the compact level only (run
+22; revision 2's at 143 MHz was not); no stimulus is known that stops a trellis in its
 right half; the three newest revision 2 runs (offsets_timing, held_taps,
 choice_gain) have run on RTL only, since the sign-off command does not
 count an extra bench at a release.
@@ -365,8 +400,10 @@ both its traces, the model checks at release 1.0's offsets
 and with revision 2's choice, the flow through placement with the spare
 cells and its floorplan checks (spare map and pins among them),
 equivalence of the placed netlist with the RTL, the early sign-off run on
-the placed layout and the four-state reset check. Three lines of these
-run side by side, so the whole stays near 20 minutes.
+the placed layout, the compact level through placement with its floorplan
+check, that check's test and the early sign-off run on its placed DEF, and
+the four-state reset check. Four lines of these run side by side, so the
+whole stays near 20 minutes.
 
 | Command | What it does |
 |---|---|
@@ -381,13 +418,18 @@ run side by side, so the whole stays near 20 minutes.
 | `make speed-gds`, `make speed-bench`, `make speed-trace` | the speed grade to GDS, its bench at 6.410 ns, both port traces of its RTL |
 | `make speed-check-clock-schedule`, `make speed-proof`, `make speed-trace-netlist`, `make speed-handoff` | the speed grade's clock schedule, the proof of its RTL against revision 2's, its final netlist's traces, its views |
 | `make speed-gate-timing`, `make speed-power-record`, `make picture-gates-speed` | the speed grade's slacks at its gates, its power by unit and gate, a picture with its gates and SRAM branches |
-| `make check-digests` | every released level's netlist and DEF against release 1.3's digests |
+| `make compact-gds`, `make compact-check-floorplan`, `make compact-check-clock-tree`, `make compact-check-clock-schedule` | the compact level to GDS; its floorplan check on its own outline; its clock tree check with the clock places; its clock schedule |
+| `make compact-trace-netlist`, `make compact-scan`, `make compact-equivalence-final`, `make compact-handoff`, `make check-pins-compact` | the compact level's final netlist's traces, scan shift and equivalence; its views; its pins against its table |
+| `make compact-gate-timing`, `make compact-power-record`, `make compact-analysis`, `make picture-gates-compact`, `make picture-congestion-compact` | the compact level's slacks at its gates, its power by unit and gate, setup by class, its routed and congestion pictures |
+| `make compact-choice-power`, `make speed-choice-power` | power with OFFSET_MODE 1 on the workload, for the compact level and the speed grade |
+| `python3 flow/compact/measure.py DEF NETLIST LEF...` | placed area by unit and region, with densities |
+| `make check-digests` | every released level's netlist and DEF, and the speed grade's settings stamps, against release 1.4's digests |
 | `make check-floorplan`, `make check-clock-tree`, `make check-eco` | the layout checks of our own, spares included |
 | `make check-pins`, `make check-base-layers` | pins of every level against the table; the ECO's GDS against the base's below Metal1 |
 | `make equivalence-final`, `make eco-equivalence` | each revision's final netlist against its RTL |
-| `make handoff` | the released levels' views in build/handoff/vamos_mud, vamos_mud_eco and vamos_mud_rev2 (the speed grade's: `make speed-handoff`) |
+| `make handoff` | the released levels' views in build/handoff/vamos_mud, vamos_mud_eco and vamos_mud_rev2 (the speed grade's and the compact level's: `make speed-handoff`, `make compact-handoff`) |
 | `make signoff` | every level from a clean checkout, the sign-off command on each, every own check, one summary |
-| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks`, `make test-check-digests`, `make test-rev2-trace-netlist`, `make test-rev2-reserve-clock`, `make test-rev2-gating-proof`, `make test-rev2-hold-proof`, `make test-speed-clock-schedule`, `make test-speed-reserve-clock`, `make test-speed-proof`, `make test-speed-trace-netlist` | the own checks failing on bad inputs |
+| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks`, `make test-check-digests`, `make test-rev2-trace-netlist`, `make test-rev2-reserve-clock`, `make test-rev2-gating-proof`, `make test-rev2-hold-proof`, `make test-speed-clock-schedule`, `make test-speed-reserve-clock`, `make test-speed-proof`, `make test-speed-trace-netlist`, `make test-compact-check-floorplan`, `make test-compact-clock-places`, `make test-compact-clock-schedule`, `make test-compact-reserve-clock`, `make test-compact-trace-netlist`, `make test-compact-pins-table` | the own checks failing on bad inputs |
 | `tb/run.sh [run ...]` | the testbench in Verilator |
 | `tests/trace/run.sh compare [LANES]` | the port trace against the reference (`TREADY=high` for the second, `NETLIST=` for a netlist) |
 | `python3 model/checks.py [check ...]` | the reference model's checks |
@@ -405,11 +447,11 @@ tools and the step each one runs are listed in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with sizes, budgets, floorplan, clocking, spare cells, the ECO, revision 2's power and the speed grade
+- `doc/specification.rst`: the plan, with sizes, budgets, floorplan, clocking, spare cells, the ECO, revision 2's power, the speed grade and the compact level
 - `doc/interface.rst`: ports, registers, streams and resets, every revision
 - `doc/algorithm.rst`: the detection arithmetic, bit for bit
 - `doc/units.rst`: the units and the signals between them
-- `doc/verification.rst`: the testbench runs, the ECO bench, the mutants and the checks of releases 1.2 and 1.3
+- `doc/verification.rst`: the testbench runs, the ECO bench, the mutants and the checks of releases 1.2 to 1.5
 - `doc/design_review.rst`: the review cases with their fixes and tests
 - `doc/integration.rst`: notes for chip integration: pins, clocks, power, spares, which level serves which chip
 - `runs/`: the run table and the records of runs that decided something
