@@ -148,3 +148,74 @@ final mean arrival to 1.971 ns, and the reset bound rose to +0.22 ns.
 This is a clock change within floorplan 2, not a third floorplan
 (DR-45). No floorplan missed the outline goal, so the level keeps the
 slot's outline.
+
+Sign-off of floorplan 2 with the shorter trunk
+----------------------------------------------
+
+The sign-off command's whole run on that layout (built at commit 7234861,
+run in a folder of its own, 64 min) passed every check but record, which
+fails until a recording run has written the level's lines to
+``runs/signoff.csv`` (29 passed). Its figures: setup +0.099 ns at 6.410 ns
+(slow corner, func), hold +0.103 ns (fast corner), 19.34 mW on the
+workload (clock 6.74 mW), static drop 0.20% on VDD and 0.05% on VSS, no
+router or DRC violation, LVS and antenna clean, 57,483 cells at synthesis,
+952,034 um2 of cells placed (70.3% of the core with the macros). The
+release run's compact level (run 23) has this final DEF byte for byte.
+
+Setup by class on its parasitics (``make compact-analysis``), worst path
+of each class within 0.3 ns, with the part of each slack that the clock
+paths' derate takes:
+
+=========================================== ======== ======= ==========
+Class (start to end)                        Slack    Derate  Endpoints
+=========================================== ======== ======= ==========
+u_sbuf0 B_DOUT to its pin flip-flops        +0.095   0.010   24
+rst_n to s_axis_tready (bound)              +0.212   0.098   1
+u_acs.metric to u_acs.vram_din              +0.225   0.102   3
+s_axis_tvalid to u_intake.in_drop           +0.238   0.188   1
+u_sbuf1 B_DOUT to its pin flip-flops        +0.239   0.008   23
+u_acs.partial_carry to tail_im (loop)       +0.244   0.112   5
+u_acs.partial_sum to rival (loop)           +0.246   0.114   7
+u_est.cycle to u_offset.energy              +0.249   0.032   3
+u_wram B_DOUT to its pin flip-flops         +0.261   0.051   7
+u_acs.partial_carry to tail_re (loop)       +0.264   0.113   6
+=========================================== ======== ======= ==========
+
+No endpoint fails; 91 endpoints are under +0.3 ns. The sample bank's
+read binds as in the speed grade (+0.164 ns there in run 20), the loop
+stages sit at +0.244 ns and more with about 0.11 ns of derate a stage.
+
+The flow against sign-off: the flow's ECO stage read +0.10 ns setup (clk)
+and +0.22 ns on the reset bound on its own extraction, and +0.10 ns hold
+at the fast corner; sign-off read +0.099 ns and +0.103 ns.
+
+Gates and SRAM inputs on the same parasitics (``make
+compact-gate-timing``): the 26 gates' enables at +0.666 ns setup (slow)
+and +0.232 ns hold (fast), the SRAM inputs' hold at +0.617 ns (slow) and
++0.222 ns (fast), the loop at +0.244 ns.
+
+Power with the per-burst choice on
+----------------------------------
+
+The integration notes have revision 2's chips write OFFSET_MODE 1, while
+sign-off measures power on the workload run at OFFSET_MODE 0. The locked
+bench's workload run takes ``+offsets=choice``, which sets OFFSET_MODE 1
+for the whole sustained workload, so the sign-off command's power check
+was run alone on it (``tests/power/compact_choice.toml`` and
+``tests/power/speed_choice.toml``, each including the level's
+configuration and naming that run as the power workload), and the
+project's power record on the result (``make compact-choice-power``,
+``make speed-choice-power``):
+
+=============== ============== ============== ==========
+Level           OFFSET_MODE 0  OFFSET_MODE 1  Change
+=============== ============== ============== ==========
+speed grade     20.61 mW       20.59 mW       -0.1%
+compact level   19.34 mW       19.32 mW       -0.1%
+=============== ============== ============== ==========
+
+The choice costs no measurable power on this workload. Both figures are
+measured on the typical corner with the kit's SRAM Liberty, on a sustained
+run of the locked bench, not estimates. The power records are in
+build/signoff/compact_choice_power and speed_choice_power. Revision 2 at
+143 MHz was not measured with the choice.

@@ -43,4 +43,5 @@ Run Record                      Stage        WNS (ns)   TNS (ns)  Hold    Overfl
     (revision 2)                sign-off     +0.302     0         +0.108  0          0     951,517, 66,791     46049fa
     (base)                      sign-off     +0.485     0         +0.111  0          0     885,404, 65,208     46049fa
     (ECO revision)              sign-off     +0.216     0         +0.111  0          0     885,404, 65,208     46049fa
+22  22_compact_floorplan.rst    sign-off     +0.099     0         +0.103  0          0     952,034, 67,507     on 7234861
 === =========================== ============ ========== ========= ======= ========== ===== =================== ===========
