@@ -374,6 +374,7 @@ base       35.52  27.68    7.82      11.90  19.60      3.14          0.88   run 
 ECO        35.52  27.68    7.83      11.90  19.59      3.14          0.88   run 15, release 1.2
 revision 2 18.84  13.61    5.22      7.09   8.09       2.79          0.88   run 17, release 1.3
 speed      20.61  14.78    5.82      7.76   8.71       3.18          0.95   run 21, release 1.4
+compact    19.34  13.85    5.47      6.74   8.49       3.16          0.95   run 23, release 1.5
 ========== ====== ======== ========= ====== ========== ============= ====== ==========================
 
 Figures are in mW at the typical corner, leakage (0.01 mW) included in
@@ -398,7 +399,21 @@ estimations and tracebacks, so in service, with bursts at the system's
 rate, the saving is larger than on the workload. Its reserve of 90 spare
 flip-flops stays on ungated leaves and costs about 1.2 mW of clock. Its
 static drop was 0.051%. Revision 2 runs the workload at OFFSET_MODE 0;
-the choice's own activity at OFFSET_MODE 1 was not measured.
+its power at OFFSET_MODE 1 was measured for the speed grade and the
+compact level only (below).
+
+The compact level (row compact) runs the speed grade's workload at
+6.410 ns and draws 19.34 mW, 6% less than the speed grade: its trunk and
+wires are shorter and its reserve holds 51 spare flip-flops against 90.
+Its static drop was 0.20% on VDD and 0.05% on VSS; the worst VDD point is
+in the west column beside u_sbuf1, which no VDD strap of TopMetal1
+crosses.
+
+With revision 2's per-burst choice on (OFFSET_MODE 1), as the chips
+write it, the same workload drew 20.59 mW in the speed grade and 19.32 mW
+in the compact level (run 22, the sign-off command's power check on the
+locked bench's workload run at +offsets=choice): the choice costs no
+measurable power. Revision 2 at 143 MHz was not measured with it.
 
 The speed grade (row speed) runs the same workload at 6.410 ns, so it
 does the same work in 9% less time and draws 20.61 mW, 9.4% more than
