@@ -237,7 +237,7 @@ compact-gate-timing` on run 23's parasitics, its OFFSET_MODE 1 power run
 
 | Target | Specification | Base revision | ECO revision | Revision 2 (release 1.3) | Speed grade (release 1.4) | Compact level (release 1.5) |
 |---|---|---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) | SIGNOFF PASS, 30 passed, power goal met (run 21) | run 22: every check passed (29) but record, which only a recording run can pass; run 23 running |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) | SIGNOFF PASS, 30 passed, power goal met (run 21) | SIGNOFF PASS, 29 passed (no frozen check: its outline is new), power and outline goals met (run 23) |
 | Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.84 mW (release 1.2: 40.56 mW) | 20.61 mW at 6.410 ns | 19.34 mW at 6.410 ns (19.32 mW with OFFSET_MODE 1) |
 | Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL | 12 runs of the description pass at 6.410 ns on RTL and both netlists; 10 more pass on RTL at 6.410 ns | 12 runs of the description pass at 6.410 ns on RTL and both netlists; the RTL is the speed grade's |
 | Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.66% and 97.77% (release 1.2: 98.67% and 97.97%) | 98.66% and 97.77% | 98.66% and 97.77% |
