@@ -44,4 +44,9 @@ Run Record                      Stage        WNS (ns)   TNS (ns)  Hold    Overfl
     (base)                      sign-off     +0.485     0         +0.111  0          0     885,404, 65,208     46049fa
     (ECO revision)              sign-off     +0.216     0         +0.111  0          0     885,404, 65,208     46049fa
 22  22_compact_floorplan.rst    sign-off     +0.099     0         +0.103  0          0     952,034, 67,507     on 7234861
+23  23_release_1_5.rst          sign-off     +0.099     0         +0.103  0          0     952,034, 67,507     883077e
+    (speed grade)               sign-off     +0.206     0         +0.104  0          0     969,058, 68,613     883077e
+    (revision 2)                sign-off     +0.302     0         +0.108  0          0     951,517, 66,791     883077e
+    (base)                      sign-off     +0.485     0         +0.111  0          0     885,404, 65,208     883077e
+    (ECO revision)              sign-off     +0.216     0         +0.111  0          0     885,404, 65,208     883077e
 === =========================== ============ ========== ========= ======= ========== ===== =================== ===========

@@ -56,3 +56,17 @@ vamos_mud_rev2_156,setup_slack_ns,0.205555
 vamos_mud_rev2_156,synth_cells,57483
 vamos_mud_rev2_156,timed_endpoints,30447
 vamos_mud_rev2_156,wire_length_um,3.64004e+06
+vamos_mud_rev2_156_compact,bench_burst_pair_cycles,309
+vamos_mud_rev2_156_compact,cell_area_um2,952034
+vamos_mud_rev2_156_compact,core_area_um2,2.42436e+06
+vamos_mud_rev2_156_compact,die_area_um2,2.4944e+06
+vamos_mud_rev2_156_compact,excepted_endpoints,12362
+vamos_mud_rev2_156_compact,exceptions,9
+vamos_mud_rev2_156_compact,hold_slack_ns,0.102972
+vamos_mud_rev2_156_compact,max_delays_ns,46.41
+vamos_mud_rev2_156_compact,period_ns,6.41
+vamos_mud_rev2_156_compact,power_mw,19.3405
+vamos_mud_rev2_156_compact,setup_slack_ns,0.098541
+vamos_mud_rev2_156_compact,synth_cells,57483
+vamos_mud_rev2_156_compact,timed_endpoints,30330
+vamos_mud_rev2_156_compact,wire_length_um,3.40006e+06

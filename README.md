@@ -52,6 +52,108 @@ level in the same way; `runs/placed_compact.png` and
 `runs/congestion_compact.png` show its placement and its global route's
 congestion.
 
+## Release 1.5
+
+Release 1.5 adds the compact level `vamos_mud_rev2_156_compact`, the
+speed grade's RTL and constraints, unchanged, in the next modem chip's
+slot of at most 2,500,000 um2 per instance, and leaves the base, the ECO
+revision, revision 2 and the speed grade exactly as released in 1.4.
+Commit 883077e carries its design, flow and checks. Its figures come
+from run 23, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a
+clean checkout of 883077e where the sign-off command finds the lock,
+which built all five levels and ran the sign-off command two runs at a
+time. It took 4 h 06 min (SIGNOFF SUMMARY OPEN: 4 failures, all pending). The compact level gave SIGNOFF PASS
+(29 checks passed) in a die of 1999.68 x 1247.40 um
+(2,494,401 um2), with setup +0.099 ns and hold +0.103 ns at 6.410 ns and
+19.34 mW against the goal of 30.0 mW. The speed grade (30
+passed), revision 2 (30), the base (29) and the ECO
+revision (30) gave SIGNOFF PASS with every figure of run 21,
+and the digest check found all four released levels' synthesized
+netlists and final DEFs, and the speed grade's settings stamps, equal to
+release 1.4's table. Every own check passed but the hold proof and the
+three model checks, which stand in `signoff/pending`, and the hand-off
+views of every level were built and read back. The run renewed
+`runs/signoff.csv`. Its record is runs/23_release_1_5.rst. The commits
+after 883077e change documents, run records, pictures and two comments of
+the speed grade's make and configuration, and add
+test-compact-pins-table, which run 23 did not run; the design, the flow
+and the databases are those of 883077e.
+
+Earlier releases rebuild from the commits that their release runs
+checked out: release 1.4 from 46049fa (run 21; its release check took
+bbcdf1a, with the same design and flow), 1.3 from 4c548ec (run 18), 1.2
+from 53a531e (run 15), 1.1 from 46691da (run 12) and 1.0 from a29c492
+(run 09). Release 1.4's digest
+table (`tools/release_1_4_digests.txt`) was written first, from a clean
+THREADS=8 build of bbcdf1a, and holds the four released levels in every
+later build.
+
+What release 1.5 adds:
+
+- The compact level: its sign-off configuration with its own locked
+  limits (the speed grade's, with die_area_um2 at most 2,500,000), its
+  settings (`flow/compact/config.tcl`), stage file
+  (`flow/compact/stage.tcl`) and overlay
+  (`tools/layout_overlay_compact.sh`), which every script of the level
+  reads, the speed grade's clock scripts included, and its make
+  (`compact.mk`, `compact_checks.mk`). Its synthesized netlist equals the
+  speed grade's byte for byte (57,483 cells).
+- Its outline, derived from each unit's placed area by region in release
+  1.4's speed grade (`flow/compact/measure.py`, run 22): core 1979.52 x
+  1224.72 um on the grid, the block's macro array, a west column of
+  40.32 um, a spine of 369.92 um, channel N 448.93 um, band 62.66 um,
+  channel S 198.74 um. Its planned utilization is 0.66, measured at its
+  first floorplan (0.657), against the block's 52%, which the slot cannot
+  keep (DR-42).
+- Placement regions for the two sides of the design in the first
+  placement (`flow/compact/global_place.tcl`): the trellis side in
+  channel N, the spine beside N1 and N2 and the band's east part, the
+  estimator side in channel S, the spine beside S1 and S2 and the band's
+  west part. Setup at placement went from -0.40 to -0.16 ns and the
+  global route's edges over the adjusted capacity from 397 to 113 (run
+  22); the final layout reads 62.1% in channel N and 62.6% in channel S.
+- Its pin table, written once from release 1.0's
+  (`flow/compact/write_pins.py`, `constraints/vamos_mud_rev2_156_compact_pins.csv`):
+  the same pins, edges and order, the sample and soft pins beside
+  channel N, the clock corner and test ports below the west column, the
+  AHB-Lite pins below the spine.
+- Its clock tree: the speed grade's structure (SRAM branches, loop
+  buffer, no gate below another) with a shorter trunk, the corner buffer
+  feeding the band's three buffers side by side. The mean register
+  arrival is 1.971 ns (limit 2.298), insertion 2.231 ns and skew 0.468 ns.
+  Its clock tree check also fails on a trunk, branch or lead cell inside
+  a macro or its keep-out (DR-46).
+- Feed points at the crossings of the chip's TopMetal2 straps over the
+  new outline (156 VDD, 162 VSS); static drop 0.20% on VDD and 0.05% on
+  VSS.
+- Power with the per-burst choice on (OFFSET_MODE 1), measured with the
+  sign-off command's power check on the locked bench's workload run at
+  `+offsets=choice` and the project's power record: 19.32 mW for the
+  compact level and 20.59 mW for the speed grade, against 19.34 and 20.61
+  mW at OFFSET_MODE 0 (`make compact-choice-power`, `make
+  speed-choice-power`, run 22).
+- `make signoff` signs off five levels, two sign-off runs at a time, and
+  runs every own check of the compact level. CI places the compact level
+  and runs its floorplan check, its test and the early sign-off run on
+  its placed DEF.
+
+Files that the released levels also read and that release 1.5 changed:
+the Makefile gained one line (`include compact.mk`); `flow/signoff_all.sh`,
+`ci.mk`, `digests.mk` and `tools/digests.py` with release 1.4's table; two
+comments in `rev2_156.mk` and the speed grade's configuration. None of
+them is an input of a released level's netlist or layout, which the digest
+check confirms.
+
+Release 1.4's check: one `make signoff` from a clean checkout of bbcdf1a
+repeated run 21 figure for figure, in 1 h 17 min on a 15-core machine,
+with each sign-off run taking 30 to 34 minutes two at a time. It gave
+SIGNOFF PASS on the base (30 checks passed), the ECO revision (31),
+revision 2 (31) and the speed grade (31), one more each than run 21,
+because the record check applies in a run that does not write the
+record; the digest check passed 10 of 10 against release 1.3's table,
+and the speed grade's netlist and final DEF had the sha256 a9277c4b... and
+4678ec5c... that release 1.4's table now holds.
+
 ## Release 1.4
 
 Release 1.4 adds the speed grade `vamos_mud_rev2_156`, revision 2 closed
