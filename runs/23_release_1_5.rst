@@ -21,9 +21,9 @@ Level                       Sign-off command                               Time
 vamos_mud_rev2_156_compact  SIGNOFF PASS, 29 passed (frozen, rebuilt,      75 min
                             levels, faults and record not applicable)
 vamos_mud_rev2              SIGNOFF PASS, 30 passed                        84 min
-vamos_mud_rev2_156          SIGNOFF PASS, 30 passed                       72 min
-vamos_mud_eco               SIGNOFF PASS, 30 passed                       67 min
-vamos_mud                   SIGNOFF PASS, 29 passed                       62 min
+vamos_mud_rev2_156          SIGNOFF PASS, 30 passed                        72 min
+vamos_mud_eco               SIGNOFF PASS, 30 passed                        67 min
+vamos_mud                   SIGNOFF PASS, 29 passed                        62 min
 =========================== ============================================= ==========
 
 The summary ended SIGNOFF SUMMARY OPEN: 4 failures, all pending. The four failures are the pending ones:
