@@ -37,10 +37,11 @@ set_timing_derate -late 1.05 -net_delay
 if {$mode eq "func"} {
     # Functional mode: the scan multiplexers select D and the clock gate follows its enable.
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: both reset synchronizers drive their domains.
+    # Functional mode: the rst_n synchronizer drives the core; hresetn drives the fabric side directly.
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # Shift mode: the reset ports drive both domains straight through the synchronizers' bypass.
+    # Shift mode: rst_n drives the core straight through the synchronizer's bypass; hresetn drives
+    # the fabric side directly, as in functional mode.
     set_case_analysis 1 [get_ports test_mode]
 }
 

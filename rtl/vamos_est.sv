@@ -1,8 +1,9 @@
 // Joint channel estimator
 //
-// We read the pair's training word and then one weight word every four
-// cycles, whatever LANES is, so that the weight SRAMs are busy in the same
-// cycles for every build and an AHB access waits at most one cycle. The
+// We read the pair's training word in cycle 0 and then one weight word every
+// four cycles from cycle 1, whatever LANES is, so that the weight SRAMs are
+// busy in the same cycles for every build. An AHB access waits through any
+// estimator read of any weight SRAM, so at most two cycles (cycles 0 and 1). The
 // lanes add their products into a ring of ten tap accumulators that turns
 // by one place per cycle, and each tap is rounded as it passes on its last
 // turn. A second pass over the samples then forms the residual power.

@@ -260,11 +260,13 @@ module vamos_soft (
         end
     end
 
-    // A first beat waits for room; dropping and waiting never meet
+    // A first beat waits for room; dropping and waiting never meet. A beat that
+    // meets a full buffer is written when the stream takes the oldest beat at the
+    // same edge, into the entry that the pop frees, and overflows only otherwise.
     assign beat_hold = waiting && occupancy[4];
     assign beat_leave = beat_valid && !beat_hold;
-    assign beat_write = beat_leave && !dropping && !occupancy[4];
-    assign overflow = beat_leave && !dropping && occupancy[4];
+    assign beat_write = beat_leave && !dropping && (!occupancy[4] || pop);
+    assign overflow = beat_leave && !dropping && occupancy[4] && !pop;
     assign finish = beat_leave && beat_last;
 
     always_ff @(posedge clk) begin
