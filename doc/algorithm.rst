@@ -204,7 +204,9 @@ is a 6-bit two's complement number from -31 to +31, positive for symbol
 
 The costs in step 1 are lower bounds of the true metric differences, since
 a word keeps only the smallest difference per user. The excess can
-therefore come out lower than the exact max-log value, never higher. When
+therefore come out lower than the exact max-log value of the four-state
+trellis, never higher. Against max-log over all symbol sequences a value
+can come out higher, since each state keeps a single survivor. When
 the two candidates of a user's opposite bit have equal metrics (one user
 absent), it is exact.
 
@@ -304,7 +306,10 @@ would send soft values about 20 times too large (DR-21).
 the offset nearest release 1.0's that holds the path in a head tap, which
 puts it on the state tap where it can (``t`` one below the path's tap and
 ``s`` one above it, ``t = 0`` for tap 0 and ``s = 4`` for tap 4). Both
-halves then decide without error at 25 dB in the model. User 0 on
+halves then decide without error at 25 dB in the model, as long as the two
+users' taps are at least 30 degrees from collinear, as the model's
+single-path check keeps them. Two users with equal or opposite taps cannot
+be told apart. User 0 on
 taps 1 and 2 at amplitude 400 with user 1 on tap 0 ten dB weaker: ``t =
 0`` stays, since ``t = 1`` would leave user 1 nothing. User 0 on taps 0
 (ten dB weaker) and 1 with user 1 on tap 2: ``t = 1`` serves both, and

@@ -425,10 +425,13 @@ Resets and test
 ---------------
 
 Both resets are asynchronous inputs and must stay low for at least 100 ns
-(see the interface document). rst_n is synchronized inside the block on
-both edges, and hresetn is released synchronously. In scan shift mode
-test_mode is 1, scan_en shifts, both clocks run at 25 MHz and the reset
-synchronizers pass the reset ports through. Chains 0 to 6 hold clk
+(see the interface document), and clk must run for at least 4 cycles
+while rst_n is low, at power-up too. rst_n is synchronized inside the
+block on both edges, and hresetn is released synchronously. In scan shift
+mode test_mode is 1, scan_en shifts and both clocks run at 25 MHz. With
+test_mode at 1 the rst_n synchronizer passes rst_n straight through.
+hresetn has no synchronizer and drives the fabric side directly in both
+modes. Chains 0 to 6 hold clk
 flip-flops and chain 7 the hclk ones. From release 1.2 the spare
 flip-flops are in chains 0 to 6 as well.
 
@@ -510,7 +513,9 @@ as follows:
 
 Energy spread over the taps serves both halves. On channels whose taps fall
 by a factor of 0.45 to 0.7 from each tap to the next, starting at tap 0,
-neither half made an error at 30 dB (model check ber_right). On random
+the right half made no error at 30 dB (model check ber_right). The left
+half, whose head taps are the weakest on such channels, is not served
+there. On random
 five-tap channels at 20 dB the right half made 4.1% and the left half 1.6%
 symbol errors (model check ber_typical).
 
@@ -528,7 +533,9 @@ LAST_OFFSETS (0x2024) gives the newest trellis's offsets and the
 reliability shift of each half, which firmware can log per burst.
 
 With OFFSET_MODE 1 the model's single-path check reads, at 25 dB, both
-users on one tap:
+users on one tap, with their taps at least 30 degrees from collinear as
+the check keeps them (two users with equal or opposite taps cannot be told
+apart):
 
 ====== =================== ==================== ==========================
 Tap    Left half           Right half           Offsets chosen (s, t)

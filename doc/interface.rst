@@ -64,10 +64,11 @@ first beats after rst_n         discarded up to and including the first TLAST
 
 A dropped burst produces no output and sets FRAME_ERROR. Gaps in TVALID
 are allowed anywhere. TREADY is low while both sample buffers are held by
-earlier bursts. A buffer is held from a burst's first beat until the end
-of its trellis, so at full input rate the intake stalls for about 280
-cycles after every second burst. The sustained rate is about 310 cycles
-per burst pair, against the 600 that the modem needs.
+earlier bursts, and at the two clk edges after the last beat of a dropped
+burst, while its buffer is freed. A buffer is held from a burst's first
+beat until the end of its trellis, so at full input rate the intake stalls
+for about 305 cycles after every second burst. The sustained rate is about
+310 cycles per burst pair, against the 600 that the modem needs.
 
 The estimation of a burst starts when its sample 86 has been written. The
 trellis of a burst starts only after its beat 155 has been accepted with
@@ -86,26 +87,30 @@ to 87 (beats 29 to 57). A positive value means symbol +1 (bit 0). TUSER
 holds the burst's tag on every beat and TLAST marks beat 57. Bursts leave
 in the order in which they arrived.
 
-With TREADY high, a burst whose 156 beats are accepted in consecutive
-cycles has its first beat valid exactly 474 cycles after the cycle in which
-its beat 155 is accepted, or exactly 275 cycles after the previous burst's
-first beat if that is later. The later case is a burst that waits for the
-estimator, such as the second of two bursts sent back to back, which comes
-out 593 cycles after its TLAST.
+With TREADY high, a burst's first beat is valid exactly at the latest of
+543 cycles after the cycle in which its sample 86 is accepted, 270 cycles
+after that of its beat 155, and 275 cycles after the previous burst's
+first beat. A burst whose 156 beats are accepted in consecutive cycles
+therefore has its first beat 474 cycles (543 - 69) after its beat 155,
+unless it waits for the estimator, such as the second of two bursts sent
+back to back, which comes out 593 cycles after its TLAST.
 
 The stream follows AXI4-Stream: once TVALID is high, TDATA, TUSER and
 TLAST hold until the beat is accepted.
 
 The decoder may hold TREADY low between bursts for any time. Once a
 burst's first beat is produced, the traceback holds until that beat is
-accepted, and then runs the burst out at one beat every two cycles into a
-16-beat buffer. If TREADY then falls within the burst for longer than the
-buffer covers (32 cycles or more), the first beat that finds all 16
-entries occupied at its write edge and every later
-beat of that burst are dropped, TLAST moves to the newest beat in the
-buffer, OVERFLOW is set and the OVERFLOWS count rises by one. The decoder
-therefore always sees one TLAST per burst. This is the base revision's
-behaviour, which suits a decoder that holds TREADY low only between bursts.
+accepted, and then runs the burst out at one beat every two cycles, with
+four cycles from the acceptance of beat 0 to beat 1 and from beat 28 to
+beat 29, into a 16-beat buffer. A beat that meets 16 stored beats is still
+written when the stream takes the oldest one at the same edge. If TREADY
+then falls within the burst for longer than the buffer covers (32 cycles
+or more), the first beat that finds all 16 entries occupied, with none
+leaving at its write edge, and every later beat of that burst are dropped,
+TLAST moves to the newest beat in the buffer, OVERFLOW is set and the
+OVERFLOWS count rises by one. The decoder therefore always sees one TLAST
+per burst. This is the base revision's behaviour, which suits a decoder
+that holds TREADY low only between bursts.
 
 Output hold in the ECO revision
 -------------------------------
@@ -129,11 +134,15 @@ Case                                Base revision                ECO revision
 =================================== ============================ ============================
 TREADY low between bursts           traceback waits at the       same
                                     burst's first beat
-TREADY low within a burst, up to    no effect on the output      no effect on the output
-31 cycles
-TREADY low within a burst, 32       rest of the burst dropped,   traceback and trellis hold,
-cycles or more                      TLAST on the newest stored   every beat leaves in order
-                                    beat, OVERFLOW set,          when TREADY returns
+TREADY low within a burst, up to    no effect on the output      no beat lost; once 12 beats
+31 cycles                                                        are stored (a stall of about
+                                                                 23 cycles) the hold delays
+                                                                 the rest of the burst
+TREADY low within a burst, 32       the rest of the burst can be traceback and trellis hold,
+cycles or more                      dropped, from the first beat every beat leaves in order
+                                    that finds the buffer full,  when TREADY returns
+                                    TLAST on the newest stored
+                                    beat, OVERFLOW set,
                                     OVERFLOWS counts
 OVERFLOW and OVERFLOWS              set by a long stall          never set
 BURSTS                              one per TLAST                one per TLAST
@@ -158,22 +167,23 @@ address or an unmapped address completes with the two-cycle ERROR
 response. IDLE and BUSY transfers complete at once with OKAY.
 
 The weight window and the registers marked ``clk`` live in the core
-domain. A transfer to them is passed over a request and acknowledge
-bridge and takes a variable number of wait states (5 to 11 hclk cycles, and
-at most one clk cycle more while the estimator reads the same weight
-SRAM). These counts are for clk at 143 MHz. In the speed grade, at
-156 MHz (6.410 ns), the bridge's clk side takes 12.8 to 19.2 ns instead
-of 14.0 to 21.0 ns, so against the asynchronous 10 ns hclk a transfer may
-finish one hclk cycle earlier, and a register write may take effect on
-another clk cycle. Software must not count on a fixed number of wait
-states at either clock. One
-transfer is in progress at a time, so a read after a write to the same
-address returns the written value. While the core is in reset, or has
-not yet been seen out of it by the fabric side, such a transfer completes
-with ERROR and has no effect. In the first two hclk cycles after hresetn
-rises such a transfer waits instead, until the fabric side has sampled the
-core's state. The ``hclk`` registers answer with no wait
-state at all times.
+domain. A transfer to them is passed over a request and acknowledge bridge
+and takes a variable number of wait states (5 to 13 hclk cycles at 143 MHz
+and 5 to 12 at 156 MHz, the most for a weight transfer that follows
+another core transfer at once, or meets the estimator's weight reads). In
+the speed grade, at 156 MHz (6.410 ns), the bridge's clk side takes 12.8
+to 19.2 ns instead of 14.0 to 21.0 ns, so against the asynchronous 10 ns
+hclk a transfer may finish one hclk cycle earlier, and a register write
+may take effect on another clk cycle. Software must not count on a fixed
+number of wait states at either clock. One transfer is in progress at a
+time, so a read after a write to the same address returns the written
+value. While the core is in reset, or has not yet been seen out of it by
+the fabric side, such a transfer completes with ERROR and has no effect. A
+transfer already passed to the core when rst_n falls also completes with
+ERROR, and a weight write among them may have been done (the word is then
+whole). In the first two hclk cycles after hresetn rises such a transfer
+waits instead, until the fabric side has sampled the core's state. The
+``hclk`` registers answer with no wait state at all times.
 
 Address map
 ~~~~~~~~~~~
@@ -215,9 +225,9 @@ Word         Contents
 
 The weights survive rst_n and hresetn. Their contents after power-up are
 undefined. A weight write waits for a cycle in which the estimator does
-not read that SRAM. If a pair is rewritten while a burst with that pair is
-being estimated, each 32-bit half that the estimator reads is either the
-old or the new value, and which one is not specified.
+not read any weight SRAM. If a pair is rewritten while a burst with that
+pair is being estimated, each 32-bit half that the estimator reads is
+either the old or the new value, and which one is not specified.
 
 Registers
 ~~~~~~~~~
@@ -274,9 +284,10 @@ and no write to them can be cut short, because every SRAM input changes
 only on a clk edge. While rst_n is low, s_axis_tready and m_axis_tvalid
 are low at once, without waiting for the synchronizer. A soft burst in
 progress is cut short without TLAST and the samples of every burst not
-yet sent are lost. After rst_n rises, s_axis_tready rises within 4 clk
-cycles, and the intake then discards beats up to the first TLAST. CTRL,
-STATUS and the counters return to their reset values.
+yet sent are lost. After rst_n rises, s_axis_tready rises after the third
+clk edge that follows the release (the fourth if the release meets the
+synchronizer's setup window), and the intake then discards beats up to the
+first TLAST. CTRL, STATUS and the counters return to their reset values.
 
 ``hresetn`` clears the AHB front end and the fabric side of the bridge.
 It may be asserted at any time, and it must be released on an hclk edge,
@@ -289,16 +300,18 @@ the core side has finished that action before it starts a new one, so a
 new transfer is never lost or answered with stale data. ID and CONFIG
 stay readable throughout.
 
-Both resets must stay low for at least 100 ns. This covers the two-stage
-synchronizers and the bridge's four-phase handshake in both clocks (at
-most 4 clk cycles, 28 ns, for the core to enter reset, and 3 hclk cycles,
-30 ns, for the fabric side to see it). Neither reset length has to cover
-the longest core action behind a request, because the fabric side waits
-for the core's busy level after its own reset.
+Both resets must stay low for at least 100 ns, and clk must run for at
+least 4 cycles while rst_n is low, at power-up too. This covers the
+two-stage synchronizers and the bridge's four-phase handshake in both
+clocks (at most 4 clk cycles, 28 ns, for the core to enter reset, and 3
+hclk cycles, 30 ns, for the fabric side to see it). Neither reset length
+has to cover the longest core action behind a request, because the fabric
+side waits for the core's busy level after its own reset.
 
 Test ports
 ----------
 
 In functional mode scan_en and test_mode are 0. scan_out is low in the
 RTL and becomes the chain outputs after scan insertion. With test_mode at
-1 the reset synchronizers pass the reset ports straight through.
+1 the rst_n synchronizer passes rst_n straight through. hresetn has no
+synchronizer and drives the fabric side directly in both modes.

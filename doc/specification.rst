@@ -177,8 +177,9 @@ the trellis gate and load in reset at the counts that their enables name.
 Scan is full scan with eight chains. Muxed-D scan flip-flops are swapped
 in after the floorplan and stitched by location after the first global
 placement. No chain mixes clk and hclk flip-flops, and none ends on the
-first stage of a synchronizer. With test_mode at 1 the reset synchronizers
-pass the reset ports straight through.
+first stage of a synchronizer. With test_mode at 1 the rst_n synchronizer
+passes rst_n straight through. hresetn has no synchronizer and drives the
+fabric side directly in both modes.
 
 Ports and budgets
 -----------------
@@ -1158,7 +1159,8 @@ Model check    Time     What it holds                                           
 ============== ======== ========================================================== ===============
 cases          3.5 s    case files equal a fresh run of the generator              pass
 weights        0.8 s    every pair's least-squares matrix is regular, W S = I      pass
-maxlog         1.4 s    soft magnitudes never above brute-force max-log            pass
+maxlog         1.4 s    soft magnitudes never above brute-force max-log of the     pass
+                        four-state trellis
 scale          0.4 s    noise ten times apart moves nshift by 3 or 4               pass
 ber_right      0.5 s    no right-half errors on early-tap channels at 30 dB        pass
 single_path    2 s      under 1% errors per half for a single path on every tap    fails (open)

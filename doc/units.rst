@@ -94,7 +94,7 @@ bits 15:8 the same for user 1. Tap ``c`` (``c = 5u + k``) is
 The estimator owns every input of the four weight SRAMs. A weight access
 from u_regs (``wacc_req`` level, with ``wacc_write``, ``wacc_addr`` =
 ``{pair[3:0], word[5:0], half}``, ``wacc_wdata``) is done in a cycle in which
-the estimator does not read that SRAM, and ``wacc_ack`` pulses once it is
+the estimator does not read any weight SRAM, and ``wacc_ack`` pulses once it is
 complete, with ``wacc_rdata`` valid for a read. The request stays high
 until the ack, and falls in the cycle after it.
 
