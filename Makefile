@@ -178,6 +178,7 @@ include spares.mk
 include gdscheck.mk
 include digests.mk
 include tracegl.mk
+include stall.mk
 include rev2.mk
 include rev2_156.mk
 include compact.mk

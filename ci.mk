@@ -23,10 +23,13 @@ ci-side:
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-function
 
-# Port trace of the RTL against the recorded reference, cycle for cycle
+# Port trace of the RTL against the recorded reference, cycle for cycle, and the 31-cycle stalls
+# of the output buffer with their failure test
 ci-trace:
 	tests/trace/run.sh compare 1
 	TREADY=high tests/trace/run.sh compare 1
+	$(MAKE) stall
+	$(MAKE) test-stall
 
 # The ECO revision: the patches applied to a copy, its bench and its trace with TREADY high
 ci-eco:

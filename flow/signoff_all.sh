@@ -70,6 +70,8 @@ step clock-latency make $make_flags clock-latency-base
 step equivalence make $make_flags equivalence-final
 step scan script tests/scan/run.sh build/vamos_mud/final.v build/scan/base
 step xcheck script tools/xcheck.sh
+step stall make $make_flags stall
+step test-stall make $make_flags test-stall
 
 # Checks of our own on the ECO revision
 step check-eco make $make_flags check-eco
