@@ -69,7 +69,7 @@ foreach move $plan_moves {
 set wanted [dict create]
 
 # The hold multiplexers stand at the read pins that their data come from, through the base's
-# buffers, so that the groups along each bank's edge serve them and the read pins see short wires
+# buffers and inverter pairs, so that the groups along each bank's edge serve them and the read pins see short wires
 proc read_pin {net} {
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
         set driver ""
@@ -86,27 +86,31 @@ proc read_pin {net} {
             set box [$driver getBBox]
             return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
             return ""
         }
         set net [[$inst getFirstInput] getNet]
     }
     return ""
 }
+# A hold multiplexer whose data come through logic rather than buffers is placed as any new cell
+set at_read_pin [dict create]
 foreach entry $plan_cells {
     lassign $entry name master pins
     if {![string match $eco_read_mux_pattern $name]} continue
     set pin [read_pin [$block findNet [dict get $pins A0]]]
     if {$pin eq ""} {
-        error "eco_patch: $name takes no read data from an SRAM"
+        puts "eco_patch: $name takes no read data from an SRAM, and is placed by its nets"
+        continue
     }
     dict set wanted $name $pin
+    dict set at_read_pin $name 1
 }
 
 for {set round 0} {$round < $eco_placement_rounds} {incr round} {
     foreach entry $plan_cells {
         lassign $entry name master pins
-        if {[string match $eco_read_mux_pattern $name]} continue
+        if {[dict exists $at_read_pin $name]} continue
         set points {}
         dict for {pin net_name} $pins {
             if {$net_name in {1'b0 1'b1}} continue
