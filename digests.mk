@@ -1,5 +1,5 @@
-# Every released level's netlist and final DEF, and the speed grade's settings stamps, against
-# release 1.4's digests.
+# Every level's netlist and final DEF, and the speed grade's settings stamps, against release
+# 1.6's digests.
 # The levels are read, never built from here.
 
 DIGESTS := python3 tools/digests.py
@@ -22,7 +22,9 @@ DIGESTS_LINKS := vamos_mud/synth.v vamos_mud/10_fill.def vamos_mud/stamps/settin
 	vamos_mud_rev2_156/stamps/settings/synth.txt vamos_mud_rev2_156/stamps/settings/layout.txt \
 	vamos_mud_rev2_156/stamps/flow/rev2_156/config.tcl.sha vamos_mud_rev2_156/stamps/flow/rev2_156/stage.tcl.sha \
 	vamos_mud_rev2_156/stamps/flow/rev2_156/clock_tree.tcl.sha vamos_mud_rev2_156/stamps/tools/layout_overlay.sh.sha \
-	vamos_mud_rev2_156/stamps/constraints/vamos_mud_rev2_156.sdc.sha
+	vamos_mud_rev2_156/stamps/constraints/vamos_mud_rev2_156.sdc.sha vamos_mud_rev2_156_compact/synth.v \
+	vamos_mud_rev2_156_compact/10_fill.def vamos_mud_rev2_156_compact/stamps/settings/synth.txt \
+	vamos_mud_rev2_156_compact/stamps/settings/layout.txt
 define digests_scratch
 rm -rf $(DIGESTS_TEST)/$(1)
 for file in $(DIGESTS_LINKS); do \

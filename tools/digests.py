@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Digests of every released level's netlist and final DEF, and the speed grade's settings stamps,
-against a release table."""
+"""Digests of every level's netlist and final DEF, and the speed grade's settings stamps, against a
+release table."""
 
 import argparse
 import hashlib
@@ -10,10 +10,10 @@ import shlex
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TABLE = os.path.join(ROOT, "tools", "release_1_4_digests.txt")
+TABLE = os.path.join(ROOT, "tools", "release_1_6_digests.txt")
 BUILD = os.path.join(ROOT, "build")
 
-# The [files] synth and def of each released level's sign-off configuration
+# The [files] synth and def of each level's sign-off configuration
 FILES = [
     "vamos_mud/synth.v",
     "vamos_mud/10_fill.def",
@@ -30,6 +30,8 @@ FILES = [
     "vamos_mud_rev2_156/stamps/flow/rev2_156/clock_tree.tcl.sha",
     "vamos_mud_rev2_156/stamps/tools/layout_overlay.sh.sha",
     "vamos_mud_rev2_156/stamps/constraints/vamos_mud_rev2_156.sdc.sha",
+    "vamos_mud_rev2_156_compact/synth.v",
+    "vamos_mud_rev2_156_compact/10_fill.def",
 ]
 
 # The ECO revision is synthesized and laid out under the base's settings stamps, revision 2 and
@@ -37,7 +39,7 @@ FILES = [
 # held to the same settings.
 STAGES = ("synth", "layout")
 STAMP_FOLDERS = ("vamos_mud/stamps/settings", "vamos_mud_rev2/stamps/settings",
-                 "vamos_mud_rev2_156/stamps/settings")
+                 "vamos_mud_rev2_156/stamps/settings", "vamos_mud_rev2_156_compact/stamps/settings")
 OPTIONAL_STAMP_FOLDERS = ("vamos_mud_eco/stamps/settings",)
 
 
