@@ -1023,3 +1023,30 @@ compact-pins-table             the committed table against its   test-compact-pi
                                                                  tracks east differs (run here after the
                                                                  release run, which did not run it)
 ============================== ================================= ==========================================
+
+Release 1.6: 31-cycle stalls of the soft stream
+-----------------------------------------------
+
+The interface document promises that a TREADY stall of up to 31 cycles
+within a burst has no effect on the base revision's output. The bench and
+the port trace never stalled a burst for exactly 31 cycles with a beat
+already stored, and that case dropped the rest of the burst until the
+output buffer's mend of release 1.6. ``make stall`` (``tests/stall``)
+runs it directly on the base RTL at LANES 1. One burst alone in the block
+first runs with TREADY high, and its 58 beats are checked against the
+model's expected values. It then runs 114 more times, each after a fresh
+core reset, with TREADY low for exactly 31 cycles after the acceptance of
+beat ``k`` (``k`` = 0 to 56), starting one cycle after that acceptance
+(phase A) or at once (phase B). A case passes when every beat leaves in
+order with the reference's data and tag, TLAST is on beat 57 alone, no
+beat changes while it is held, and STATUS.OVERFLOW and OVERFLOWS read 0
+afterwards. All 114 cases pass.
+
+``make test-stall`` puts the unmended write and overflow lines back into a
+copy of the soft-value unit and requires the test to fail. It fails in 23
+of 114 cases, all in phase A, at ``k`` = 1 to 11 and 29 to 40, each burst
+cut at beat ``k + 16`` with OVERFLOW set. Both targets run in the landing
+checks and among the sign-off run's own checks on the base. The mend
+leaves both port traces of the base RTL equal to their references, and
+the ECO revision's and revision 2's RTL, whose hold keeps the buffer
+below 16 beats, equal to theirs with TREADY high and under stalls.
