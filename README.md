@@ -496,7 +496,7 @@ count an extra bench at a release.
 
 `make ci` is the test command, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, both port
-traces, the ECO revision's bench and trace on the patched RTL, revision
+traces, the 31-cycle stall test and its failure test, the ECO revision's bench and trace on the patched RTL, revision
 2's bench and both its traces, the speed grade's bench at 6.410 ns and
 both its traces, the model checks at release 1.0's offsets
 and with revision 2's choice, the flow through placement with the spare
@@ -525,13 +525,14 @@ whole stays near 20 minutes.
 | `make compact-gate-timing`, `make compact-power-record`, `make compact-analysis`, `make picture-gates-compact`, `make picture-congestion-compact` | the compact level's slacks at its gates, its power by unit and gate, setup by class, its routed and congestion pictures |
 | `make compact-choice-power`, `make speed-choice-power` | power with OFFSET_MODE 1 on the workload, for the compact level and the speed grade |
 | `python3 flow/compact/measure.py DEF NETLIST LEF...` | placed area by unit and region, with densities |
-| `make check-digests` | every released level's netlist and DEF, and the speed grade's settings stamps, against release 1.4's digests |
+| `make stall`, `make test-stall` | 31-cycle TREADY stalls after every beat of a base-revision burst; the same on the unmended output buffer, which must fail |
+| `make check-digests` | every level's netlist and DEF, and the speed grade's settings stamps, against release 1.6's digests |
 | `make check-floorplan`, `make check-clock-tree`, `make check-eco` | the layout checks of our own, spares included |
 | `make check-pins`, `make check-base-layers` | pins of every level against the table; the ECO's GDS against the base's below Metal1 |
 | `make equivalence-final`, `make eco-equivalence` | each revision's final netlist against its RTL |
 | `make handoff` | the released levels' views in build/handoff/vamos_mud, vamos_mud_eco and vamos_mud_rev2 (the speed grade's and the compact level's: `make speed-handoff`, `make compact-handoff`) |
 | `make signoff` | every level from a clean checkout, the sign-off command on each, every own check, one summary |
-| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks`, `make test-check-digests`, `make test-rev2-trace-netlist`, `make test-rev2-reserve-clock`, `make test-rev2-gating-proof`, `make test-rev2-hold-proof`, `make test-speed-clock-schedule`, `make test-speed-reserve-clock`, `make test-speed-proof`, `make test-speed-trace-netlist`, `make test-compact-check-floorplan`, `make test-compact-clock-places`, `make test-compact-clock-schedule`, `make test-compact-reserve-clock`, `make test-compact-trace-netlist`, `make test-compact-pins-table` | the own checks failing on bad inputs |
+| `make test-checks`, `make test-check-eco`, `make test-check-spares`, `make test-check-pins`, `make test-check-base-layers`, `make test-trace-netlist`, `make test-handoff-checks`, `make test-check-digests`, `make test-rev2-trace-netlist`, `make test-rev2-reserve-clock`, `make test-rev2-gating-proof`, `make test-rev2-hold-proof`, `make test-speed-clock-schedule`, `make test-speed-reserve-clock`, `make test-speed-proof`, `make test-speed-trace-netlist`, `make test-compact-check-floorplan`, `make test-compact-clock-places`, `make test-compact-clock-schedule`, `make test-compact-reserve-clock`, `make test-compact-trace-netlist`, `make test-compact-pins-table`, `make test-stall` | the own checks failing on bad inputs |
 | `tb/run.sh [run ...]` | the testbench in Verilator |
 | `tests/trace/run.sh compare [LANES]` | the port trace against the reference (`TREADY=high` for the second, `NETLIST=` for a netlist) |
 | `python3 model/checks.py [check ...]` | the reference model's checks |
@@ -553,7 +554,7 @@ tools and the step each one runs are listed in `tools/README.rst`.
 - `doc/interface.rst`: ports, registers, streams and resets, every revision
 - `doc/algorithm.rst`: the detection arithmetic, bit for bit
 - `doc/units.rst`: the units and the signals between them
-- `doc/verification.rst`: the testbench runs, the ECO bench, the mutants and the checks of releases 1.2 to 1.5
+- `doc/verification.rst`: the testbench runs, the ECO bench, the mutants and the checks of releases 1.2 to 1.6
 - `doc/design_review.rst`: the review cases with their fixes and tests
 - `doc/integration.rst`: notes for chip integration: pins, clocks, power, spares, which level serves which chip
 - `runs/`: the run table and the records of runs that decided something
