@@ -153,6 +153,11 @@ Not checked, or weaker than before
 - The ECO revision's setup fell from +0.216 to +0.093 ns and the compact
   level's hold from +0.103 to +0.072 ns. Both are met, and neither was
   worked on further.
+- The mend lets m_axis_tready reach the output buffer's write pointer and
+  write enables. In the compact level's setup by class (``make
+  compact-analysis``) that path reads +0.295 ns at the slow corner
+  (``m_axis_tready -> u_soft.write_pointer``); it was not read by class in
+  the other levels, whose worst setup paths lie elsewhere.
 - Revision 2's hold proof stays pending. rev2-hold-diff and its test
   passed.
 - The layout pictures in runs/ are this run's, but for
