@@ -19,7 +19,7 @@ Revisions
 Revision  Decoder stepping                      Soft stream when TREADY stays low in a burst   Modem firmware
 ========= ===================================== ============================================== =======================================
 base      holds TREADY low only between bursts  after 32 cycles or more the rest of the burst   release 1.0's (writes CTRL 7:0 only)
-                                                is dropped and OVERFLOW is set
+                                                can be dropped, and OVERFLOW is then set
 ECO       the next stepping, which may hold     the traceback and the trellis hold once 12     release 1.0's
           TREADY low at any beat                beats are stored, and no beat is lost
 rev2      either stepping                       as the ECO revision                            writes CTRL.OFFSET_MODE = 1 (bit 8) to
@@ -248,32 +248,32 @@ lacks a section.
 ========= ======== ==================== ================================
 Revision  Corner   Clock pins           Min, mean and max (ns)
 ========= ======== ==================== ================================
-base      slow     4,916 clk registers  2.052, 2.242, 2.354
-base      slow     10 SRAM clock pins   1.820, 1.916, 1.982
-base      slow     100 hclk registers   0.292, 0.296, 0.300
-base      typical  4,916 clk registers  1.287, 1.423, 1.507
-base      typical  10 SRAM clock pins   1.149, 1.221, 1.258
-base      typical  100 hclk registers   0.187, 0.189, 0.191
-base      fast     4,916 clk registers  0.871, 0.963, 1.023
-base      fast     10 SRAM clock pins   0.785, 0.837, 0.861
-base      fast     100 hclk registers   0.129, 0.130, 0.132
-ECO       slow     4,916 clk registers  2.052, 2.243, 2.356
-ECO       slow     10 SRAM clock pins   1.820, 1.917, 1.984
-ECO       slow     100 hclk registers   0.292, 0.296, 0.300
-ECO       typical  4,916 clk registers  1.287, 1.423, 1.508
-ECO       typical  10 SRAM clock pins   1.149, 1.222, 1.259
-ECO       typical  100 hclk registers   0.187, 0.189, 0.191
-ECO       fast     4,916 clk registers  0.871, 0.964, 1.024
-ECO       fast     10 SRAM clock pins   0.785, 0.838, 0.862
-ECO       fast     100 hclk registers   0.129, 0.130, 0.132
+base      slow     4,916 clk registers  1.987, 2.218, 2.328
+base      slow     10 SRAM clock pins   1.809, 1.895, 1.990
+base      slow     100 hclk registers   0.298, 0.300, 0.304
+base      typical  4,916 clk registers  1.255, 1.401, 1.482
+base      typical  10 SRAM clock pins   1.143, 1.205, 1.258
+base      typical  100 hclk registers   0.189, 0.191, 0.195
+base      fast     4,916 clk registers  0.853, 0.944, 1.014
+base      fast     10 SRAM clock pins   0.782, 0.825, 0.853
+base      fast     100 hclk registers   0.129, 0.131, 0.135
+ECO       slow     4,916 clk registers  1.987, 2.218, 2.329
+ECO       slow     10 SRAM clock pins   1.809, 1.896, 1.990
+ECO       slow     100 hclk registers   0.298, 0.300, 0.304
+ECO       typical  4,916 clk registers  1.255, 1.401, 1.482
+ECO       typical  10 SRAM clock pins   1.143, 1.206, 1.259
+ECO       typical  100 hclk registers   0.189, 0.191, 0.195
+ECO       fast     4,916 clk registers  0.853, 0.944, 1.014
+ECO       fast     10 SRAM clock pins   0.782, 0.825, 0.853
+ECO       fast     100 hclk registers   0.129, 0.131, 0.135
 ========= ======== ==================== ================================
 
-The base's skew is 0.561 ns against the 0.6 ns limit, up from 0.496 ns
-in release 1.1, mostly from the branches that reach the spare flip-flops.
-The base is frozen with its masks, so this stays.
+The base's skew is 0.545 ns against the 0.6 ns limit, mostly from the
+branches that reach the spare flip-flops (0.496 ns in release 1.1, before
+the spares).
 
-Both revisions' figures come from release 1.2's run (run 15, commit
-53a531e). The spare flip-flops are clk registers like the others, 96 of
+Both revisions' figures come from release 1.6's run (run 24, commit
+e7a5d61). The spare flip-flops are clk registers like the others, 96 of
 them in the base. The ECO revision wires two of them into its logic and
 keeps the base's clock tree and sinks, so its arrivals are the base's.
 The SRAM clock pins are A_CLK of the six single-port SRAMs and A_CLK and
@@ -339,19 +339,19 @@ section on the release run's final layout:
 ======== ==================== ================================
 Corner   Clock pins           Min, mean and max (ns)
 ======== ==================== ================================
-slow     5,637 clk registers  1.679, 1.971, 2.125
-slow     10 SRAM clock pins   1.730, 1.777, 1.828
-slow     100 hclk registers   0.297, 0.302, 0.305
-typical  5,637 clk registers  1.070, 1.266, 1.394
-typical  10 SRAM clock pins   1.105, 1.143, 1.171
-typical  100 hclk registers   0.188, 0.192, 0.194
-fast     5,637 clk registers  0.719, 0.865, 0.970
-fast     10 SRAM clock pins   0.756, 0.789, 0.814
-fast     100 hclk registers   0.127, 0.131, 0.133
+slow     5,637 clk registers  1.666, 2.000, 2.133
+slow     10 SRAM clock pins   1.694, 1.760, 1.817
+slow     100 hclk registers   0.286, 0.290, 0.293
+typical  5,637 clk registers  1.086, 1.303, 1.430
+typical  10 SRAM clock pins   1.103, 1.148, 1.190
+typical  100 hclk registers   0.182, 0.186, 0.189
+fast     5,637 clk registers  0.750, 0.903, 1.016
+fast     10 SRAM clock pins   0.758, 0.802, 0.836
+fast     100 hclk registers   0.125, 0.128, 0.131
 ======== ==================== ================================
 
 The port budgets count from the mean register arrival, so they stand as
-for every level, now from 1.971 ns at the slow corner; the chip's root
+for every level, now from 2.000 ns at the slow corner; the chip's root
 balances both instances and the decoder against these figures. Its views
 are in build/handoff/vamos_mud_rev2_156_compact after ``make
 compact-handoff``.
@@ -370,11 +370,11 @@ between the levels.
 ========== ====== ======== ========= ====== ========== ============= ====== ==========================
 Revision   Total  Internal Switching Clock  Sequential Combinational SRAMs  Source
 ========== ====== ======== ========= ====== ========== ============= ====== ==========================
-base       35.52  27.68    7.82      11.90  19.60      3.14          0.88   run 15, release 1.2
-ECO        35.52  27.68    7.83      11.90  19.59      3.14          0.88   run 15, release 1.2
-revision 2 18.84  13.61    5.22      7.09   8.09       2.79          0.88   run 17, release 1.3
-speed      20.61  14.78    5.82      7.76   8.71       3.18          0.95   run 21, release 1.4
-compact    19.34  13.85    5.47      6.74   8.49       3.16          0.95   run 23, release 1.5
+base       35.00  27.13    7.86      11.40  19.60      3.11          0.88   run 24, release 1.6
+ECO        35.01  27.13    7.87      11.40  19.60      3.12          0.88   run 24, release 1.6
+revision 2 18.82  13.62    5.20      7.09   8.08       2.78          0.88   run 24, release 1.6
+speed      20.63  14.88    5.73      7.92   8.70       3.07          0.95   run 24, release 1.6
+compact    19.46  13.86    5.58      6.78   8.50       3.23          0.95   run 24, release 1.6
 ========== ====== ======== ========= ====== ========== ============= ====== ==========================
 
 Figures are in mW at the typical corner, leakage (0.01 mW) included in
@@ -384,42 +384,41 @@ level runs the same traffic. That workload sends 24 of its 30 bursts at
 full rate, about twice the system's burst rate, so its activity is about
 twice that of service; a chip can scale the switching part to its own
 traffic. The clock column is the clock network, and the sequential one
-the flip-flops with their clock pins. The base's and the ECO revision's
-figures were measured again in release 1.3 on a clean build of release
-1.2's commit (35.516 and 35.522 mW). Release 1.1's base drew 33.4 mW
+the flip-flops with their clock pins. Release 1.1's base drew 33.4 mW
 (clock 10.4 mW): the difference is mostly the 96 clocked spare
 flip-flops and the clock tree that reaches them. The static drop was
-0.045% on VDD and 0.051% on VSS in the base and the ECO revision.
+0.076% on VDD and 0.052% on VSS in the base and the ECO revision.
 
 Revision 2 drew 40.56 mW in release 1.2 (clock 13.89 mW, sequential
 22.78 mW), with only the trellis behind a clock gate. Release 1.3 clocks
 its registers through 26 gates (specification, Power) and it draws
-18.84 mW against a goal of 30.0 mW. Its gated branches idle between
+18.82 mW against a goal of 30.0 mW. Its gated branches idle between
 estimations and tracebacks, so in service, with bursts at the system's
 rate, the saving is larger than on the workload. Its reserve of 90 spare
 flip-flops stays on ungated leaves and costs about 1.2 mW of clock. Its
-static drop was 0.051%. Revision 2 runs the workload at OFFSET_MODE 0;
+static drop was 0.057% on VDD and 0.077% on VSS. Revision 2 runs the workload at OFFSET_MODE 0;
 its power at OFFSET_MODE 1 was measured for the speed grade and the
 compact level only (below).
 
 The compact level (row compact) runs the speed grade's workload at
-6.410 ns and draws 19.34 mW, 6% less than the speed grade: its trunk and
+6.410 ns and draws 19.46 mW, 5.7% less than the speed grade: its trunk and
 wires are shorter and its reserve holds 51 spare flip-flops against 90.
-Its static drop was 0.20% on VDD and 0.05% on VSS; the worst VDD point is
+Its static drop was 0.18% on VDD and 0.04% on VSS; the worst VDD point is
 in the west column beside u_sbuf1, which no VDD strap of TopMetal1
 crosses.
 
 With revision 2's per-burst choice on (OFFSET_MODE 1), as the chips
-write it, the same workload drew 20.59 mW in the speed grade and 19.32 mW
-in the compact level (run 22, the sign-off command's power check on the
-locked bench's workload run at +offsets=choice): the choice costs no
-measurable power. Revision 2 at 143 MHz was not measured with it.
+write it, the same workload drew 20.61 mW in the speed grade and 19.43 mW
+in the compact level (``make speed-choice-power`` and ``make
+compact-choice-power`` on run 24's build, the sign-off command's power
+check on the locked bench's workload run at +offsets=choice): the choice
+costs no measurable power. Revision 2 at 143 MHz was not measured with it.
 
 The speed grade (row speed) runs the same workload at 6.410 ns, so it
-does the same work in 9% less time and draws 20.61 mW, 9.4% more than
-revision 2, against the same goal of 30.0 mW. Its static drop was 0.047%
-on VDD and 0.046% on VSS. runs/21_release_1_4.rst gives its power by
-unit and by part of the clock network.
+does the same work in 9% less time and draws 20.63 mW, 9.6% more than
+revision 2, against the same goal of 30.0 mW. Its static drop was 0.042%
+on VDD and 0.048% on VSS. runs/21_release_1_4.rst gives release 1.4's
+power by unit and by part of the clock network.
 
 Resets and test
 ---------------
@@ -561,32 +560,31 @@ outline, SRAM placement and grid, and a clock tree built by the same
 scripts. Release 1.3 adds 26 clock gates, each in the place of a branch
 buffer, two trunk buffers for the estimator's small gates and SRAM clock
 pins planned 0.15 ns early rather than 0.25. Its clock insertion delay,
-measured as in the Clock section on release 1.3's final layout (run 17,
-whose DEF equals the release run's byte for byte):
+measured as in the Clock section on release 1.6's final layout (run 24):
 
 ======== ==================== ================================
 Corner   Clock pins           Min, mean and max (ns)
 ======== ==================== ================================
-slow     5,676 clk registers  2.069, 2.298, 2.458
-slow     10 SRAM clock pins   2.002, 2.095, 2.153
-slow     100 hclk registers   0.302, 0.305, 0.307
-typical  5,676 clk registers  1.297, 1.464, 1.581
-typical  10 SRAM clock pins   1.262, 1.332, 1.383
-typical  100 hclk registers   0.195, 0.197, 0.199
-fast     5,676 clk registers  0.877, 0.999, 1.109
-fast     10 SRAM clock pins   0.864, 0.916, 0.958
-fast     100 hclk registers   0.134, 0.137, 0.139
+slow     5,676 clk registers  2.165, 2.376, 2.535
+slow     10 SRAM clock pins   2.106, 2.197, 2.305
+slow     100 hclk registers   0.288, 0.293, 0.296
+typical  5,676 clk registers  1.361, 1.494, 1.616
+typical  10 SRAM clock pins   1.324, 1.385, 1.454
+typical  100 hclk registers   0.183, 0.187, 0.190
+fast     5,676 clk registers  0.924, 1.003, 1.103
+fast     10 SRAM clock pins   0.901, 0.942, 0.994
+fast     100 hclk registers   0.125, 0.128, 0.131
 ======== ==================== ================================
 
-The mean at the slow corner is 0.144 ns later than release 1.2's
+The mean at the slow corner is 0.222 ns later than release 1.2's
 (2.154 ns), since a gate and the weak first stage of its subtree take
-longer than a branch buffer, and the SRAM clock pins now come 0.20 ns
+longer than a branch buffer, and the SRAM clock pins now come 0.18 ns
 before the registers' mean rather than 0.26. A chip that balances an
 instance against the decoder must take the mean of the release it uses.
 Its clock tree also reaches the reserve's 90 spare flip-flops. Its power
-is in the Power section. Release 1.3's views of every level were built
-and read back (``make handoff``, every check passed, run 18). Further
-figures are in runs/17_power_gating.rst, runs/18_release_1_3.rst and the
+is in the Power section. Release 1.6's views of every level were built
+and read back (``make handoff``, every check passed, run 24). Further
+figures are in runs/17_power_gating.rst, runs/24_release_1_6.rst and the
 README.
 
 Speed grade
@@ -597,29 +595,28 @@ The speed grade ``vamos_mud_rev2_156`` is revision 2 laid out again at
 trunk, branches and 26 gates. Each SRAM hangs on a branch of its own with
 its pin flip-flops, and the trellis's gates take their clock from one
 buffer beside the loop. Its clock insertion delay, measured as in the
-Clock section on the release run's final layout (run 21, whose final DEF
-equals run 20's layout c byte for byte):
+Clock section on release 1.6's final layout (run 24):
 
 ======== ==================== ================================
 Corner   Clock pins           Min, mean and max (ns)
 ======== ==================== ================================
-slow     5,676 clk registers  1.984, 2.240, 2.394
-slow     10 SRAM clock pins   1.993, 2.074, 2.176
-slow     100 hclk registers   0.299, 0.301, 0.304
-typical  5,676 clk registers  1.265, 1.421, 1.545
-typical  10 SRAM clock pins   1.252, 1.319, 1.374
-typical  100 hclk registers   0.190, 0.193, 0.196
-fast     5,676 clk registers  0.861, 0.966, 1.072
-fast     10 SRAM clock pins   0.851, 0.909, 0.955
-fast     100 hclk registers   0.129, 0.132, 0.136
+slow     5,676 clk registers  2.010, 2.272, 2.468
+slow     10 SRAM clock pins   2.057, 2.104, 2.258
+slow     100 hclk registers   0.303, 0.307, 0.310
+typical  5,676 clk registers  1.275, 1.433, 1.575
+typical  10 SRAM clock pins   1.298, 1.330, 1.424
+typical  100 hclk registers   0.192, 0.195, 0.197
+fast     5,676 clk registers  0.859, 0.967, 1.079
+fast     10 SRAM clock pins   0.881, 0.908, 0.967
+fast     100 hclk registers   0.130, 0.133, 0.135
 ======== ==================== ================================
 
-The mean at the slow corner is 0.058 ns earlier than revision 2's
-(2.298 ns), so the port budgets, which count from it, lose nothing to
+The mean at the slow corner is 0.104 ns earlier than revision 2's
+(2.376 ns), so the port budgets, which count from it, lose nothing to
 the new tree. A chip that balances two speed grade instances against the
 decoder takes these figures, not revision 2's. The SRAM clock pins come
-0.166 ns before the registers' mean at the slow corner, against 0.203 ns
+0.168 ns before the registers' mean at the slow corner, against 0.179 ns
 in revision 2. Its views (GDS, LEF, Liberty at three corners, netlist,
 SPEF at two, one SDC a mode) are in build/handoff/vamos_mud_rev2_156
-after ``make speed-handoff``, and run 21 built and read back the views
-of all four levels.
+after ``make speed-handoff``, and run 24 built and read back the views
+of all five levels.

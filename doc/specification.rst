@@ -1103,8 +1103,8 @@ runs at a time, and every check of our own; five levels take two to about
 4.5 hours by machine.
 The project's own scripts measure what that command does not: the scan
 shift through every chain, the four-state check that no control output is
-unknown after reset, utilization and pin sides, the pins against the pin
-table, the spare map, insertion delay and skew, the two-cycle step, the
+unknown after reset, the base's output buffer under 31-cycle stalls,
+utilization and pin sides, the pins against the pin table, the spare map, insertion delay and skew, the two-cycle step, the
 ECO's spares put to use and its layers below Metal1.
 
 Each stage of the flow is rebuilt when any setting that it reads

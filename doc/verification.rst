@@ -1028,10 +1028,10 @@ Release 1.6: 31-cycle stalls of the soft stream
 -----------------------------------------------
 
 The interface document promises that a TREADY stall of up to 31 cycles
-within a burst has no effect on the base revision's output. The bench and
-the port trace never stalled a burst for exactly 31 cycles with a beat
-already stored, and that case dropped the rest of the burst until the
-output buffer's mend of release 1.6. ``make stall`` (``tests/stall``)
+within a burst has no effect on the base revision's output. A stall of
+exactly 31 cycles that began with a beat stored dropped the rest of the
+burst until the output buffer's mend of release 1.6, and neither the
+bench nor the port trace failed on it. ``make stall`` (``tests/stall``)
 runs it directly on the base RTL at LANES 1. One burst alone in the block
 first runs with TREADY high, and its 58 beats are checked against the
 model's expected values. It then runs 114 more times, each after a fresh

@@ -140,6 +140,11 @@ speed grade         +0.218, +0.552     +0.450             +0.325
 compact level       +0.224, +0.605     +0.686             +0.246
 =================== ================== ================== ==================
 
+With OFFSET_MODE 1 (``make speed-choice-power`` and ``make
+compact-choice-power`` on the release build after the run) the workload
+drew 20.61 mW in the speed grade and 19.43 mW in the compact level,
+against 20.63 and 19.46 mW at OFFSET_MODE 0.
+
 Coverage and mutants are as in run 23 for every level: the base 99.49%
 of lines and 98.41% of branches, 27 of 30 and 20 of 20, with the same
 three survivors as before (the estimator's cancel stuck at 0, trl_run

@@ -34,23 +34,78 @@ same speed grade into that chip's smaller slot as a fifth level
 outline of 1999.68 x 1247.40 um (2,494,401 um2, against the slot's
 2,500,000 and the block's 3,025,600) with its own floorplan, pins, grid
 feed points, clock tree and spares. The first four levels share the
-block's outline and pins.
+block's outline and pins. Release 1.6 mends the output buffer of the
+soft stream, which every level shares, and builds all five levels again.
 
 ![Routed layout, base revision](runs/layout.png)
 
-The picture is the routed base of run 15 (release 1.2): the eight SRAMs
+The picture is the routed base of run 24 (release 1.6): the eight SRAMs
 named, the cells coloured by unit, the clock trunk (black) and its
 branches (blue) from the southwest corner, and the spare groups as dark
 marks, four along each sample bank's read pins, five at the control and
 output logic and the reserve on a 160 um grid. Signal wires are left
-out. `runs/layout_eco.png` shows the ECO revision with the 83
-spares that it puts to use ringed, `runs/layout_rev2.png` release
-1.3's revision 2 with its 26 clock gates ringed in yellow, and
+out. `runs/layout_eco.png` shows the ECO revision with the 80
+spares that it puts to use ringed, `runs/layout_rev2.png` revision 2
+with its 26 clock gates ringed in yellow, and
 `runs/layout_rev2_156.png` the speed grade with its gates and its eight
 SRAM branches (cyan), and `runs/layout_rev2_156_compact.png` the compact
-level in the same way; `runs/placed_compact.png` and
-`runs/congestion_compact.png` show its placement and its global route's
-congestion.
+level in the same way, all from run 24; `runs/placed_compact.png` and
+`runs/congestion_compact.png` show the compact level's placement and
+global route's congestion in run 22.
+
+## Release 1.6
+
+Release 1.6 mends the soft stream's output buffer. The base revision
+dropped the rest of a burst after a TREADY stall of 31 cycles that began
+with a beat stored, because a beat that met 16 stored beats at the edge
+where the stream took the oldest one was called an overflow. It is now
+written into the entry that the pop frees, so a stall of up to 31 cycles
+has no effect on the output, as the interface document says. The ECO
+revision and revision 2 hold at 12 beats and never fill the buffer, but
+they share the RTL, so every level was built again from it: the base, the
+ECO revision as a metal-only change of the new base, revision 2, the speed
+grade and the compact level. Commit e7a5d61 carries the design, the flow
+and the checks. Its figures come from run 24, one `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of e7a5d61 where
+the sign-off command finds the lock. It took 2 h 06 min and gave SIGNOFF
+PASS on all five levels (the base 29 checks passed, the ECO revision 30,
+revision 2 30, the speed grade 30, the compact level 29), with every own
+check passing but the four pending ones (SIGNOFF SUMMARY OPEN: 4
+failures, all pending). The digest check held the clean build equal to
+the development build whose timing was read before the run. The record
+is runs/24_release_1_6.rst. The commits after e7a5d61 change documents,
+run records, pictures and `runs/signoff.csv` only.
+
+What release 1.6 changes:
+
+- `rtl/vamos_soft.sv`: a beat that meets a full buffer is written when a
+  pop frees an entry at its edge, and overflows only otherwise.
+- `make stall` (`tests/stall`): one base-revision burst with TREADY low
+  for exactly 31 cycles after the acceptance of each of its beats 0 to
+  56, starting one cycle later or at once (114 cases), each checked for
+  all 58 beats in order with their data and tag, TLAST on beat 57 alone
+  and OVERFLOW and OVERFLOWS clear. `make test-stall` puts the unmended
+  lines back in a copy and requires failures: 23 of 114 cases fail, each
+  burst cut at the 16th beat after the stall began. Both run in CI and in
+  `make signoff`.
+- `flow/eco_patch.tcl`: the ECO revision's hold multiplexers are placed at
+  the SRAM read pins that their data come from through buffers or
+  inverter pairs. The new base drives one sample output register through
+  an inverter pair, which stopped the patch (run 24). The ECO revision now
+  puts 80 spares to use and reroutes 253 nets, disturbing no base cell.
+- Release 1.6's digest table (`tools/release_1_6_digests.txt`) with the
+  compact level's files, written from the development build.
+- Comments in both constraint files (one reset synchronizer, for rst_n)
+  and in the estimator (an AHB access waits up to two cycles).
+
+Earlier releases rebuild from the commits that their release runs
+checked out: release 1.5 from 883077e (run 23), 1.4 from 46049fa (run 21;
+its release check took bbcdf1a, with the same design and flow), 1.3 from
+4c548ec (run 18), 1.2 from 53a531e (run 15), 1.1 from 46691da (run 12)
+and 1.0 from a29c492 (run 09). Release 1.4's digest table
+(`tools/release_1_4_digests.txt`) holds the four levels of releases 1.4
+and 1.5 and stays in the tree outside the build and CI; `make
+check-digests` checks a build against it at commits 883077e to 4445586.
 
 ## Release 1.5
 
@@ -79,14 +134,9 @@ the speed grade's make and configuration, and add
 test-compact-pins-table, which run 23 did not run; the design, the flow
 and the databases are those of 883077e.
 
-Earlier releases rebuild from the commits that their release runs
-checked out: release 1.4 from 46049fa (run 21; its release check took
-bbcdf1a, with the same design and flow), 1.3 from 4c548ec (run 18), 1.2
-from 53a531e (run 15), 1.1 from 46691da (run 12) and 1.0 from a29c492
-(run 09). Release 1.4's digest
-table (`tools/release_1_4_digests.txt`) was written first, from a clean
-THREADS=8 build of bbcdf1a, and holds the four released levels in every
-later build.
+Release 1.4's digest table (`tools/release_1_4_digests.txt`) was
+written first, from a clean THREADS=8 build of bbcdf1a, and held the four
+released levels in every build of release 1.5.
 
 What release 1.5 adds:
 
@@ -325,43 +375,38 @@ netlist were equal byte for byte to run 12's, and its own checks passed.
 
 ## Targets and results
 
-The base's and the ECO revision's figures are run 15's (release 1.2,
-commit 53a531e); releases 1.3 and 1.4 leave both levels byte for byte as
-they were. Revision 2's are release 1.3's, from run 18 (commit 4c548ec),
-whose revision 2 equals run 17's layout e byte for byte, and run 21
-repeated them. The speed grade's are run 21's (release 1.4, commit
-46049fa), whose speed grade equals run 20's layout c byte for
-byte, and run 23 repeated them. The compact level's are run 23's (release
-1.5, commit 883077e), whose compact final DEF equals run 22's last layout
-byte for byte; its gate and SRAM input slacks are `make
-compact-gate-timing` on run 23's parasitics, its OFFSET_MODE 1 power run
-22's. Release 1.2's revision 2 is in runs/15_release_1_2.rst.
+Every figure is run 24's (release 1.6, commit e7a5d61), which built all
+five levels from a clean checkout; the gate and SRAM input slacks of
+revision 2, the base and the ECO revision, and the power with OFFSET_MODE
+1, were read on that run's build and parasitics after it
+(runs/24_release_1_6.rst). Insertion delay and
+skew are the own clock tree check's.
 
-| Target | Specification | Base revision | ECO revision | Revision 2 (release 1.3) | Speed grade (release 1.4) | Compact level (release 1.5) |
+| Target | Specification | Base revision | ECO revision | Revision 2 | Speed grade | Compact level |
 |---|---|---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met (run 18) | SIGNOFF PASS, 30 passed, power goal met (run 21) | SIGNOFF PASS, 29 passed (no frozen check: its outline is new), power and outline goals met (run 23) |
-| Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.84 mW (release 1.2: 40.56 mW) | 20.61 mW at 6.410 ns | 19.34 mW at 6.410 ns (19.32 mW with OFFSET_MODE 1) |
-| Testbench on RTL and netlists | pass | 10 runs and burst_count pass | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL | 12 runs of the description pass at 6.410 ns on RTL and both netlists; 10 more pass on RTL at 6.410 ns | 12 runs of the description pass at 6.410 ns on RTL and both netlists; the RTL is the speed grade's |
-| Coverage of lines and branches | 90% | 99.5% and 98.4% | 98.5% and 97.6% | 98.66% and 97.77% (release 1.2: 98.67% and 97.97%) | 98.66% and 97.77% | 98.66% and 97.77% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (release 1.2: 28 of 30, 19 of 20) | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen with base_layers) | SIGNOFF PASS, 30 passed, power goal met | SIGNOFF PASS, 30 passed, power goal met | SIGNOFF PASS, 29 passed (no frozen check: its outline is new), power and outline goals met |
+| Power goal of revision 2, typical, workload | at most 30.0 mW | | | 18.82 mW | 20.63 mW at 6.410 ns (20.61 mW with OFFSET_MODE 1) | 19.46 mW at 6.410 ns (19.43 mW with OFFSET_MODE 1) |
+| Testbench on RTL and netlists | pass | 10 runs and burst_count pass; the 31-cycle stall test passes 114 of 114 | 12 runs and burst_count pass; port trace of the final netlist equal to the RTL's, under stalls and with TREADY high | 12 runs of the description pass on RTL and both netlists; 10 more pass on RTL | 12 runs of the description pass at 6.410 ns on RTL and both netlists; 10 more pass on RTL at 6.410 ns | 12 runs of the description pass at 6.410 ns on RTL and both netlists; the RTL is the speed grade's |
+| Coverage of lines and branches | 90% | 99.49% and 98.41% | 98.49% and 97.63% | 98.66% and 97.77% | 98.66% and 97.77% | 98.66% and 97.77% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | Port trace against the first passing RTL (4b14485) | equal, cycle for cycle | equal, with stalls and with TREADY high, on RTL and final netlist | equal with TREADY high | equal with TREADY high and equal to the ECO revision's under stalls, on RTL and final netlist | as revision 2, at the harness's 6.993 ns, on RTL and final netlist | as revision 2, at the harness's 6.993 ns, on the final netlist |
 | Throughput | at most 600 cycles a burst pair | 309 | 309 | 309 | 309 | 309 |
 | Detection of a single path on every tap (model single_path, 25 dB) | under 1% symbol errors per half | fails, about 50% on the taps each half cannot see (pending) | same as base | passes, 0.00% on every tap and half | as revision 2 | as revision 2 |
 | Random five-tap channels at 20 dB (model ber_typical) | under 2% right-half errors | 4.1% (pending) | same as base | 4.05% with the choice (pending) | as revision 2 (pending) | as revision 2 (pending) |
-| Size at synthesis, with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,190; 1,491 spares and 520 ties at layout (24,304 um2) | 55,193; the base's spares, 83 of them in use | 56,105; 1,260 spares and 450 ties at layout | 57,483; revision 2's spares | 57,483, the speed grade's netlist byte for byte; 714 spares and 255 ties at layout (51 reserve groups) |
-| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.485 ns | +0.216 ns | +0.302 ns | +0.206 ns at 156 MHz (6.410 ns) | +0.099 ns at 156 MHz (6.410 ns) |
-| Hold, every corner and mode | slack >= 0 | +0.111 ns | +0.111 ns | +0.108 ns | +0.104 ns | +0.103 ns |
-| Hold at every SRAM input | at least 0.1 ns | +0.208 ns fast, +0.541 ns slow | +0.208 ns fast, +0.541 ns slow | +0.221 ns fast, +0.669 ns slow | +0.222 ns fast, +0.591 ns slow | +0.222 ns fast, +0.617 ns slow |
-| Clock gates' enables, setup and hold | slack >= 0 | (the trellis gate, within setup and hold) | as base | setup +1.076 ns slow, hold +0.285 ns fast, over 26 gates | setup +0.883 ns slow, hold +0.292 ns fast, over 26 gates | setup +0.666 ns slow, hold +0.232 ns fast, over 26 gates |
-| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.472 ns, 0.561 ns | 2.474 ns, 0.563 ns | 2.581 ns, 0.478 ns | 2.514 ns, 0.431 ns | 2.231 ns, 0.468 ns (mean register arrival 1.971 ns) |
-| Static IR drop, VDD and VSS | at most 3% per rail | 0.045% and 0.051% | 0.045% and 0.051% | 0.048% and 0.051% | 0.047% and 0.046% | 0.20% and 0.05% |
+| Size at synthesis (sign-off's count), with spares beside it | about 31,000 cells (estimate); ceiling 62,000 | 55,263; 1,491 spares and 520 ties at layout (24,304 um2) | 55,201; the base's spares, 80 of them in use | 56,165; 1,260 spares and 450 ties at layout | 57,381; revision 2's spares | 57,381, the speed grade's netlist byte for byte; 714 spares and 255 ties at layout (51 reserve groups) |
+| Setup, slow corner, OCV, func | slack >= 0 at 143 MHz | +0.425 ns | +0.093 ns | +0.206 ns | +0.132 ns at 156 MHz (6.410 ns) | +0.149 ns at 156 MHz (6.410 ns) |
+| Hold, every corner and mode | slack >= 0 | +0.097 ns | +0.097 ns | +0.117 ns | +0.106 ns | +0.072 ns |
+| Hold at every SRAM input | at least 0.1 ns | +0.209 ns fast, +0.596 ns slow | +0.208 ns fast, +0.596 ns slow | +0.254 ns fast, +0.648 ns slow | +0.218 ns fast, +0.552 ns slow | +0.224 ns fast, +0.605 ns slow |
+| Clock gates' enables, setup and hold | slack >= 0 | (the trellis gate, within setup and hold) | as base | setup +1.083 ns slow, hold +0.329 ns fast, over 26 gates | setup +0.450 ns slow, hold +0.325 ns fast, over 26 gates | setup +0.686 ns slow, hold +0.246 ns fast, over 26 gates |
+| Insertion delay and skew, slow | at most 2.7 ns and 0.6 ns | 2.445 ns, 0.545 ns | 2.446 ns, 0.546 ns | 2.662 ns, 0.450 ns | 2.592 ns, 0.481 ns (mean register arrival 2.272 ns) | 2.240 ns, 0.491 ns (mean register arrival 2.000 ns) |
+| Static IR drop, VDD and VSS | at most 3% per rail | 0.076% and 0.052% | 0.076% and 0.052% | 0.057% and 0.077% | 0.042% and 0.048% | 0.18% and 0.04% |
 | Outline and pins | die 2186.88 x 1383.48 um; release 1.0's pins | as frozen; pins equal the table | as frozen; pins, pin order and base layers equal the base's | as frozen; pins equal the table | as frozen; pins equal the table | die 1999.68 x 1247.40 um, 2,494,401 um2 (goal at most 2,500,000), aspect 1.60; pins equal the level's table, release 1.0's edges and order |
-| Utilization after placement | near 52% | 54.4% | same cells as base | 57.8% | 58.4% | 68.4% (70.3% final); planned 66%, since the slot leaves no room for 52% (DR-42) |
+| Utilization after placement | near 52% | 54.4% | same cells as base | 56.2% | 56.4% | 68.3% (70.5% final); planned 66%, since the slot leaves no room for 52% (DR-42) |
 | Routing, DRC, LVS, antenna | clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean; only Metal1 to Metal5 and vias changed, every layer below Metal1 equal to the base's | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean | 0 opens, shorts, DRC and antenna; LVS clean |
 | Scan | every chain shifts | 8 chains, 5,016 flip-flops (96 spares), 1,423 shift cycles | 8 chains, the base's, 1,423 shift cycles | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift | 8 chains, 5,776 flip-flops (90 spares), 1,639 shift cycles, every gate open in shift | 8 chains, 5,737 flip-flops (51 spares), 1,629 shift cycles, every gate open in shift |
-| ECO | at most 250 cells added or moved | | 0 cells added, moved, resized or removed, fill unchanged (sign-off frozen and goal); 83 spares put to use, counted as added (own check, limit 250); 268 nets rerouted | n/a (full implementation) | n/a (full implementation) | n/a (full implementation) |
+| ECO | at most 250 cells added or moved | | 0 cells added, moved, resized or removed, fill unchanged (sign-off frozen and goal); 80 spares put to use, counted as added (own check, limit 250); 253 nets rerouted | n/a (full implementation) | n/a (full implementation) | n/a (full implementation) |
 | Equivalence of the final netlist | proved | sign-off equiv and rtl; the equivalence tool | sign-off equiv and rtl; the equivalence tool against the patched RTL | sign-off equiv and rtl; the equivalence tool; the gating step proved against release 1.2's RTL, the holds not (pending) | sign-off equiv and rtl; the equivalence tool; its RTL proved equal to revision 2's register by register | sign-off equiv and rtl; the equivalence tool; its synthesized netlist equals the speed grade's |
-| Power, typical, workload (see below) | (reported) | 35.5 mW (clock 11.9) | 35.5 mW (clock 11.9) | 18.8 mW (clock 7.1, OFFSET_MODE 0) | 20.6 mW (clock 7.8) | 19.3 mW (clock 6.7) |
+| Power, typical, workload (see below) | (reported) | 35.0 mW (clock 11.4) | 35.0 mW (clock 11.4) | 18.8 mW (clock 7.1, OFFSET_MODE 0) | 20.6 mW (clock 7.9) | 19.5 mW (clock 6.8) |
 
 Timing and power rest on the kit's SRAM Liberty at each corner. IR drop is
 fed at assumed crossings of the chip's TopMetal2 straps (doc/integration.rst).
@@ -372,6 +417,15 @@ own traffic. Every figure includes the level's spare cells, whose
 flip-flops are clocked.
 
 ## Status
+
+Closed in release 1.6: the output buffer's mend, so that a TREADY stall
+of up to 31 cycles within a burst has no effect on the base revision's
+output, with the 31-cycle stall test and its failure test; every level
+built again from the mended RTL, the ECO revision as a metal-only change
+of the new base (80 spares, no base cell disturbed); SIGNOFF PASS on all
+five levels from one clean checkout (run 24); release 1.6's digest table;
+the interface document's wait states, soft-stream timing and reset rules,
+and the comments on the reset synchronizer and the AHB wait.
 
 Closed in release 1.5: the compact level `vamos_mud_rev2_156_compact` in
 the slot (die 2,494,401 um2 against at most 2,500,000) with every target
@@ -419,7 +473,8 @@ Open, and listed in `signoff/pending` where a check fails:
   change left out, at a survivor bank's data input; with the datapath
   gate alone, undecided. The fourth, with the SRAM read model of release
   1.4, removes the false difference at hrdata and ends NOT-EQUIVALENT at
-  u_vram0's A_DIN[41] in frame 1844, in a cycle where neither design
+  u_vram0's A_DIN[41] in frame 1844 (A_DIN[60] in frame 1842 in run
+  24), in a cycle where neither design
   enables that bank: the holds change an idle SRAM's data pins, so a proof
   would have to compare SRAM accesses rather than pins (tried once in
   development, undecided after 35 minutes). `make rev2-hold-diff` stands
@@ -427,10 +482,10 @@ Open, and listed in `signoff/pending` where a check fails:
   output is equal to the gating step's in every cycle, and it names the
   held registers that differ with their cycles. The bench, its extra
   runs and the port traces of RTL and final netlist also pass.
-- Size: 55,190 cells at synthesis against the estimate of 31,000 (56,105
-  for revision 2 in release 1.3 and 57,483 for its speed grade and the
-  compact level, whose netlists are equal), with 1,491 and 1,260 spare cells at
-  layout beside them. The trellis that the method needs holds about
+- Size: 55,263 cells at synthesis against the estimate of 31,000 (56,165
+  for revision 2 and 57,381 for its speed grade and the compact level,
+  whose netlists are equal; the sign-off command's count in run 24), with
+  1,491 and 1,260 spare cells at layout beside them. The trellis that the method needs holds about
   30,000 alone (specification, Size); nothing was cut.
 - Detection limit (design review DR-15) in release 1.0's revisions: each
   half of the trellis decides from the two taps at its head, so a
@@ -459,20 +514,27 @@ Open, and listed in `signoff/pending` where a check fails:
   run shows at the ports; the run flag's fault ended undecided after
   2,193 s. The bench is locked, so no better test could be added.
 
-Weaknesses that stand without a failing check: the compact level's
-channels end at 62.1% (N) and 62.6% (S), a little under the plan's 63 to
-67%, and its fallback arrangements (the east column inset, trellis
+Weaknesses that stand without a failing check: the ECO revision's setup
+slack fell to +0.093 ns on the new base, on the read path of the hold
+multiplexer at u_sbuf1's output bit 1, and the compact level's hold to
++0.072 ns (scan_en in shift mode; +0.090 ns in functional mode). The
+mend brings m_axis_tready into the output buffer's write pointer, a path
+that reads +0.295 ns in the compact level and was not read by class in
+the other levels. Revision 2's insertion delay is 2.662 ns against the
+2.70 ns limit. The compact level's channels ended at 62.1% (N) and 62.6%
+(S) in run 23, a little under the plan's 63 to 67%, and were not measured
+again in run 24; its fallback arrangements (the east column inset, trellis
 regions in the spine, another aspect) were not built, since floorplan 2
 closed; its placement regions hold for the first placement only, so
 later repairs may move cells across the sides; its static drop on VDD
-(0.20%) is four times the speed grade's, at the west column beside u_sbuf1,
+(0.18%) is four times the speed grade's, at the west column beside u_sbuf1,
 which holds no VDD strap of TopMetal1; its mean register arrival is
 0.27 ns earlier than the speed grade's, so a chip cannot take the speed
 grade's clock figures for it. The speed grade's
 placement levers (the loop compact, the sample pin flip-flops and head
 subtractors at the read pins, strong drivers on the reset paths to the
 stream handshakes) were not built, since no class needed them; its
-reset paths keep +0.12 ns at sign-off. The SRAM read model leaves the
+reset paths keep +0.14 ns at sign-off. The SRAM read model leaves the
 macros' BIST mode out, whose pins the wrappers tie off. The gating proof's
 failure test shows the tool ending without a proof on a bad gate, not
 with a difference. The datapath gate opens for the whole estimation,
@@ -486,8 +548,8 @@ cells are exercised only by the scan shift until a change uses them.
 Revision 2's choice does not serve users whose energy lies two or more
 taps apart with strong taps on both sides; OFFSET_MODE 1 is not run with
 the residual-power bursts, another LANES or in the port traces, and its
-power was measured for the speed grade and the compact level only (run
-22; revision 2's at 143 MHz was not); no stimulus is known that stops a trellis in its
+power was measured for the speed grade and the compact level only (on
+run 24's build; revision 2's at 143 MHz was not); no stimulus is known that stops a trellis in its
 right half; the three newest revision 2 runs (offsets_timing, held_taps,
 choice_gain) have run on RTL only, since the sign-off command does not
 count an extra bench at a release.
