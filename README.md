@@ -74,7 +74,8 @@ check passing but the four pending ones (SIGNOFF SUMMARY OPEN: 4
 failures, all pending). The digest check held the clean build equal to
 the development build whose timing was read before the run. The record
 is runs/24_release_1_6.rst. The commits after e7a5d61 change documents,
-run records, pictures and `runs/signoff.csv` only.
+run records, pictures, `runs/signoff.csv` and the wording of two rows of
+`signoff/pending` only.
 
 What release 1.6 changes:
 
@@ -85,8 +86,8 @@ What release 1.6 changes:
   56, starting one cycle later or at once (114 cases), each checked for
   all 58 beats in order with their data and tag, TLAST on beat 57 alone
   and OVERFLOW and OVERFLOWS clear. `make test-stall` puts the unmended
-  lines back in a copy and requires failures: 23 of 114 cases fail, each
-  burst cut at the 16th beat after the stall began. Both run in CI and in
+  lines back in a copy and requires failures: 23 of 114 cases fail, a
+  stall after beat k cutting the burst at beat k + 16. Both run in CI and in
   `make signoff`.
 - `flow/eco_patch.tcl`: the ECO revision's hold multiplexers are placed at
   the SRAM read pins that their data come from through buffers or
@@ -567,7 +568,7 @@ equivalence of the placed netlist with the RTL, the early sign-off run on
 the placed layout, the compact level through placement with its floorplan
 check, that check's test and the early sign-off run on its placed DEF, and
 the four-state reset check. Four lines of these run side by side, so the
-whole stays near 20 minutes.
+whole takes under 20 minutes (8.5 minutes on a clean clone of 7b587c1).
 
 | Command | What it does |
 |---|---|
