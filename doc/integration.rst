@@ -273,7 +273,7 @@ branches that reach the spare flip-flops (0.496 ns in release 1.1, before
 the spares).
 
 Both revisions' figures come from release 1.6's run (run 24, commit
-e7a5d61). The spare flip-flops are clk registers like the others, 96 of
+4dfb9a0). The spare flip-flops are clk registers like the others, 96 of
 them in the base. The ECO revision wires two of them into its logic and
 keeps the base's clock tree and sinks, so its arrivals are the base's.
 The SRAM clock pins are A_CLK of the six single-port SRAMs and A_CLK and

@@ -62,11 +62,15 @@ Release run
 -----------
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of
-commit e7a5d61 with an empty build folder, in a checkout where the
+commit 4dfb9a0 with an empty build folder (the clone was taken as commit
+e7a5d61, which was then split in two so that the digest table stands in
+a tools/ commit of its own, 6b2976c and 4dfb9a0; 4dfb9a0's tree is
+e7a5d61's file for file), in a checkout where the
 sign-off command finds the lock. It built all five levels, ran the
 sign-off command two runs at a time and every own check beside them, and
 renewed ``runs/signoff.csv``. It started at 10:50 and ended at 12:56,
-2 h 06 min in all. A CI rehearsal on a clean clone of 7b587c1 with an
+2 h 06 min in all. A CI rehearsal on a clean clone of 02d826d (taken as 7b587c1, the same
+tree) with an
 empty HOME (507 s, passed) and the development sign-off runs above shared
 the machine with it for its first 40 minutes.
 

@@ -49,9 +49,9 @@ Run Record                      Stage        WNS (ns)   TNS (ns)  Hold    Overfl
     (revision 2)                sign-off     +0.302     0         +0.108  0          0     951,517, 66,791     883077e
     (base)                      sign-off     +0.485     0         +0.111  0          0     885,404, 65,208     883077e
     (ECO revision)              sign-off     +0.216     0         +0.111  0          0     885,404, 65,208     883077e
-24  24_release_1_6.rst          sign-off     +0.425     0         +0.097  0          0     883,177, 65,119     e7a5d61
-    (ECO revision)              sign-off     +0.093     0         +0.097  0          0     883,177, 65,119     e7a5d61
-    (revision 2)                sign-off     +0.206     0         +0.117  0          0     952,957, 66,970     e7a5d61
-    (speed grade)               sign-off     +0.132     0         +0.106  0          0     966,707, 68,391     e7a5d61
-    (compact level)             sign-off     +0.149     0         +0.072  0          0     957,932, 67,909     e7a5d61
+24  24_release_1_6.rst          sign-off     +0.425     0         +0.097  0          0     883,177, 65,119     4dfb9a0
+    (ECO revision)              sign-off     +0.093     0         +0.097  0          0     883,177, 65,119     4dfb9a0
+    (revision 2)                sign-off     +0.206     0         +0.117  0          0     952,957, 66,970     4dfb9a0
+    (speed grade)               sign-off     +0.132     0         +0.106  0          0     966,707, 68,391     4dfb9a0
+    (compact level)             sign-off     +0.149     0         +0.072  0          0     957,932, 67,909     4dfb9a0
 === =========================== ============ ========== ========= ======= ========== ===== =================== ===========

@@ -64,16 +64,16 @@ has no effect on the output, as the interface document says. The ECO
 revision and revision 2 hold at 12 beats and never fill the buffer, but
 they share the RTL, so every level was built again from it: the base, the
 ECO revision as a metal-only change of the new base, revision 2, the speed
-grade and the compact level. Commit e7a5d61 carries the design, the flow
+grade and the compact level. Commit 4dfb9a0 carries the design, the flow
 and the checks. Its figures come from run 24, one `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of e7a5d61 where
+SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of 4dfb9a0 where
 the sign-off command finds the lock. It took 2 h 06 min and gave SIGNOFF
 PASS on all five levels (the base 29 checks passed, the ECO revision 30,
 revision 2 30, the speed grade 30, the compact level 29), with every own
 check passing but the four pending ones (SIGNOFF SUMMARY OPEN: 4
 failures, all pending). The digest check held the clean build equal to
 the development build whose timing was read before the run. The record
-is runs/24_release_1_6.rst. The commits after e7a5d61 change documents,
+is runs/24_release_1_6.rst. The commits after 4dfb9a0 change documents,
 run records, pictures, `runs/signoff.csv` and the wording of two rows of
 `signoff/pending` only.
 
@@ -376,7 +376,7 @@ netlist were equal byte for byte to run 12's, and its own checks passed.
 
 ## Targets and results
 
-Every figure is run 24's (release 1.6, commit e7a5d61), which built all
+Every figure is run 24's (release 1.6, commit 4dfb9a0), which built all
 five levels from a clean checkout; the gate and SRAM input slacks of
 revision 2, the base and the ECO revision, and the power with OFFSET_MODE
 1, were read on that run's build and parasitics after it
@@ -568,7 +568,7 @@ equivalence of the placed netlist with the RTL, the early sign-off run on
 the placed layout, the compact level through placement with its floorplan
 check, that check's test and the early sign-off run on its placed DEF, and
 the four-state reset check. Four lines of these run side by side, so the
-whole takes under 20 minutes (8.5 minutes on a clean clone of 7b587c1).
+whole takes under 20 minutes (8.5 minutes on a clean clone of 02d826d).
 
 | Command | What it does |
 |---|---|
