@@ -69,8 +69,8 @@ e7a5d61's file for file), in a checkout where the
 sign-off command finds the lock. It built all five levels, ran the
 sign-off command two runs at a time and every own check beside them, and
 renewed ``runs/signoff.csv``. It started at 10:50 and ended at 12:56,
-2 h 06 min in all. A CI rehearsal on a clean clone of 02d826d (taken as 7b587c1, the same
-tree) with an
+2 h 06 min in all. A CI rehearsal on a clean clone of 02d826d (taken as
+7b587c1, the same tree) with an
 empty HOME (507 s, passed) and the development sign-off runs above shared
 the machine with it for its first 40 minutes.
 
