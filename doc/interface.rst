@@ -64,11 +64,11 @@ first beats after rst_n         discarded up to and including the first TLAST
 
 A dropped burst produces no output and sets FRAME_ERROR. Gaps in TVALID
 are allowed anywhere. TREADY is low while both sample buffers are held by
-earlier bursts, and at the two clk edges after the last beat of a dropped
-burst, while its buffer is freed. A buffer is held from a burst's first
-beat until the end of its trellis, so at full input rate the intake stalls
-for about 305 cycles after every second burst. The sustained rate is about
-310 cycles per burst pair, against the 600 that the modem needs.
+earlier bursts, and within the three clk edges after the last beat of a
+dropped burst, while its buffer is freed. A buffer is held from a burst's
+first beat until the end of its trellis, so at full input rate the intake
+stalls for about 305 cycles after every second burst. The sustained rate
+is about 310 cycles per burst pair, against the 600 that the modem needs.
 
 The estimation of a burst starts when its sample 86 has been written. The
 trellis of a burst starts only after its beat 155 has been accepted with
