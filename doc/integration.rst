@@ -52,23 +52,23 @@ Each level is closed at one core clock. The two instances of a chip
 share the decoder's clock root, so both are of the level closed at that
 root's frequency.
 
-==================== ================== ================================ ==========================================
-Level                Core clock         Chip                             Masks
-==================== ================== ================================ ==========================================
-vamos_mud            143 MHz, 6.993 ns  the present modem chip, the      a full set
-                                        decoder's present stepping
-vamos_mud_eco        143 MHz, 6.993 ns  the present modem chip, the      metal and via masks over the base of the
-                                        decoder's next stepping          same release
-vamos_mud_rev2       143 MHz, 6.993 ns  a chip that keeps the 143 MHz    a full set of its own
-                                        root
-vamos_mud_rev2_156   156 MHz, 6.410 ns  the next modem chip, whose       a full set of its own, with revision 2's
-                                        decoder and clock root run at    outline, pins, SRAM placement and grid
-                                        156 MHz, in a slot of the
-                                        present size
-vamos_mud_rev2_156_  156 MHz, 6.410 ns  the next modem chip, in its      a full set of its own, with an outline of
-compact                                 slot of at most 2,500,000 um2    1999.68 x 1247.40 um, its own pins, grid
-                                        per instance                     feed points, clock tree and spares
-==================== ================== ================================ ==========================================
+========================== ================== ================================ ==========================================
+Level                      Core clock         Chip                             Masks
+========================== ================== ================================ ==========================================
+vamos_mud                  143 MHz, 6.993 ns  the present modem chip, the      a full set
+                                              decoder's present stepping
+vamos_mud_eco              143 MHz, 6.993 ns  the present modem chip, the      metal and via masks over the base of the
+                                              decoder's next stepping          same release
+vamos_mud_rev2             143 MHz, 6.993 ns  a chip that keeps the 143 MHz    a full set of its own
+                                              root
+vamos_mud_rev2_156         156 MHz, 6.410 ns  the next modem chip, whose       a full set of its own, with revision 2's
+                                              decoder and clock root run at    outline, pins, SRAM placement and grid
+                                              156 MHz, in a slot of the
+                                              present size
+vamos_mud_rev2_156_compact 156 MHz, 6.410 ns  the next modem chip, in its      a full set of its own, with an outline of
+                                              slot of at most 2,500,000 um2    1999.68 x 1247.40 um, its own pins, grid
+                                              per instance                     feed points, clock tree and spares
+========================== ================== ================================ ==========================================
 
 The speed grade has revision 2's function, registers, ports, pins,
 outline, SRAM placement and grid, so it takes the same slot in the chip
